@@ -1,0 +1,391 @@
+=====================================================
+Genesee-PNA multi-tone phase noise analyzer core
+=====================================================
+
+1. Design
+=========
+
+The core measures the phase noise of a comb of 28 tones received on two
+channels (A and B). A polyphase channelizer in the top level splits both
+channels into 32 bins per frame. Four identical slices each take seven tone
+bins and the first bin of the next group, extract and unwrap the phase of
+every tone in both channels, transform 64 frames of phase at a time, and
+accumulate cross-spectra and tone-to-tone differential cross-spectra over 32
+offset bins. A CPU controls the core and reads the accumulators over APB.
+
+The design has two levels. The slice (``pna_slice``) is hardened once and
+placed four times as ``u_slice0`` to ``u_slice3``. The top (``pna_core``)
+holds the channelizer, the distribution and control logic, the four top
+SRAMs, the power ring and the clock trunks. The process is IHP SG13G2.
+Setup is timed at slow_1p08V_125C and hold at slow_1p08V_125C and
+fast_1p32V_m40C.
+
+The ports and registers are specified in the interface document
+(*Genesee-PNA interface*). This document specifies the function, the number
+formats, the floorplan, clocking and power plan.
+
+1.1 Size
+--------
+
+The planned size is given below. The first synthesis corrects it (section 9).
+
+========== ===================== ======================================= ==========
+Level      Own cells (estimate)  SRAMs                                   Instances
+========== ===================== ======================================= ==========
+pna_slice  15,000                2 x 1P 512x32, 1 x 1P 512x64            4
+pna_core   16,000                3 x 2P 256x32, 1 x 1P 256x32            1
+Total      about 76,000          16
+========== ===================== ======================================= ==========
+
+2. Clocks, resets and modes
+===========================
+
+The core has two clocks, two resets and two modes, as listed below.
+
+=========== ========= ================================ =============================================
+Name        Kind      Value                            Notes
+=========== ========= ================================ =============================================
+``clk``     clock     8.51 ns (117.5 MHz) in func      core clock; 40 ns in shift
+``pclk``    clock     20 ns (50 MHz) in func           APB clock, asynchronous to ``clk``; 40 ns in shift
+``rst_n``   reset     active low                       core reset
+``presetn`` reset     active low                       APB reset
+``func``    mode      ``scan_en`` = 0, ``test_mode`` = 0 functional
+``shift``   mode      ``scan_en`` = 1, ``test_mode`` = 1 scan shift at 25 MHz on both clocks
+=========== ========= ================================ =============================================
+
+Setup uncertainty is 0.25 ns on ``clk`` and 0.6 ns on ``pclk``. Hold
+uncertainty is 0.05 ns on both.
+
+2.1 Reset behaviour
+-------------------
+
+Each reset is asserted asynchronously in its own domain and released through
+a two-stage synchronizer on that domain's clock. The synchronized core reset
+also drives the slices' ``rst_n`` inputs, which the slices treat as a
+synchronous input.
+
+Each reset is also brought into the other domain through a plain two-stage
+synchronizer, so both its assertion and its release are seen there
+synchronously. The other domain uses it only as a synchronous clear of its
+end of the APB handshake. No flop of one domain is cleared asynchronously by
+the other domain's reset.
+
+The effect of each reset alone is given below.
+
+=================== ======================================================================
+Reset               Effect
+=================== ======================================================================
+``rst_n`` alone     Clears the channelizer, distribution, register file, slices and the
+                    core end of the APB handshake. The record of a loaded and active
+                    coefficient set is cleared, so the channelizer sends no frames until
+                    a set is loaded and swapped again. SRAM contents are kept but are no
+                    longer trusted. While the core reset is seen in the ``pclk`` domain,
+                    every APB transfer ends in its first access cycle with
+                    ``apb_pslverr`` high and ``apb_prdata`` zero, and has no effect.
+``presetn`` alone   Clears the APB end of the handshake. The core domain keeps running.
+                    A record of an outstanding slice read is kept through an APB reset
+                    (section 6.4).
+=================== ======================================================================
+
+A transfer in flight when a reset is asserted ends as follows.
+
+* ``presetn`` asserted: a transfer whose request has reached the core end
+  (the second stage of its synchronizer) completes there entirely, and its
+  read data is discarded. A transfer whose request has not reached it has no
+  effect. The held address and write data are not reset, so the core end
+  never sees them change while it completes a transfer.
+* ``rst_n`` asserted: a read whose acknowledge has reached the APB end
+  completes with its data. Any other transfer in flight ends with
+  ``apb_pslverr`` high. A write either completes entirely or has no effect,
+  and every register it could reach is cleared by the reset in any case.
+
+The minimum length of each reset is 100 ns. That covers four ``pclk``
+periods and eleven ``clk`` periods, so each reset is seen by both
+synchronizers and every pipeline is cleared.
+
+``test_mode`` bypasses the reset synchronizers, so every flop's reset comes
+from its port. ``test_mode`` may change only while both resets are asserted,
+because on leaving test mode the synchronizers hold scan data.
+
+3. Number formats
+=================
+
+Every value is a two's complement integer. The formats are given below. A
+complex value has its real part (I) and its imaginary part (Q) in separate
+fields.
+
+=============================== ========== ================================================
+Value                           Bits       Scale
+=============================== ========== ================================================
+Input sample, per component     16         full scale 2^15
+Filter coefficient              16         1.0 = 2^15
+Branch output, per component    16         as the input
+Transform internal              20         input x 4
+Bin, per component              16         as the input
+CORDIC internal x, y            20         input x 4
+CORDIC internal angle           20         one turn = 2^20
+Phase                           16         one turn = 2^16 (pi = -32768)
+Unwrapped phase                 16         as the phase, saturating
+Frame store word                2 x 16     {unwrapped A (bits 31:16), unwrapped B (15:0)}
+Spectrum and accumulator parts  32         saturating
+=============================== ========== ================================================
+
+The operators used below are defined here. ``>>`` is an arithmetic right
+shift (floor). ``half(v) = (v + 1) >> 1``. ``satN(v)`` clips ``v`` to the
+range of an N-bit signed integer. ``rnd(v)`` is rounding to the nearest
+integer; no exact half occurs where it is used. Every operation on a complex
+value acts on both components.
+
+4. Channelizer
+==============
+
+4.1 Input
+---------
+
+A sample arrives as ``smp_valid`` with ``smp_data[63:0]``, one word every four
+``clk`` cycles, with no back-pressure. Channel A is in bits 31:0 and channel B
+in bits 63:32, each as {I[15:0], Q[15:0]}. The first sample after the core
+reset is x[0]. Frame n holds samples x[32n] to x[32n+31].
+
+4.2 Polyphase filter bank
+-------------------------
+
+The prototype filter h[0..127] is held in the coefficient store as two sets.
+Word w of a set (w = 0 to 63) holds h[2w] in bits 15:0 and h[2w+1] in bits
+31:16. Set s occupies store addresses 64s to 64s+63.
+
+Branch output p (p = 0 to 31) of frame n, for each channel and component, is
+
+    acc = sum over k = 0..3 of h[32k + p] * x[32n - 96 + 32k + p]
+
+    y_p[n] = sat16((acc + 2^14) >> 15)
+
+Each channel's delay store is a ring of 256 words addressed by the low eight
+bits of the sample index, so the 32 samples that arrive while frame n is
+computed never overwrite a sample that frame n reads.
+
+4.3 Frame validity
+------------------
+
+A frame is valid when both hold:
+
+* n >= 3, so that every sample it reads was written since the core reset;
+* a coefficient set was made active by a swap since the core reset, and at or
+  before the start of the frame's filter computation.
+
+The distribution sends nothing for a frame that is not valid.
+
+4.4 Coefficient sets
+--------------------
+
+Software writes the inactive set over APB and then requests a swap. The swap
+is pending until the start of the next filter frame computation, when the
+active set changes. While a swap is pending, coefficient writes are rejected
+with ``apb_pslverr`` and have no effect. A swap request while the channelizer
+is idle (no filter frame in progress and none due) takes effect at once.
+
+4.5 32-point transform
+----------------------
+
+Each channel's 32 branch outputs of a frame are transformed by the radix-2^2
+decimation-in-frequency algorithm below. The input is v[p] = 4 y_p. Every
+butterfly halves its result, so the output is the transform divided by 32.
+
+The twiddle operation is tw(z, m, N) with c = rnd(32768 cos(2 pi m / N)) and
+s = -rnd(32768 sin(2 pi m / N)):
+
+    re = (z.re c - z.im s + 16384) >> 15
+    im = (z.re s + z.im c + 16384) >> 15
+
+The -j operation is (-j)(r + j i) = i - j r, which is exact.
+
+One radix-2^2 step of length N takes g[0..N-1] and, for each n3 = 0 to N/4-1,
+with a = g[n3], b = g[n3 + N/2], c = g[n3 + N/4], d = g[n3 + 3N/4]:
+
+    p0 = half(a + b)    q0 = half(a - b)
+    p1 = half(c + d)    q1 = half(c - d)
+    H00 = half(p0 + p1)           H01 = half(p0 - p1)
+    H10 = half(q0 + (-j) q1)      H11 = half(q0 - (-j) q1)
+    G_k1k2[n3] = tw(H_k1k2, n3 (k1 + 2 k2), N)
+
+Each sequence G_k1k2 of length N/4 is then transformed by the next step, and
+its output k' gives output k1 + 2 k2 + 4 k' of this step. The 32-point
+transform is a step of length 32, then steps of length 8 on its four
+sequences, then a 2-point butterfly (half(a + b), half(a - b)) on each pair.
+
+The bin value is X[b] = sat16((V[b mod 32] + 2) >> 2) for bins b = -16 to
++15, where V is the transform output.
+
+4.6 Tone map
+------------
+
+Tones 0 to 27 occupy bins -14 to +13 (tone t is bin t - 14). Bins -16, -15,
++14 and +15 are dropped. Tone t goes to slice t / 7 as local tone t mod 7.
+Local tone 0 of slice s is also sent to slice s - 1 as its next tone. The
+next-tone inputs of slice 3 are tied to zero. Each beat carries channel A of
+the bin in bits 31:0 and channel B in bits 63:32, each {I[15:0], Q[15:0]}.
+
+5. Slice
+========
+
+5.1 Frames and fills
+--------------------
+
+For each valid channelizer frame the slice receives a one-cycle ``bin_frame``
+strobe and then up to eight beats, local tones 0 to 6 on ``bin_*`` and the
+next tone on ``nxt_*``, in any order, before the next strobe. A frame closes
+at its eighth beat or at the next strobe. A frame that closes without a
+next-tone beat stores a zero word for local tone 7.
+
+A fill is 64 consecutive frames written into one frame store. A fill starts
+only at a frame strobe while ``ctl_run`` is high, and then takes every frame
+until it holds 64. When a fill completes, the two frame stores change roles.
+A store is transformed only when a whole fill has been written into it since
+the slice left reset or was last cleared.
+
+5.2 Phase
+---------
+
+The phase of each complex value (I, Q) is computed by a vectoring CORDIC of
+``CORDIC_ITERATIONS`` stages (12 to 18, default 16):
+
+    x = 4 I, y = 4 Q, z = 0
+    if x < 0: x = -x, y = -y, z = 2^19
+    for i = 0 .. CORDIC_ITERATIONS - 1:
+        if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+        else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+    phase = ((z + 8) >> 4) mod 2^16
+
+All right-hand sides use the values before the iteration, and z is taken
+modulo 2^20. A[i] = rnd(2^20 atan(2^-i) / (2 pi)). Its first 18 values are
+listed below.
+
+=====  =======  =====  =====  =====  =====  =====  =====  =====
+i      0        1      2      3      4      5      6      7      8
+A[i]   131072   77376  40884  20753  10417  5213   2607   1304   652
+i      9        10     11     12     13     14     15     16     17
+A[i]   326      163    81     41     20     10     5      3      1
+=====  =======  =====  =====  =====  =====  =====  =====  =====
+
+5.3 Unwrap
+----------
+
+The unwrap unit holds a previous phase and an unwrapped phase for each of 16
+states (8 tones by 2 channels). In frame f (0 to 63) of a fill:
+
+    f = 0:  u = 0
+    f > 0:  d = (phase - prev) taken as a signed 16-bit value
+            u = sat16(u + d)
+    prev = phase
+
+Local tone 7 in a frame without a next-tone beat stores zero and leaves its
+states unchanged.
+
+5.4 Frame store and 64-point transform
+--------------------------------------
+
+The frame store word for local tone t in frame f is written at address
+64 t + f, as z[f] = u_A + j u_B. When the fill is complete, each tone's 64
+words are transformed in place by a radix-2 decimation-in-frequency FFT with
+one butterfly unit. For stage s = 0 to 5, with span h = 32 >> s, each pair
+at offsets j and j + h of a block of 2h words gives:
+
+    top    = half(a + c)
+    bottom = sat16(((a - c) W) >> 16 rounded)
+
+where W = (c_m, s_m) for m = j 2^s as in section 4.5 with N = 64, and the
+product is computed as
+
+    re = (d.re c_m - d.im s_m + 32768) >> 16
+    im = (d.re s_m + d.im c_m + 32768) >> 16
+
+with d = a - c. Z[k] then stands at address 64 t + bitrev6(k). The output is
+the transform divided by 64.
+
+5.5 Post-processing
+-------------------
+
+For offset bins k = 1 to 32, in that order, and m = (64 - k) mod 64, each
+tone t = 0 to 7 gives twice its channel spectra:
+
+    A2 = (Z[k].re + Z[m].re) + j (Z[k].im - Z[m].im)
+    B2 = (Z[k].im + Z[m].im) + j (Z[m].re - Z[k].re)
+
+For local tones t = 0 to 6 it forms the cross-spectrum and the differential
+cross-spectrum:
+
+    C_t = A2_t conj(B2_t)
+    D_t = (A2_t - A2_{t+1}) conj(B2_t - B2_{t+1})
+
+Each part is taken unscaled and clipped to 32 bits, out = sat32(v), so
+that small phase noise keeps its resolution. A clip sets the sticky overflow
+flag as a saturated sum does (section 5.6).
+
+5.6 Accumulation
+----------------
+
+Each result is added into the accumulator store at address
+{spectrum, t[2:0], (k - 1)[4:0]}, with spectrum 0 for C and 1 for D. A word
+holds the real part in bits 31:0 and the imaginary part in bits 63:32. The
+first offset frame after the slice leaves reset or after a clear writes its
+results instead of adding them. Sums saturate per part, and a saturation
+sets the sticky overflow flag (``evt_overflow``), as does a clipped result
+(section 5.5). Only a clear or a reset lowers the flag.
+
+An offset frame is done when all 448 words have been written. The slice then
+pulses ``evt_frame``. In steady state an offset frame is done every 8,192
+cycles.
+
+5.7 Clear
+---------
+
+A ``ctl_clear`` pulse discards the fill in progress, any transform,
+post-processing results and accumulator writes in progress, lowers the
+overflow flag, and sets write-instead-of-add. Write-instead-of-add stays set
+until an offset frame from a fill that started after the clear has written
+all 448 words. Accumulator words are not erased; until that frame is done a
+readout returns the word's previous sum or its new value.
+
+5.8 Readout
+-----------
+
+A readout request (``acc_req`` with ``acc_addr``) is served between
+accumulate accesses and answered by ``acc_valid`` with ``acc_data`` at most
+16 cycles later, counted at the slice's ports. A request that meets an
+accumulate of the same word returns the value after that add.
+
+6. Distribution and control
+===========================
+
+6.1 Beats to the slices
+-----------------------
+
+The distribution sends each valid frame's tone bins to their slices in the
+order in which the transform produces them. Each slice port is driven from a
+register in the top.
+
+6.2 APB
+-------
+
+The APB slave is in the ``pclk`` domain and the register file in the ``clk``
+domain. A four-phase request and acknowledge handshake crosses between them.
+The request, address, write data and direction are held in ``pclk`` registers
+while the request is high, and the read data is held in ``clk`` registers
+while the acknowledge is high.
+
+6.3 Accumulator readout over APB
+--------------------------------
+
+A read of the real half of an accumulator word fetches the whole 64-bit word
+from its slice and holds the imaginary half. A read of the imaginary half
+that directly follows a read of the real half of the same word, with no other
+accumulator read between, returns the held half. Any other read of an
+imaginary half fetches the word again.
+
+6.4 Outstanding slice reads
+---------------------------
+
+The control unit has at most one slice read outstanding. The record of it is
+kept through an APB reset. Its reply is then discarded, and no new
+``acc_req`` is sent until it has arrived. Only a core reset clears the
+record.

@@ -1,0 +1,64 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["irq", "status*"]
+modes = ["func"]
+output_ns = [0.0, 4.7]
+load_ff = 20.0
+
+[[goal]]
+figure = "bench_channelizer_frame_cycles"
+max = 128
+
+[[goal]]
+figure = "bench_offset_frame_cycles"
+max = 8192

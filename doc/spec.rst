@@ -154,7 +154,7 @@ The prototype filter h[0..127] is held in the coefficient store as two sets.
 Word w of a set (w = 0 to 63) holds h[2w] in bits 15:0 and h[2w+1] in bits
 31:16. Set s occupies store addresses 64s to 64s+63.
 
-Branch output p (p = 0 to 31) of frame n, for each channel and component, is
+Branch output p (p = 0 to 31) of frame n, for each channel and component, is ::
 
     acc = sum over k = 0..3 of h[32k + p] * x[32n - 96 + 32k + p]
 
@@ -192,7 +192,7 @@ decimation-in-frequency algorithm below. The input is v[p] = 4 y_p. Every
 butterfly halves its result, so the output is the transform divided by 32.
 
 The twiddle operation is tw(z, m, N) with c = rnd(32768 cos(2 pi m / N)) and
-s = -rnd(32768 sin(2 pi m / N)):
+s = -rnd(32768 sin(2 pi m / N))::
 
     re = (z.re c - z.im s + 16384) >> 15
     im = (z.re s + z.im c + 16384) >> 15
@@ -200,7 +200,7 @@ s = -rnd(32768 sin(2 pi m / N)):
 The -j operation is (-j)(r + j i) = i - j r, which is exact.
 
 One radix-2^2 step of length N takes g[0..N-1] and, for each n3 = 0 to N/4-1,
-with a = g[n3], b = g[n3 + N/2], c = g[n3 + N/4], d = g[n3 + 3N/4]:
+with a = g[n3], b = g[n3 + N/2], c = g[n3 + N/4], d = g[n3 + 3N/4]::
 
     p0 = half(a + b)    q0 = half(a - b)
     p1 = half(c + d)    q1 = half(c - d)
@@ -247,7 +247,7 @@ the slice left reset or was last cleared.
 ---------
 
 The phase of each complex value (I, Q) is computed by a vectoring CORDIC of
-``CORDIC_ITERATIONS`` stages (12 to 18, default 16):
+``CORDIC_ITERATIONS`` stages (12 to 18, default 16)::
 
     x = 4 I, y = 4 Q, z = 0
     if x < 0: x = -x, y = -y, z = 2^19
@@ -271,7 +271,7 @@ A[i]   326      163    81     41     20     10     5      3      1
 ----------
 
 The unwrap unit holds a previous phase and an unwrapped phase for each of 16
-states (8 tones by 2 channels). In frame f (0 to 63) of a fill:
+states (8 tones by 2 channels). In frame f (0 to 63) of a fill::
 
     f = 0:  u = 0
     f > 0:  d = (phase - prev) taken as a signed 16-bit value
@@ -288,13 +288,13 @@ The frame store word for local tone t in frame f is written at address
 64 t + f, as z[f] = u_A + j u_B. When the fill is complete, each tone's 64
 words are transformed in place by a radix-2 decimation-in-frequency FFT with
 one butterfly unit. For stage s = 0 to 5, with span h = 32 >> s, each pair
-at offsets j and j + h of a block of 2h words gives:
+at offsets j and j + h of a block of 2h words gives::
 
     top    = half(a + c)
     bottom = sat16(((a - c) W) >> 16 rounded)
 
 where W = (c_m, s_m) for m = j 2^s as in section 4.5 with N = 64, and the
-product is computed as
+product is computed as ::
 
     re = (d.re c_m - d.im s_m + 32768) >> 16
     im = (d.re s_m + d.im c_m + 32768) >> 16
@@ -306,13 +306,13 @@ the transform divided by 64.
 -------------------
 
 For offset bins k = 1 to 32, in that order, and m = (64 - k) mod 64, each
-tone t = 0 to 7 gives twice its channel spectra:
+tone t = 0 to 7 gives twice its channel spectra::
 
     A2 = (Z[k].re + Z[m].re) + j (Z[k].im - Z[m].im)
     B2 = (Z[k].im + Z[m].im) + j (Z[m].re - Z[k].re)
 
 For local tones t = 0 to 6 it forms the cross-spectrum and the differential
-cross-spectrum:
+cross-spectrum::
 
     C_t = A2_t conj(B2_t)
     D_t = (A2_t - A2_{t+1}) conj(B2_t - B2_{t+1})
@@ -389,3 +389,150 @@ The control unit has at most one slice read outstanding. The record of it is
 kept through an APB reset. Its reply is then discarded, and no new
 ``acc_req`` is sent until it has arrived. Only a core reset clears the
 record.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice is a portrait rectangle with every port on its east edge. Its
+outline follows from the macro area and the placed standard-cell area at 56%
+utilization and an aspect ratio of 1.6:1::
+
+    area = (macro area + placed cell area) / 0.56
+    width = sqrt(area / 1.6), height = 1.6 width
+
+The three SRAMs cover 309,541 um2 (2 x 416.64 x 191.34 plus 784.48 x
+191.34). With the planned 15,000 cells the outline is about 845 um by
+1,350 um. Section 11 records the outline derived from the synthesized
+netlist.
+
+The macros are placed as listed below. Each SRAM has its pins on one long
+edge, so each is turned to face the logic that uses it.
+
+=========== ============== =========== ================================================
+Instance    Macro          Orientation Place
+=========== ============== =========== ================================================
+u_acc       1P 512x64      R0          across the north end, pins facing south
+u_frame1    1P 512x32      R0          west edge above the middle, pins facing south
+u_frame0    1P 512x32      MX          west edge below the middle, pins facing north
+=========== ============== =========== ================================================
+
+The two frame stores face a shared channel between them, into which the FFT
+engine and the fill path are placed. The input registers, the CORDIC and the
+unwrap unit sit at the south end near the bin ports, and the accumulate logic
+under the accumulator store. The clock pin is at the south end of the east
+edge.
+
+7.2 Top
+-------
+
+The top is square. The slices sit at its corners and a spine runs north to
+south between the two slice columns. The two slices of a column are
+separated by a plain channel of 40 um at mid-height. The core is therefore
+2 x 1,350 + 40 = 2,740 um tall and, being square, leaves a spine of about
+2,740 - 2 x 845 = 1,050 um.
+
+The slice instances are placed as listed below.
+
+=========== =========== =========== ====================
+Instance    Corner      Orientation Port edge faces
+=========== =========== =========== ====================
+u_slice0    north-west  R0          east, the spine
+u_slice1    north-east  MY          west, the spine
+u_slice2    south-west  MX          east, the spine
+u_slice3    south-east  R180        west, the spine
+=========== =========== =========== ====================
+
+With these orientations every accumulator store lies on the die's north or
+south edge, and every slice clock pin lies beside the die centre. The top's
+four SRAMs and the filter bank sit in the middle of the spine. The
+distribution logic spreads north and south towards the slice ports, and the
+control unit sits near the east channel, so that no region of the spine is
+over 56% utilized. The sample stream enters on the west edge and runs in the
+west channel to the spine. APB, status, interrupt and scan enter on the east
+edge.
+
+8. Clocks in the layout
+=======================
+
+The ``clk`` pin is on the west edge at the channel. Its trunk runs through
+the west channel to a root buffer at the die centre, and from there to each
+slice's clock pin and to the top's own tree. From the pin to each slice's
+clock pin the trunk is routed at twice the minimum width and twice the
+minimum spacing on every layer that it uses, because it carries the largest
+continuous clock current for fifteen years at 125 C. The four slice clock
+pins are placed symmetrically about the die centre, so the four branches are
+equal. The ``pclk`` tree serves only the APB-side registers near the east
+edge. SRAM clock pins are balanced against the flops that capture their
+outputs.
+
+9. Power grid, IR drop and electromigration
+===========================================
+
+9.1 Grid
+--------
+
+The slice has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The TopMetal1 straps are the slice's supply pins. An SRAM's supply
+pins lie only in a band of about 39 um along its pin edge (47 um on the
+two-port macros), so Metal5 straps of each rail cross that band. Signals are
+routed on Metal1 to Metal5, and the Metal5 straps leave tracks for signals
+over the macros.
+
+The top has a core ring on TopMetal2 with six taps per rail, three on the
+north edge and three on the south. The taps are the top's only supply pins.
+TopMetal1 straps run north to south in the spine, and TopMetal2 straps run
+east to west over the whole core and connect to every slice's TopMetal1
+pins. The two channels have short TopMetal1 straps under the TopMetal2
+straps, so that the Metal1 rails of the channel cells are fed locally. Lines
+on TopMetal2 wider than 5 um that run side by side for over 50 um are kept
+5 um apart, in straps and in the ring.
+
+9.2 IR drop
+-----------
+
+Static IR drop is judged on each rail at 1.25 times the peak-workload power,
+and the two levels' drops add. The sign-off run computes drop at the
+workload's own power, so its limits are the budget divided by 1.25. The
+budget is shared out as below.
+
+=========== ========================= ================= ========================
+Level       Path                      At 1.25 x peak    Sign-off limit at 1.0 x
+=========== ========================= ================= ========================
+pna_core    tap to slice pin or cell  1.25%             1.0%
+pna_slice   pin to cell               0.75%             0.6%
+Total                                 2.0%              1.6%
+=========== ========================= ================= ========================
+
+The peak workload is all 28 tones running while APB reads accumulators. The
+power corner is the typical one.
+
+9.3 Electromigration
+--------------------
+
+Every supply wire and via must stay within the technology LEF's DC current
+limits derated to 60%, at 1.25 times the peak current that the sign-off power
+analysis gives. The derated limits are listed below.
+
+=================== ============== ================
+Layer               LEF limit      60% limit
+=================== ============== ================
+Metal1              1.0 mA/um      0.6 mA/um
+Metal2 to Metal5    2.0 mA/um      1.2 mA/um
+TopMetal1           15 mA/um       9.0 mA/um
+TopMetal2           16 mA/um       9.6 mA/um
+Via1 to Via4        0.4 mA/cut     0.24 mA/cut
+TopVia1             1.4 mA/cut     0.84 mA/cut
+TopVia2             10 mA/cut      6.0 mA/cut
+=================== ============== ================
+
+10. Test
+========
+
+Both levels have full scan and clock gating. Clock gates use
+sg13g2_slgcp_1 with the scan enable on its test input. Each slice has four
+chains. In the top, chains 0 to 15 each join a top segment on ``clk`` to one
+slice chain, and chain 16 holds the ``pclk`` flops. No chain changes clock
+domain or ends on a synchronizer's first stage.

@@ -1,0 +1,115 @@
+=================================
+Genesee-PNA design review record
+=================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second review of the
+plan added the cases R2-1 to R2-5. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Testbench runs are named by their plusargs.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The transform read one word a cycle while its channel A results and the filter's words were written, so 2.5 accesses per cycle reached a two-port buffer in cycles 33 to 63.
+     - The transform takes one sample every two cycles, and each buffer port serves one request per cycle by a fixed even and odd schedule.
+     - Assertions in the channelizer on both buffer ports. Run ``test=workload`` prints ``channelizer_frame_cycles``.
+   * - DR-2
+     - medium
+     - A 128-word delay ring was overwritten by the next frame's samples while frame n still read its tap 3 samples.
+     - The ring is addressed by an 8-bit sample counter over all 256 words (specification 4.2).
+     - Assertion in the filter bank. Run ``test=workload`` has a distinct tone in every bin and is compared with the model.
+   * - DR-3
+     - high
+     - An APB transfer waited through a core reset and ran when it ended. A core reset could raise ``apb_pready`` with cleared data, and an APB reset changed the held address and data under the core end.
+     - Each reset reaches the other domain through a synchronizer. A transfer during core reset ends at once with ``apb_pslverr``, and the held address and data have no reset (specification 2.1).
+     - Runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_sweep``.
+   * - DR-4
+     - high
+     - The first offset frame after reset read unwritten delay, transform and coefficient words, which made every accumulator word unknown.
+     - A frame is valid only after 128 samples and with an active coefficient set, and a slice fills only from a strobe (specification 4.3 and 5.1).
+     - Run ``test=workload`` from random SRAM contents, and the four-state reset simulation.
+   * - DR-5
+     - medium
+     - A core reset alone returned the set select to 0, and the filter read the unwritten set 0.
+     - A core reset clears the record of an active set, and nothing is sent until a reload and swap.
+     - Run ``test=coef``.
+   * - DR-6
+     - medium
+     - Leaving test mode with the core running handed the reset to synchronizers holding scan data.
+     - ``test_mode`` changes only while both resets are asserted (specification 2.1).
+     - The scan shift simulation, which ends with that sequence.
+   * - DR-7
+     - medium
+     - A channel cell was fed along 845 um of Metal1 rail and dropped 1.5% against the top's 1.0%.
+     - Short TopMetal1 straps in both channels feed the channel rails locally (specification 9.1).
+     - The top's IR check, with the drop at the channel cells reported.
+   * - DR-8
+     - medium
+     - Post-processing issued 14 accumulates per bin into a single-port store that serves one every two cycles, with no queue.
+     - Post-processing issues a result only when the accumulator has a free slot.
+     - Assertion in the accumulator. Run ``test=workload`` prints ``offset_frame_cycles``.
+   * - DR-9
+     - medium
+     - The top's SRAMs and all its logic in the middle third of the spine reached 72% utilization.
+     - Distribution spreads north and south, and control sits by the east channel.
+     - The top's global route with no overflow, and the floorplan check's regional utilization.
+   * - DR-10
+     - medium
+     - The locked cell counts are twice the plan.
+     - Not changed. The count is a ceiling on synthesis alone, and the size is set by ``CORDIC_ITERATIONS`` and the outline.
+     - The first synthesis, recorded in the runs table.
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - An asynchronous clear from the other domain's reset changed the coefficient write enable inside the SRAM's setup window.
+     - Each reset enters the other domain through a plain synchronizer and acts there only as a synchronous clear of the handshake.
+     - Run ``test=reset_sweep``.
+   * - R2-2
+     - medium
+     - A 64-bit word read as two 32-bit halves could mix two offset frames.
+     - A read of the real half fetches the whole word and holds the imaginary half (specification 6.3).
+     - Run ``test=workload``.
+   * - R2-3
+     - medium
+     - Coefficient writes after a swap request reached the set about to become active.
+     - Writes are rejected with ``apb_pslverr`` while the swap is pending (specification 4.4).
+     - Run ``test=coef``.
+   * - R2-4
+     - medium
+     - A clear during post-processing left old sums in part of the accumulator store.
+     - A clear discards all work in progress and keeps write-instead-of-add until a whole new frame is written (specification 5.7).
+     - Run ``test=clear``.
+   * - R2-5
+     - medium
+     - After an APB reset a new accumulator read could take the previous read's reply.
+     - The record of an outstanding slice read is kept through an APB reset (specification 6.4).
+     - Run ``test=apb_reset_read``.

@@ -9,6 +9,7 @@ of channels is an axis of length 2 holding (A, B) ahead of it. Every function
 accepts extra leading axes and works on each entry alone.
 """
 
+import dataclasses
 import math
 import sys
 import time
@@ -34,9 +35,9 @@ CORDIC_RANGE      = range(12, 19)
 ACC_BASE_ADDRESS  = 0x8000
 ACC_SLICE_STRIDE  = 0x1000
 
-MASK16 = (1 << 16) - 1
-MASK32 = (1 << 32) - 1
-MASK64 = (1 << 64) - 1
+MASK16            = (1 << 16) - 1
+MASK32            = (1 << 32) - 1
+MASK64            = (1 << 64) - 1
 
 
 # ----------------------------------------------------------------------------
@@ -344,7 +345,7 @@ def natural_order(stored):
 # Post-processing
 # ----------------------------------------------------------------------------
 def postprocess(spectra):
-    """Results (..., 2, 7, 32, 2) as [C or D, tone, k-1] and clip flags (..., 2, 7, 32) from Z (..., 8, 64, 2)."""
+    """C and D (..., 2, 7, 32, 2) by [spectrum, tone, k-1] and clip flags, from Z (..., 8, 64, 2)."""
     spectra = np.asarray(spectra, dtype=np.int64)
     k = np.arange(1, OFFSET_BINS + 1)
     m = (64 - k) % 64
@@ -426,6 +427,101 @@ class AccumulatorReadout:
             value = int(stores[slice_index][word][1])
         self.held = None
         return value & MASK32
+
+
+# ----------------------------------------------------------------------------
+# Whole data path
+# ----------------------------------------------------------------------------
+def sample_array(samples):
+    """Samples (N, 2, 2) from 64-bit words, (A, B) complex pairs or such an array."""
+    if isinstance(samples, np.ndarray) and samples.ndim == 3:
+        return samples.astype(np.int64)
+    first = samples[0]
+    if isinstance(first, (int, np.integer)):
+        return unpack_channels(list(samples))
+    pairs = np.asarray(samples)
+    if np.iscomplexobj(pairs):
+        return np.stack([pairs.real, pairs.imag], axis=-1).astype(np.int64)
+    return pairs.astype(np.int64)
+
+
+@dataclasses.dataclass
+class PipelineRun:
+    """Every stage of a run, indexed [frame] or [fill, slice] as listed per field."""
+
+    frames: np.ndarray        # (frames,) channelizer frame index n
+    branches: np.ndarray      # (frames, channel, 32, 2) filter bank outputs y
+    transform: np.ndarray     # (frames, channel, 32, 2) transform output V
+    bins: np.ndarray          # (frames, channel, 32, 2) bins X, index b mod 32
+    tones: np.ndarray         # (frames, 28, channel, 2)
+    beats: np.ndarray         # (frames, slice, 8, channel, 2), zero where absent
+    present: np.ndarray       # (slice, 8) beat sent for this local tone
+    phases: np.ndarray        # (fill, slice, 64, 8, channel), zero where absent
+    unwrapped: np.ndarray     # (fill, slice, 64, 8, channel)
+    stores: np.ndarray        # (fill, slice, 512, 2) frame store before the transform
+    transformed: np.ndarray   # (fill, slice, 512, 2) frame store after the transform
+    spectra: np.ndarray       # (fill, slice, 8, 64, 2) Z[k] in natural order
+    results: np.ndarray       # (fill, slice, 2, 7, 32, 2) C and D by [tone, k-1]
+    clips: np.ndarray         # (fill, slice, 2, 7, 32)
+    accumulators: np.ndarray  # (fill, slice, 512, 2) store after the offset frame
+    overflow: np.ndarray      # (fill, slice) sticky overflow after the offset frame
+
+    def accumulator_words(self, fill, slice_index):
+        """64-bit words of one slice after fill K (1..F), with unused words zero."""
+        return pack_accumulator(self.accumulators[fill - 1, slice_index])
+
+
+def run_pipeline(samples, taps, iterations=16, first_frame=FIRST_VALID_FRAME, fills=1):
+    """Run fills 1..F from sample x[0] with the active taps h[0..127]; returns a PipelineRun."""
+    if first_frame < FIRST_VALID_FRAME:
+        raise ValueError("frames 0 to 2 read samples from before reset")
+    x = sample_array(samples)
+    frames = first_frame + np.arange(FRAMES_PER_FILL * fills)
+    needed = BRANCHES * (frames[-1] + 1)
+    if x.shape[0] < needed:
+        raise ValueError(f"{fills} fills from frame {first_frame} need {needed} samples")
+
+    # Channelizer
+    window = BRANCHES * frames[:, None] - 96 + np.arange(FILTER_LENGTH)
+    history = np.moveaxis(x[window], 1, 2)
+    branches = filter_bank(history, taps)
+    transform, bins = transform32(branches)
+    tones = tone_values(bins)
+    beats, present = slice_beats(tones)
+
+    # Phase and unwrap per fill and slice
+    per_fill = beats.reshape((fills, FRAMES_PER_FILL) + beats.shape[1:])
+    per_fill = np.moveaxis(per_fill, 2, 1)
+    phases = cordic_phase(per_fill, iterations)
+    unwrapped = np.moveaxis(unwrap(np.moveaxis(phases, 2, 0)), 0, 2)
+
+    # Absent next-tone beats store a zero word
+    absent = ~present[None, :, None, :, None]
+    phases = np.where(absent, 0, phases)
+    unwrapped = np.where(absent, 0, unwrapped)
+
+    # Frame store, transform and post-processing
+    stores = np.moveaxis(unwrapped, 2, 3).reshape(fills, SLICES, SLICE_TONES * FRAMES_PER_FILL, 2)
+    transformed = fft64(stores.reshape(fills, SLICES, SLICE_TONES, FRAMES_PER_FILL, 2))
+    spectra = natural_order(transformed)
+    results, clips = postprocess(spectra)
+
+    # Accumulation
+    store = np.zeros((SLICES, ACCUMULATOR_WORDS, 2), dtype=np.int64)
+    overflow = np.zeros(SLICES, dtype=bool)
+    accumulators = []
+    flags = []
+    for fill in range(fills):
+        store, overflow = accumulate(store, results[fill], clips[fill], fill == 0, overflow)
+        accumulators.append(store)
+        flags.append(overflow)
+
+    return PipelineRun(frames=frames, branches=branches, transform=transform, bins=bins,
+                       tones=tones, beats=beats, present=present, phases=phases,
+                       unwrapped=unwrapped, stores=stores,
+                       transformed=transformed.reshape(stores.shape), spectra=spectra,
+                       results=results, clips=clips, accumulators=np.stack(accumulators),
+                       overflow=np.stack(flags))
 
 
 # ----------------------------------------------------------------------------
@@ -543,8 +639,81 @@ def _self_check(seed=1):
     return all(results)
 
 
+def _example_taps():
+    position = (np.arange(FILTER_LENGTH) - (FILTER_LENGTH - 1) / 2) / BRANCHES
+    window = np.hanning(FILTER_LENGTH + 2)[1:-1]
+    prototype = (window * np.sinc(position)).reshape(TAPS_PER_BRANCH, BRANCHES)
+
+    # Equal branch sums keep a tone on a bin centre out of every other bin
+    prototype /= prototype.sum(axis=0)
+    return np.round(0.9 * 32767 * prototype / prototype.max()).astype(np.int64).reshape(-1)
+
+
+def _comb_workload(count, seed=1, amplitude=1000, noise=2e-3):
+    """Return samples (count, 2, 2) of the 28-tone comb and the phase of each tone."""
+    rng = np.random.default_rng(seed)
+    index = np.arange(count)
+    common = np.cumsum(rng.normal(0, noise, (TONES, count)), axis=1)
+    own = np.cumsum(rng.normal(0, noise / 4, (2, TONES, count)), axis=2)
+    start = rng.uniform(-math.pi, math.pi, (2, TONES, 1))
+    ramp = 2 * math.pi * np.outer(np.arange(TONES) - 14, index) / BRANCHES
+    phase = start + ramp + common + own
+    signal = (amplitude * np.exp(1j * phase)).sum(axis=1)
+    samples = np.stack([np.round(signal.real), np.round(signal.imag)], axis=-1)
+    return sat(np.moveaxis(samples, 0, 1).astype(np.int64), 16), start + common[None] + own
+
+
+def _pipeline_check(fills=5):
+    results = []
+    taps = _example_taps()
+    count = BRANCHES * (FIRST_VALID_FRAME + FRAMES_PER_FILL * fills)
+    samples, truth = _comb_workload(count)
+
+    started = time.time()
+    run = run_pipeline(samples, taps, fills=fills)
+    elapsed = time.time() - started
+    results.append(_check(f"pipeline {fills} fills", elapsed < 60, f"{count} samples in {elapsed:.2f} s"))
+
+    # Tone phases of a clean comb
+    # Bins of about 900 are rounded to within 1.5 LSB, which allows up to 17
+    # LSB of phase, so the limit is 25 LSB.
+    clean, start = _comb_workload(count, noise=0)
+    clean_run = run_pipeline(clean, taps, fills=1)
+    expected = start[..., :1] * 65536 / (2 * math.pi)
+    measured = np.transpose(cordic_phase(clean_run.tones), (2, 1, 0))
+    error = np.abs((measured - expected + 32768) % 65536 - 32768).max()
+    results.append(_check("tone phases", error < 25, f"max error {error:.1f} LSB, limit 25"))
+
+    # Same run from packed words
+    words = [int(w) for w in pack_channels(samples)]
+    again = run_pipeline(words, taps, fills=2)
+    results.append(_check("samples as words", np.array_equal(again.accumulators, run.accumulators[:2]),
+                          "accumulators equal"))
+
+    # Last slice has no next tone
+    last = run.results[:, SLICES - 1]
+    results.append(_check("slice 3 D_6 equals C_6", np.array_equal(last[:, 1, 6], last[:, 0, 6]),
+                          f"{fills} fills"))
+
+    # Identical channels give real cross-spectra
+    twins = samples.copy()
+    twins[:, 1] = twins[:, 0]
+    twin = run_pipeline(twins, taps, fills=1)
+    cross = _to_complex(twin.results[..., 0, :, :, :])
+    ratio = np.abs(cross.imag).sum() / np.abs(cross).sum()
+    results.append(_check("identical channels", ratio < 0.01 and (cross.real >= 0).all(),
+                          f"sum |imag| / sum |C| {ratio:.4f}"))
+
+    # Later fills add
+    total = run.results[:2].sum(axis=0)
+    added = np.array_equal(run.accumulators[1][:, result_addresses()], total)
+    results.append(_check("fills add", added and not run.overflow.any(), "fill 2 = fill 1 + result 2"))
+    return all(results)
+
+
 if __name__ == "__main__":
     started = time.time()
     passed = _self_check()
+    passed = _pipeline_check() and passed
     print(f"{'all checks passed' if passed else 'some checks FAILED'} in {time.time() - started:.1f} s")
     sys.exit(0 if passed else 1)

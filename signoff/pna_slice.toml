@@ -1,0 +1,48 @@
+include = "signoff/pna_slice.limits.toml"
+design = "designs/pna_slice.json"
+
+[files]
+synth = "build/pna_slice/synth.v"
+def   = "build/pna_slice/final.def"
+gds   = "build/pna_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pna_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pna_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every slice port is registered on both sides, so each side gets about half
+# of the period after the top register's clock-to-output and the wire.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and the chains stitched in the layout flow"

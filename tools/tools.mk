@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands, options and thread counts
+# ----------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# -- Synthesis -----------------------------------------------------------------
+
+SYNTH_THREADS := 6
+SYNTH         := SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# -- Layout --------------------------------------------------------------------
+
+# --no-guess fails a stage on any constraint that matches nothing, and on the
+# end checks that the hook names for that stage.
+PNR_THREADS := 6
+PNR         := laypnr -threads $(PNR_THREADS) --no-guess -exit
+PNR_HOOK    := tools/hooks/placement_checks.tcl
+
+# -- Equivalence ---------------------------------------------------------------
+
+EQUIV_THREADS := 6
+EQUIV         := eqcheck --threads $(EQUIV_THREADS)
+
+# -- Simulation ----------------------------------------------------------------
+
+SIM := poppy

@@ -134,6 +134,13 @@ Two beats to one slice in a cycle       only ``bin_valid`` with ``nxt_valid``; b
 5. APB timing
 =============
 
-Every transfer has at least one wait state. A transfer that reaches the core
-takes about four ``pclk`` and four ``clk`` cycles, and an accumulator read
-adds the slice's readout wait (specification 5.8).
+Every transfer that reaches the core has at least one wait state. A register
+read takes four wait states and a register write five. An accumulator read
+takes 8 to 12, and at most 14 when the slice answers after its full readout
+wait (specification 5.8). A transfer while the core reset is seen in the
+``pclk`` domain ends in its first access cycle, with no wait state.
+
+Writes to read-only registers and to the accumulator window are ignored
+without an error. Reads of the coefficient window return zero without an
+error. After an APB reset abandons an accumulator read, the next one can
+wait up to 16 more ``clk`` cycles for the old reply (specification 6.4).

@@ -23,6 +23,10 @@ array set boxes {
   pna_slice {}
   pna_core  {pna_slice}
 }
+array set resets {
+  pna_slice {rst_n}
+  pna_core  {rst_n presetn}
+}
 
 # -- Libraries -----------------------------------------------------------------
 
@@ -30,6 +34,12 @@ array set boxes {
 read_liberty $cell_dir/lib/sg13g2_stdcell_$corner.lib
 foreach macro $macros($top) {
   read_liberty $sram_dir/lib/${macro}_$corner.lib
+}
+
+# The slice's own timing view, once its layout has written one.
+foreach box $boxes($top) {
+  set view build/$box/views/${box}_slow.lib
+  if {[file exists $view]} { read_liberty $view }
 }
 
 read_lef $cell_dir/lef/sg13g2_tech.lef
@@ -42,6 +52,7 @@ foreach macro $macros($top) {
 # layout's own swap after the floorplan.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -68,6 +79,7 @@ read_rtl -top $top {*}$sources
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs $resets($top)
 
 # -- Constraints ---------------------------------------------------------------
 
@@ -75,7 +87,7 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # An always-open clock gate would be swept as a wire without this. Every gate
 # is the instance u_gate of a pna_clock_gate wrapper.
-set gates [get_cells -hierarchical *u_gate]
+set gates [get_cells -quiet -hierarchical *u_gate]
 if {[llength $gates]} {
   set_dont_touch $gates
 }

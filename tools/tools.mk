@@ -8,8 +8,13 @@ export PDK_ROOT FLOW_HOME
 
 # -- Synthesis -----------------------------------------------------------------
 
+# --no-guess stops synthesis on an SDC object that matches nothing. The top
+# lets the slice's pin times be guessed until the slice's layout writes its
+# timing view.
 SYNTH_THREADS := 6
-SYNTH         := SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH         := SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --no-guess
+SYNTH_SLICE   := $(SYNTH) tools/synth.tcl
+SYNTH_CORE    := $(SYNTH) --allow GUESS-236 tools/synth.tcl
 
 # -- Layout --------------------------------------------------------------------
 

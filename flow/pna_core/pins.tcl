@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# pins.tcl : pna_core port groups at the two channels
+# ----------------------------------------------------------------------------
+
+# Every top wire reaches the spine through a channel, so each edge's ports
+# sit at its channel and may spread pin_reach beyond it into the margin,
+# where they turn to the channel mouth. The clocks take the middle.
+
+proc edge_group {edge patterns low high} {
+  global grouped
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $low $high]
+  lappend grouped {*}$names
+}
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} { lappend slices $inst }
+}
+set core     [$block getCoreArea]
+set middle   [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set lower    {}
+set upper    {}
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMin] < [$core yMin] + 1} {
+    lappend lower [expr {double([$box yMax]) / $dbu}]
+  } else {
+    lappend upper [expr {double([$box yMin]) / $dbu}]
+  }
+}
+set channel_low  [expr {[tcl::mathfunc::max {*}$lower] - $pin_reach}]
+set channel_high [expr {[tcl::mathfunc::min {*}$upper] + $pin_reach}]
+
+# -- West edge -----------------------------------------------------------------
+
+edge_group left  {clk}                                 [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+edge_group left  {rst_n}                               [expr {$middle + 1.0}] [expr {$middle + 4.0}]
+
+# Channel A of the sample stream below the clock pin, channel B above it.
+set channel_a {smp_valid}
+set channel_b {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend channel_a "smp_data\[$bit\]"
+  lappend channel_b "smp_data\[[expr {$bit + 32}]\]"
+}
+edge_group left  $channel_a                            $channel_low           [expr {$middle - 1.0}]
+edge_group left  $channel_b                            [expr {$middle + 4.0}] $channel_high
+
+# -- East edge -----------------------------------------------------------------
+
+edge_group right {pclk presetn}                        [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+edge_group right {apb_*}                               [expr {$middle + 2.0}] $channel_high
+edge_group right {irq status[*] test_mode scan_*}      $channel_low           [expr {$middle - 2.0}]

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : pna_core layout settings by stage
+# ----------------------------------------------------------------------------
+
+# -- Constraints ---------------------------------------------------------------
+
+set flow_sdc        flow/pna_core/flow.sdc
+set signoff_sdc     constraints/pna_core_func.sdc
+
+# -- Slice views ---------------------------------------------------------------
+
+# The hardened slice's abstract and slow timing view. SLICE_VIEWS names
+# another folder holding pna_slice.lef and pna_slice_slow.lib.
+set slice_views     build/pna_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
+set slice_lef       $slice_views/pna_slice.lef
+set slice_lib       $slice_views/pna_slice_slow.lib
+
+# -- Floorplan -----------------------------------------------------------------
+
+set macro_masters   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set slice_master    pna_slice
+set site_name       CoreSite
+
+# Ten rows between the two slices of a column, the most under 40 um.
+set channel_rows    10
+
+# Ring, tap stubs and 10 um to the die edge.
+set core_margin     60.0
+
+# -- Macros --------------------------------------------------------------------
+
+set macro_keepout   5.0
+set sram_band       90.0
+set sram_gap        30.0
+
+# -- Pins ----------------------------------------------------------------------
+
+set pin_layer       {Metal3 Metal5}
+set pin_reach       25.0
+
+# -- Power grid ----------------------------------------------------------------
+
+set supply_volts    1.2
+set rail_width      0.44
+set ring_width      20.0
+set ring_spacing    5.0
+set ring_offset     5.0
+set tap_width       20.0
+set tap_spacing     10.0
+set spine_strap     12.0
+set spine_pitch     70.0
+set cross_strap     10.0
+set cross_pitch     80.0
+set tm2_spacing     5.0
+set macro_strap     Metal5
+set band_strap      8.0
+set array_strap     6.0
+
+# -- Clock trunk ---------------------------------------------------------------
+
+set trunk_buffer    sg13g2_buf_16
+set trunk_stages    3
+
+# -- Scan ----------------------------------------------------------------------
+
+set core_chains     16
+set apb_chain       16
+set scan_exclude    {}
+
+# -- Placement -----------------------------------------------------------------
+
+set signal_layers   Metal2-TopMetal1
+set place_density   0.50
+set spine_limit     0.56

@@ -1,8 +1,9 @@
 // ----------------------------------------------------------------------------
-// pna_slice_cmul.v : pipelined complex multiplier, one part per cycle
+// pna_slice_cmul.v : two-stage sum of two 18x18 products
 // ----------------------------------------------------------------------------
 module pna_slice_cmul (
   input  wire               clk,
+  input  wire               scan_en,
   input  wire               first_enable,
   input  wire               second_enable,
   input  wire               round,
@@ -35,16 +36,23 @@ module pna_slice_cmul (
   reg  signed [24:0] second_low_product;
   reg                round_first;
 
-  always @(posedge clk) begin
-    if (first_enable) begin
-      first_high_product <= x_re * first_high;
-      first_middle_product <= x_re * first_middle;
-      first_low_product <= x_re * first_low;
-      second_high_product <= x_im * second_high;
-      second_middle_product <= x_im * second_middle;
-      second_low_product <= x_im * second_low;
-      round_first <= round;
-    end
+  wire               first_clock;
+
+  pna_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (first_enable),
+    .scan_en (scan_en),
+    .gclk    (first_clock)
+  );
+
+  always @(posedge first_clock) begin
+    first_high_product <= x_re * first_high;
+    first_middle_product <= x_re * first_middle;
+    first_low_product <= x_re * first_low;
+    second_high_product <= x_im * second_high;
+    second_middle_product <= x_im * second_middle;
+    second_low_product <= x_im * second_low;
+    round_first <= round;
   end
 
   // --------------------------------------------------------------------------
@@ -58,12 +66,19 @@ module pna_slice_cmul (
   wire signed [36:0] second_low_wide = {{12{second_low_product[24]}}, second_low_product};
   wire signed [36:0] bias = round_first ? 37'sd32768 : 37'sd0;
 
-  always @(posedge clk) begin
-    if (second_enable) begin
-      product <= (first_high_wide <<< 12) + (second_high_wide <<< 12)
-               + (first_middle_wide <<< 6) + (second_middle_wide <<< 6)
-               + first_low_wide + second_low_wide + bias;
-    end
+  wire               second_clock;
+
+  pna_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (second_enable),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
+  always @(posedge second_clock) begin
+    product <= (first_high_wide <<< 12) + (second_high_wide <<< 12)
+             + (first_middle_wide <<< 6) + (second_middle_wide <<< 6)
+             + first_low_wide + second_low_wide + bias;
   end
 
 endmodule

@@ -4,6 +4,7 @@
 module pna_slice_fft (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,
 
   // Fill writes
@@ -50,6 +51,7 @@ module pna_slice_fft (
   // its store full and moves fill_select to the other store, which may still
   // be in use by the engine, so fill_ready holds off the next fill until it
   // is free. fill_open marks a fill that has written but not yet finished.
+  // A write in the cycle of fill_done still belongs to the completed fill.
 
   reg  [1:0] store_full;
   reg        fill_select;
@@ -177,13 +179,20 @@ module pna_slice_fft (
     end
   end
 
-  always @(posedge clk) begin
-    if (group_end) begin
-      pending_top_address <= {tone, top_offset};
-      pending_bottom_address <= {tone, bottom_offset};
-      write_top_address <= pending_top_address;
-      write_bottom_address <= pending_bottom_address;
-    end
+  wire        group_clock;
+
+  pna_clock_gate u_group_gate (
+    .clk     (clk),
+    .enable  (group_end),
+    .scan_en (scan_en),
+    .gclk    (group_clock)
+  );
+
+  always @(posedge group_clock) begin
+    pending_top_address <= {tone, top_offset};
+    pending_bottom_address <= {tone, bottom_offset};
+    write_top_address <= pending_top_address;
+    write_bottom_address <= pending_bottom_address;
   end
 
   // --------------------------------------------------------------------------
@@ -340,10 +349,17 @@ module pna_slice_fft (
   wire        butterfly_load = read_group & (slot == 2'd3);
   wire        sum_load = butterfly_load | post_stage[3];
 
-  always @(posedge clk) begin
-    if (first_load) begin
-      first_word <= read_word;
-    end
+  wire        first_clock;
+
+  pna_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (first_load),
+    .scan_en (scan_en),
+    .gclk    (first_clock)
+  );
+
+  always @(posedge first_clock) begin
+    first_word <= read_word;
   end
 
   wire signed [15:0] first_re = first_word[31:16];
@@ -366,19 +382,35 @@ module pna_slice_fft (
   reg  signed [16:0] previous_difference_re;
   reg  signed [16:0] previous_difference_im;
 
-  always @(posedge clk) begin
-    if (sum_load) begin
-      current_sum_re <= sum_re;
-      current_sum_im <= sum_im;
-      current_difference_re <= difference_re;
-      current_difference_im <= difference_im;
-    end
-    if (post_stage[3]) begin
-      previous_sum_re <= current_sum_re;
-      previous_sum_im <= current_sum_im;
-      previous_difference_re <= current_difference_re;
-      previous_difference_im <= current_difference_im;
-    end
+  wire        sum_clock;
+  wire        previous_clock;
+
+  pna_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_load),
+    .scan_en (scan_en),
+    .gclk    (sum_clock)
+  );
+
+  pna_clock_gate u_previous_gate (
+    .clk     (clk),
+    .enable  (post_stage[3]),
+    .scan_en (scan_en),
+    .gclk    (previous_clock)
+  );
+
+  always @(posedge sum_clock) begin
+    current_sum_re <= sum_re;
+    current_sum_im <= sum_im;
+    current_difference_re <= difference_re;
+    current_difference_im <= difference_im;
+  end
+
+  always @(posedge previous_clock) begin
+    previous_sum_re <= current_sum_re;
+    previous_sum_im <= current_sum_im;
+    previous_difference_re <= current_difference_re;
+    previous_difference_im <= current_difference_im;
   end
 
   // --------------------------------------------------------------------------
@@ -405,13 +437,20 @@ module pna_slice_fft (
   reg  signed [17:0] differential_w_re;
   reg  signed [17:0] differential_w_im;
 
-  always @(posedge clk) begin
-    if (cross_load) begin
-      differential_x_re <= previous_sum_re - current_sum_re;
-      differential_x_im <= previous_difference_im - current_difference_im;
-      differential_w_re <= previous_sum_im - current_sum_im;
-      differential_w_im <= previous_difference_re - current_difference_re;
-    end
+  wire               differential_clock;
+
+  pna_clock_gate u_differential_gate (
+    .clk     (clk),
+    .enable  (cross_load),
+    .scan_en (scan_en),
+    .gclk    (differential_clock)
+  );
+
+  always @(posedge differential_clock) begin
+    differential_x_re <= previous_sum_re - current_sum_re;
+    differential_x_im <= previous_difference_im - current_difference_im;
+    differential_w_re <= previous_sum_im - current_sum_im;
+    differential_w_im <= previous_difference_re - current_difference_re;
   end
 
   reg  signed [17:0] next_x_re;
@@ -467,18 +506,38 @@ module pna_slice_fft (
   reg  signed [17:0] first_factor;
   reg  signed [17:0] second_factor;
 
+  wire               operand_clock;
+  wire               factor_clock;
+
+  pna_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (operand_load),
+    .scan_en (scan_en),
+    .gclk    (operand_clock)
+  );
+
+  pna_clock_gate u_factor_gate (
+    .clk     (clk),
+    .enable  (operand_load | multiply_any[1]),
+    .scan_en (scan_en),
+    .gclk    (factor_clock)
+  );
+
+  always @(posedge operand_clock) begin
+    operand_x_re <= next_x_re;
+    operand_x_im <= next_x_im;
+    operand_w_re <= next_w_re;
+    operand_w_im <= next_w_im;
+  end
+
   // The real part x_re w_re + x_im (-w_im) is formed first and the
   // imaginary part x_re w_im + x_im w_re in the next cycle, so the factors
   // are loaded, then swapped.
-  always @(posedge clk) begin
+  always @(posedge factor_clock) begin
     if (operand_load) begin
-      operand_x_re <= next_x_re;
-      operand_x_im <= next_x_im;
-      operand_w_re <= next_w_re;
-      operand_w_im <= next_w_im;
       first_factor <= next_w_re;
       second_factor <= 18'sd0 - next_w_im;
-    end else if (multiply_any[1]) begin
+    end else begin
       first_factor <= operand_w_im;
       second_factor <= operand_w_re;
     end
@@ -491,6 +550,7 @@ module pna_slice_fft (
 
   pna_slice_cmul u_cmul (
     .clk           (clk),
+    .scan_en       (scan_en),
     .first_enable  (multiply_any[1] | multiply_any[2]),
     .second_enable (multiply_any[2] | multiply_any[3]),
     .round         (multiply_butterfly[1] | multiply_butterfly[2]),
@@ -519,9 +579,12 @@ module pna_slice_fft (
     if (multiply_butterfly[4]) begin
       bottom_im <= bottom_part;
     end
-    if (group_end) begin
-      top_word <= {current_sum_re[16:1], current_sum_im[16:1]};
-    end
+  end
+
+  // The top result waits a group, as its sums are replaced by the next
+  // butterfly before the write slot.
+  always @(posedge group_clock) begin
+    top_word <= {current_sum_re[16:1], current_sum_im[16:1]};
   end
 
   always @(*) begin
@@ -541,11 +604,18 @@ module pna_slice_fft (
   wire        clipped = (product[36:31] != {6{product[36]}});
   wire [31:0] result_part = clipped ? {product[36], {31{~product[36]}}} : product[31:0];
 
-  always @(posedge clk) begin
-    if (multiply_post[3]) begin
-      result_re <= result_part;
-      result_re_clipped <= clipped;
-    end
+  wire        result_clock;
+
+  pna_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (multiply_post[3]),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always @(posedge result_clock) begin
+    result_re <= result_part;
+    result_re_clipped <= clipped;
   end
 
   wire [64:0] queue_head;
@@ -556,6 +626,7 @@ module pna_slice_fft (
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .push      (multiply_post[4]),
     .push_data ({result_re_clipped | clipped, result_part, result_re}),

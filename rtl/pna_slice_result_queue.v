@@ -7,6 +7,7 @@ module pna_slice_result_queue #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
   input  wire             clear,
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
@@ -15,42 +16,67 @@ module pna_slice_result_queue #(
   output wire [WIDTH-1:0] head
 );
 
-  // The head is always entry 0, so the consumer sees flop outputs. Pushes
-  // are credited by the producer, so a push never finds the queue full.
+  // Pushes are credited by the producer, so a push never finds the queue
+  // full, and pop is taken only while not_empty is high.
 
-  reg  [WIDTH*DEPTH-1:0] entries;
-  reg  [3:0]             count;
+  localparam [2:0] LAST = DEPTH - 1;
 
-  wire [WIDTH*DEPTH-1:0] shifted = {{WIDTH{1'b0}}, entries[WIDTH*DEPTH-1:WIDTH]};
-  wire [3:0]             push_position = pop ? count - 4'd1 : count;
+  reg  [2:0] write_pointer;
+  reg  [2:0] read_pointer;
+  reg  [3:0] count;
 
-  // Occupancy
+  // Pointers and occupancy
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       count <= 4'd0;
     end else if (clear) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       count <= 4'd0;
-    end else if (push && !pop) begin
-      count <= count + 4'd1;
-    end else if (pop && !push) begin
-      count <= count - 4'd1;
-    end
-  end
-
-  // Entries
-  integer position;
-
-  always @(posedge clk) begin
-    for (position = 0; position < DEPTH; position = position + 1) begin
-      if (push && push_position == position[3:0]) begin
-        entries[position*WIDTH +: WIDTH] <= push_data;
-      end else if (pop) begin
-        entries[position*WIDTH +: WIDTH] <= shifted[position*WIDTH +: WIDTH];
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 4'd1;
+      end else if (pop && !push) begin
+        count <= count - 4'd1;
       end
     end
   end
 
+  // Entries, each on its own clock gate
+  wire [WIDTH*DEPTH-1:0] entries;
+
+  genvar position;
+  generate
+    for (position = 0; position < DEPTH; position = position + 1) begin : entry
+      localparam [2:0] SLOT = position;
+
+      wire             entry_clock;
+      reg  [WIDTH-1:0] data;
+
+      pna_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (push && write_pointer == SLOT),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        data <= push_data;
+      end
+
+      assign entries[position*WIDTH +: WIDTH] = data;
+    end
+  endgenerate
+
   assign not_empty = (count != 4'd0);
-  assign head = entries[WIDTH-1:0];
+  assign head = entries[read_pointer*WIDTH +: WIDTH];
 
 endmodule

@@ -301,9 +301,12 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  foreach shape [$wire getShapes] {
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  while {[$walker next $shape]} {
     set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal} {
+    if {![$shape isVia] && [$layer getRoutingLevel] > $top_signal} {
       incr high_wires
       break
     }

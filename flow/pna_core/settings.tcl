@@ -48,9 +48,10 @@ set ring_spacing    5.0
 set ring_offset     5.0
 set tap_width       20.0
 set tap_spacing     10.0
+set end_gap         2.5
 set spine_strap     12.0
 set spine_pitch     70.0
-set cross_strap     10.0
+set cross_strap     12.0
 set cross_pitch     80.0
 set tm2_spacing     5.0
 set macro_strap     Metal5
@@ -67,9 +68,11 @@ set trunk_stages    3
 set core_chains     16
 set apb_chain       16
 set scan_exclude    {}
+set sync_first      {*.stage1*}
 
 # -- Placement -----------------------------------------------------------------
 
 set signal_layers   Metal2-TopMetal1
 set place_density   0.50
 set spine_limit     0.56
+set middle_target   0.48

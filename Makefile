@@ -99,3 +99,58 @@ clean-slice:
 
 clean-core:
 	rm -rf $(BUILD)/pna_core
+
+# ============================================================================
+# Top level layout
+# ============================================================================
+
+# The top places the hardened slice by its abstract and slow timing view.
+CORE       := $(BUILD)/pna_core
+CORE_VIEWS := $(SLICE)/views/pna_slice.lef $(SLICE)/views/pna_slice_slow.lib
+CORE_ENV   := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(PNR_HOOK)
+CORE_RUN    = @mkdir -p $(CORE)/logs; echo "top stage $(notdir $(basename $(1)))"; \
+              $(CORE_ENV) $(PNR) $(1) > $(CORE)/logs/$(notdir $(basename $(1))).log 2>&1 \
+              || { tail -20 $(CORE)/logs/$(notdir $(basename $(1))).log; exit 1; }
+
+CORE_SETTINGS := flow/common.tcl flow/pna_core/settings.tcl flow/pna_core/top.tcl \
+                 flow/pna_core/flow.sdc $(CORE_SDC) $(PNR_HOOK)
+
+.PHONY: place-core timing-core utilization-core
+
+place-core: timing-core utilization-core
+
+timing-core: $(CORE)/8_place_detail.odb
+	@$(CORE_ENV) STAGE=8_place_detail $(PNR) flow/report_timing.tcl > $(CORE)/logs/report_timing.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/report_timing.log; exit 1; }
+	@grep 'func slow' $(CORE)/logs/report_timing.log
+
+utilization-core: $(CORE)/8_place_detail.odb flow/pna_core/utilization.tcl
+	@$(CORE_ENV) STAGE=8_place_detail $(PNR) flow/pna_core/utilization.tcl > $(CORE)/logs/utilization.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/utilization.log; exit 1; }
+	@cat $(CORE)/reports/utilization.txt
+
+$(CORE)/1_floorplan.odb: $(CORE)/synth.v $(CORE_VIEWS) flow/pna_core/floorplan.tcl $(CORE_SETTINGS)
+	$(call CORE_RUN,flow/pna_core/floorplan.tcl)
+	@cat $(CORE)/reports/floorplan.txt
+
+$(CORE)/2_macros.odb: $(CORE)/1_floorplan.odb flow/macros.tcl flow/pna_core/macros.tcl
+	$(call CORE_RUN,flow/macros.tcl)
+
+$(CORE)/3_pins.odb: $(CORE)/2_macros.odb flow/pins.tcl flow/pna_core/pins.tcl
+	$(call CORE_RUN,flow/pins.tcl)
+
+$(CORE)/4_scan.odb: $(CORE)/3_pins.odb flow/scan_swap.tcl
+	$(call CORE_RUN,flow/scan_swap.tcl)
+
+$(CORE)/5_grid.odb: $(CORE)/4_scan.odb flow/pna_core/power_grid.tcl
+	$(call CORE_RUN,flow/pna_core/power_grid.tcl)
+	@cat $(CORE)/reports/power_sources.txt
+
+$(CORE)/6_place_global.odb: $(CORE)/5_grid.odb flow/pna_core/place_global.tcl flow/pna_core/scan_chains.tcl
+	$(call CORE_RUN,flow/pna_core/place_global.tcl)
+
+$(CORE)/7_repair.odb: $(CORE)/6_place_global.odb flow/repair.tcl
+	$(call CORE_RUN,flow/repair.tcl)
+
+$(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/place_detail.tcl
+	$(call CORE_RUN,flow/place_detail.tcl)

@@ -26,8 +26,9 @@ PNR_HOOK    := tools/hooks/placement_checks.tcl
 
 # -- Equivalence ---------------------------------------------------------------
 
+# usage: $(EQUIV) TOP RTL_LIST NETLIST STAGES WORK_DIR
 EQUIV_THREADS := 6
-EQUIV         := eqcheck --threads $(EQUIV_THREADS)
+EQUIV         := EQUIV_THREADS=$(EQUIV_THREADS) tclsh tools/equiv.tcl
 
 # -- Simulation ----------------------------------------------------------------
 

@@ -66,8 +66,9 @@ proc save_stage {name} {
     global_connect
   }
   end_checks $name
-  write_db  $stage_dir/$name.odb
-  write_def $stage_dir/$name.def
+  write_db      $stage_dir/$name.odb
+  write_def     $stage_dir/$name.def
+  write_verilog $stage_dir/$name.v
   puts "saved stage $name"
 }
 

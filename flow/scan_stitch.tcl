@@ -11,6 +11,28 @@ proc scan_net {iterm name} {
   return $net
 }
 
+# Removes a net that nothing reads, with the tie, buffer or inverter cells
+# that drove it and whatever of their inputs is left unread in turn.
+proc remove_unread_net {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(tie(hi|lo)|buf_|inv_)} $master]} return
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_unread_net $input }
+}
+
 proc stitch_scan_chains {chain_count band_height} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -62,13 +84,7 @@ proc stitch_scan_chains {chain_count band_height} {
     # The RTL ties each scan output low until the chain is stitched.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-      foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        if {[llength [$driver getITerms]] <= 3} { odb::dbInst_destroy $driver }
-      }
-      if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-    }
+    if {$tied ne "NULL"} { remove_unread_net $tied }
     $scan_out connect $previous
 
     puts [format "scan chain %d: %d flops" $chain [llength $order]]

@@ -6,13 +6,13 @@ include tools/tools.mk
 
 BUILD := build
 
-.PHONY: ci synth-slice synth-core place-slice timing-slice clean-slice clean-core
+.PHONY: ci synth-slice synth-core place-slice timing-slice equiv-slice clean-slice clean-core
 
 # ============================================================================
 # CI
 # ============================================================================
 
-ci: synth-slice synth-core $(BUILD)/pna_slice/6_place_global.odb
+ci: synth-slice synth-core equiv-slice
 
 # ============================================================================
 # Synthesis
@@ -89,6 +89,13 @@ $(SLICE)/7_repair.odb: $(SLICE)/6_place_global.odb flow/repair.tcl
 
 $(SLICE)/8_place_detail.odb: $(SLICE)/7_repair.odb flow/place_detail.tcl
 	$(call SLICE_RUN,place_detail)
+
+# The last netlist of the CI flow against the RTL.
+equiv-slice: $(SLICE)/6_place_global.odb
+	@echo "slice equivalence, global placement against RTL"
+	@$(EQUIV) pna_slice $(SLICE)/rtl.f $(SLICE)/6_place_global.v $(SLICE)/synth_stages $(SLICE)/equiv \
+	  > $(SLICE)/logs/equiv.log 2>&1 || { tail -5 $(SLICE)/logs/equiv.log; exit 1; }
+	@tail -1 $(SLICE)/logs/equiv.log | cut -c1-160
 
 # ============================================================================
 # Cleaning

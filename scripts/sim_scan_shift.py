@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# sim_scan_shift.py : scan shift through the top's final netlist
+# ----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+MACROS = ["1P_512x32", "1P_512x64", "1P_256x32", "2P_256x32"]
+
+
+def fail(message):
+    print(f"sim_scan_shift: FAIL, {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the final netlists")
+    parser.add_argument("--top-netlist", default="build/signoff/pna_core/layout/final.v")
+    parser.add_argument("--slice-netlist", default="build/signoff/pna_slice/layout/final.v")
+    parser.add_argument("--work", default="build/scan_shift")
+    args = parser.parse_args()
+
+    simulator = os.environ.get("SIM")
+    if not simulator:
+        fail("SIM names no simulator")
+
+    # -- Sources ---------------------------------------------------------------
+
+    netlists = [Path(args.top_netlist), Path(args.slice_netlist)]
+    models = [KIT / "sg13g2_sram" / "verilog" / f"RM_IHPSG13_{name}_c2_bm_bist.v" for name in MACROS]
+    models += [KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+               KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+               KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+               KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
+    bench = ROOT / "scripts" / "sim_scan_shift_tb.v"
+    files = [path.resolve() for path in netlists + models + [bench]]
+    missing = [str(path) for path in netlists + models if not path.is_file()]
+    if missing:
+        fail(f"cannot decide: missing {', '.join(missing)}")
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "files.f").write_text("".join(f"{path}\n" for path in files))
+
+    # -- Run -------------------------------------------------------------------
+
+    # The netlists run from unknown states with the cells' timing off.
+    command = shlex.split(simulator) + ["sim", "-f", str(work / "files.f"), "--top", "sim_scan_shift_tb",
+                                        "-nospecify", "--threads", "2"]
+    log = work / "sim.log"
+    with open(log, "w") as stream:
+        run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=work)
+    text = log.read_text(errors="replace")
+
+    # -- Result ----------------------------------------------------------------
+
+    shown = [line for line in text.splitlines()
+             if re.match(r"^(chain  clock|\s*\d+\s+(clk|pclk)\s)", line) or line.startswith(("stages shifted", "ID read"))]
+    print("\n".join(shown))
+    verdict = re.findall(r"^RESULT (PASS|FAIL)(.*)$", text, re.M)
+    print(f"read: {args.top_netlist}, {args.slice_netlist}, the kit's cell and SRAM models")
+    print(f"not checked: capture; the cells' timing (the netlists run without delays); log in {log}")
+    if run.returncode != 0 or len(verdict) != 1 or verdict[0][0] != "PASS":
+        fail(verdict[-1][1].strip(": ") if verdict else f"the simulator ended with {run.returncode} and no result, see {log}")
+    print(f"sim_scan_shift: PASS{verdict[0][1]}")
+
+
+if __name__ == "__main__":
+    main()

@@ -29,10 +29,11 @@ foreach lef [glob -nocomplain $kit/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef] 
 }
 read_lef $slice_lef
 if {[file extension $layout] eq ".odb"} {
-  read_db $layout
+  set command read_db
 } else {
-  read_def $layout
+  set command read_def
 }
+if {[catch {$command $layout} message]} { give_up "cannot read $layout" }
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -10,7 +10,6 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # -- Targets -------------------------------------------------------------------
 
 set max_utilization 0.56
-set aspect_target   1.6
 set aspect_margin   0.05
 set top_signal      5
 set sync_first      {(^|[./\\])stage1([$\[]|_reg|$)}
@@ -22,6 +21,7 @@ set targets(pna_slice,macros) {
   {u_frame0 MX west_lower}
 }
 set targets(pna_slice,chains) 4
+set targets(pna_slice,aspect) 1.6
 set targets(pna_slice,west)   {}
 
 set targets(pna_core,macros) {
@@ -31,6 +31,7 @@ set targets(pna_core,macros) {
   {u_slice3 R180 south_east}
 }
 set targets(pna_core,chains) 17
+set targets(pna_core,aspect) 1.0
 set targets(pna_core,west)   {clk rst_n smp_valid smp_data*}
 
 if {![info exists targets($design,chains)]} {
@@ -100,10 +101,11 @@ if {$design eq "pna_core"} {
 }
 
 if {[file extension $layout] eq ".odb"} {
-  read_db $layout
+  set command read_db
 } else {
-  read_def $layout
+  set command read_def
 }
+if {[catch {$command $layout} message]} { give_up "cannot read $layout" }
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -125,6 +127,8 @@ set core_height [expr {$core_y1 - $core_y0}]
 if {$core_width <= 0 || $core_height <= 0} { give_up "no core area" }
 
 # -- Outline -------------------------------------------------------------------
+
+set aspect_target $targets($design,aspect)
 
 set aspect [expr {$core_height / $core_width}]
 result "settings aspect_ratio" $aspect_ratio $aspect_target \
@@ -214,18 +218,19 @@ foreach target $targets($design,macros) {
 
 # -- Keep-outs -----------------------------------------------------------------
 
-# A macro is kept clear when it has a halo or when no row reaches within the
-# keep-out of its edges.
+# An SRAM is kept clear when it has a halo or when no row reaches within the
+# keep-out of its edges. A slice at the top needs only to have no row over it.
 result "settings macro_keepout" $macro_keepout "> 0 um" [expr {$macro_keepout > 0}]
 set crowded {}
 foreach inst $macros {
   set halo [$inst getHalo]
   if {$halo ne "NULL"} continue
+  set keepout [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $macro_keepout : 0.0}]
   lassign [box_um $inst] x0 y0 x1 y1
-  set x0 [expr {$x0 - $macro_keepout + 1e-3}]
-  set y0 [expr {$y0 - $macro_keepout + 1e-3}]
-  set x1 [expr {$x1 + $macro_keepout - 1e-3}]
-  set y1 [expr {$y1 + $macro_keepout - 1e-3}]
+  set x0 [expr {$x0 - $keepout + 1e-3}]
+  set y0 [expr {$y0 - $keepout + 1e-3}]
+  set x1 [expr {$x1 + $keepout - 1e-3}]
+  set y1 [expr {$y1 + $keepout - 1e-3}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box xMin]] < $x1 && $x0 < [um [$box xMax]] &&

@@ -21,7 +21,7 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Four-state reset run of the core RTL")
     parser.add_argument("--work", default="build/reset_xcheck", help="folder for the run")
     parser.add_argument("--samples", help="sample words, one hex word a line (default: tests/cases/samples.hex if present)")
     parser.add_argument("--rtl", help="a file that lists the RTL files (default: rtl/*.v)")

@@ -1,4 +1,6 @@
-// pna_core.v : small top netlist whose slices break one scan chain
+// ----------------------------------------------------------------------------
+// pna_core.v : small top netlist for the scan shift check
+// ----------------------------------------------------------------------------
 module pna_core (
   input clk, input rst_n, input smp_valid, input [63:0] smp_data,
   input pclk, input presetn, input apb_psel, input apb_penable, input apb_pwrite,

@@ -1,4 +1,6 @@
-// pna_slice.v : small slice netlist with scan chain 2 left open
+// ----------------------------------------------------------------------------
+// pna_slice.v : small slice netlist with scan chain 2 open
+// ----------------------------------------------------------------------------
 module pna_slice (clk, rst_n, bin_frame, bin_valid, bin_tone, bin_data, nxt_valid, nxt_data,
   ctl_run, ctl_clear, acc_req, acc_addr, scan_en, test_mode, scan_in, scan_out);
   input clk;

@@ -12,7 +12,7 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set max_utilization 0.56
 set aspect_margin   0.05
 set top_signal      5
-set sync_first      {(^|[./\\])stage1([$\[]|_reg|$)}
+set first_sync_stage      {(^|[./\\])stage1([$\[]|_reg|$)}
 
 # Each macro: name prefix, orientation, place.
 set targets(pna_slice,macros) {
@@ -85,7 +85,16 @@ foreach file [list $layout $settings] {
 }
 
 if {[catch {source $settings} message]} { give_up "settings: $message" }
-foreach name {utilization aspect_ratio macro_keepout signal_layers scan_chains} {
+# The top names its limit by region and counts its chains as the core
+# chains plus the APB chain.
+if {$design eq "pna_core"} {
+  foreach name {spine_limit core_chains} {
+    if {![info exists $name]} { give_up "settings lack $name" }
+  }
+  set utilization $spine_limit
+  set scan_chains [expr {$core_chains + 1}]
+}
+foreach name {utilization macro_keepout signal_layers scan_chains} {
   if {![info exists $name]} { give_up "settings lack $name" }
 }
 
@@ -131,8 +140,12 @@ if {$core_width <= 0 || $core_height <= 0} { give_up "no core area" }
 set aspect_target $targets($design,aspect)
 
 set aspect [expr {$core_height / $core_width}]
-result "settings aspect_ratio" $aspect_ratio $aspect_target \
-  [expr {abs($aspect_ratio - $aspect_target) < 1e-6}]
+if {[info exists aspect_ratio]} {
+  result "settings aspect_ratio" $aspect_ratio $aspect_target \
+    [expr {abs($aspect_ratio - $aspect_target) < 1e-6}]
+} elseif {$design eq "pna_slice"} {
+  give_up "settings lack aspect_ratio"
+}
 result "core aspect (height/width)" [format "%.3f (%.1f x %.1f um)" $aspect $core_width $core_height] \
   [format "%.2f to %.2f" [expr {$aspect_target - $aspect_margin}] [expr {$aspect_target + $aspect_margin}]] \
   [expr {abs($aspect - $aspect_target) <= $aspect_margin}]
@@ -495,7 +508,7 @@ for {set chain 0} {$chain < $targets($design,chains)} {incr chain} {
     result "scan chain $chain clock" [expr {[llength $domains] ? [join $domains ,] : "none"}] "one clock port" \
       [expr {[llength $domains] == 1 && [lindex $domains 0] ne ""}]
     result "scan chain $chain last stage" [expr {$last eq "" ? "none" : $last}] "no sync first stage" \
-      [expr {![regexp $sync_first $last]}]
+      [expr {![regexp $first_sync_stage $last]}]
   }
 }
 set extra 0

@@ -9,6 +9,11 @@ lassign $argv top rtl_list netlist stages work_dir
 
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner  slow_1p08V_125C
+# Resets are held for the specification's shortest reset, 11 clk periods.
+array set resets {
+  pna_slice {rst_n: 0}
+  pna_core  {rst_n: 0, presetn: 0}
+}
 array set macros {
   pna_slice {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
   pna_core  {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -55,6 +60,15 @@ close $file
 
 file copy $stages $work_dir/in/stages
 
+# An x that the reference holds (an index past an array's end, say) may take
+# any value in the netlist, as synthesis was free to choose one.
+set golden_x free
+set findings [read [set file [open $work_dir/in/findings.txt]]]
+close $file
+if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
+  set golden_x dont_care
+}
+
 # -- Job -----------------------------------------------------------------------
 
 set job [open $work_dir/job.yaml w]
@@ -65,10 +79,12 @@ puts $job "verilog_design1_top: $top"
 puts $job "verilog_design2_top: $top"
 puts $job "liberty_files: \['[join $libraries {', '}]'\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk\]"
 puts $job "constants: {scan_en: 0}"
+puts $job "reset: {$resets($top)}"
+puts $job "reset_cycles: 11"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $::env(EQUIV_THREADS)"
 puts $job "budget_wall_s: 1800"

@@ -70,7 +70,7 @@ close $list_file
 foreach box $boxes($top) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$sources
+read_rtl -top $top -ignore_assertions {*}$sources
 
 # -- Register and polarity rules -----------------------------------------------
 
@@ -86,10 +86,12 @@ set_reset_inputs $resets($top)
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # An always-open clock gate would be swept as a wire without this. Every gate
-# is the instance u_gate of a pna_clock_gate wrapper.
-set gates [get_cells -quiet -hierarchical *u_gate]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# is the cell u_gate inside a pna_clock_gate wrapper, which may itself be an
+# instance named u_gate and must stay free.
+foreach cell [get_cells -quiet -hierarchical *u_gate] {
+  if {![get_property $cell is_hierarchical]} {
+    set_dont_touch $cell
+  }
 }
 
 # -- Synthesis -----------------------------------------------------------------

@@ -23,7 +23,6 @@ set tree_allowance  0.15
 
 set frame_channel   80.0
 set macro_keepout   10.0
-set pin_keepout     20.0
 
 # -- Pins ----------------------------------------------------------------------
 
@@ -49,5 +48,7 @@ set scan_exclude    {}
 
 # -- Placement and routing -----------------------------------------------------
 
+# Metal1 carries the rails and the cell pins, which the router reaches by vias
+# from Metal2, so routed wires run on Metal2 to Metal5.
 set signal_layers   Metal2-Metal5
 set place_density   0.62

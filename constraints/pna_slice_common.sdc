@@ -31,11 +31,11 @@ set_load 0.010 [all_outputs]
 
 # -- Port budgets --------------------------------------------------------------
 
-# Every slice port is a register on both sides. At the top, the launching
+# Every slice port is a register on both sides. Outside the slice, the top's
 # register (about 0.5 ns clock to output) and up to 1.3 mm of buffered wire
-# from the spine (about 2 ns) take about 2.5 ns of the 8.51 ns period, so
-# 4.0 ns is left to the top and 8.51 - 0.25 - 4.0 = 4.26 ns to the slice on
-# every input and output path. The same budget holds in shift.
+# from the spine (about 2 ns) need about 2.5 ns, which a 4.0 ns budget covers
+# with margin. The slice keeps 8.51 - 0.25 - 4.0 = 4.26 ns for its own wire
+# and register. Outputs are budgeted alike, and shift keeps the same figures.
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set port_budget  4.0

@@ -6,7 +6,7 @@ include tools/tools.mk
 
 BUILD := build
 
-.PHONY: ci synth-slice synth-core place-slice timing-slice equiv-slice clean-slice clean-core
+.PHONY: ci synth-slice synth-core place-slice timing-slice equiv-slice clean-slice clean-core FORCE
 
 # ============================================================================
 # CI
@@ -28,20 +28,25 @@ CORE_SDC  := constraints/pna_core_func.sdc constraints/pna_core_common.sdc
 synth-slice: $(BUILD)/pna_slice/synth.v
 synth-core:  $(BUILD)/pna_core/synth.v
 
-$(BUILD)/pna_slice/rtl.f: $(SLICE_RTL) Makefile
-	@mkdir -p $(@D)
-	printf '%s\n' $(SLICE_RTL) > $@
+# A list file changes only when files are added or removed, so that an edit of
+# this Makefile does not rebuild every level.
+LIST_FILE = @mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
+            cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(BUILD)/pna_core/rtl.f: $(CORE_RTL) Makefile
-	@mkdir -p $(@D)
-	printf '%s\n' $(CORE_RTL) > $@
+$(BUILD)/pna_slice/rtl.f: FORCE
+	$(call LIST_FILE,$(SLICE_RTL))
 
-$(BUILD)/pna_slice/synth.v: $(BUILD)/pna_slice/rtl.f $(SLICE_SDC) tools/synth.tcl
+$(BUILD)/pna_core/rtl.f: FORCE
+	$(call LIST_FILE,$(CORE_RTL))
+
+FORCE:
+
+$(BUILD)/pna_slice/synth.v: $(BUILD)/pna_slice/rtl.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	$(SYNTH_SLICE) pna_slice $< $(firstword $(SLICE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
 
-$(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_SDC) tools/synth.tcl
+$(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl
 	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt

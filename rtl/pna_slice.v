@@ -2,7 +2,7 @@
 // pna_slice.v : analyzer slice, seven tones plus the next
 // ----------------------------------------------------------------------------
 module pna_slice #(
-  parameter CORDIC_ITERATIONS = 16
+  parameter CORDIC_ITERATIONS = 12
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -332,9 +332,12 @@ results instead of adding them. Sums saturate per part, and a saturation
 sets the sticky overflow flag (``evt_overflow``), as does a clipped result
 (section 5.5). Only a clear or a reset lowers the flag.
 
-An offset frame is done when all 448 words have been written. The slice then
-pulses ``evt_frame``. In steady state an offset frame is done every 8,192
-cycles.
+An offset frame is done when all 448 words have been written. The slice
+pulses ``evt_frame`` 7,936 cycles after the frame store's fill completed, or
+in the cycle after the last write if that comes later. Readouts delay the
+last write by a varying number of cycles, and the fixed point keeps the
+events exactly one fill apart. In steady state the last write comes about
+7,100 cycles after the fill, so ``evt_frame`` comes every 8,192 cycles.
 
 5.7 Clear
 ---------

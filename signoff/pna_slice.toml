@@ -46,3 +46,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and the chains stitched in the layout flow"
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+# The layout is built on the PDK's own technology LEF, which holds the
+# TopMetal2 wide-line spacing table and the via rules the grid generator names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

@@ -95,6 +95,82 @@ $(SLICE)/7_repair.odb: $(SLICE)/6_place_global.odb flow/repair.tcl
 $(SLICE)/8_place_detail.odb: $(SLICE)/7_repair.odb flow/place_detail.tcl
 	$(call SLICE_RUN,place_detail)
 
+# -- Clock tree and routing ----------------------------------------------------
+
+$(SLICE)/9_clock_tree.odb: $(SLICE)/8_place_detail.odb flow/clock_tree.tcl
+	$(call SLICE_RUN,clock_tree)
+	@cat $(SLICE)/reports/sram_clocks.txt
+
+$(SLICE)/10_repair_timing.odb: $(SLICE)/9_clock_tree.odb flow/repair_timing.tcl
+	$(call SLICE_RUN,repair_timing)
+	@grep -E '^(slow|fast): setup' $(SLICE)/logs/repair_timing.log
+
+$(SLICE)/11_route_global.odb: $(SLICE)/10_repair_timing.odb flow/route_global.tcl
+	$(call SLICE_RUN,route_global)
+	@grep -E 'GRT-0096|^Total |^repaired' $(SLICE)/logs/route_global.log
+
+$(SLICE)/12_route_detail.odb: $(SLICE)/11_route_global.odb flow/route_detail.tcl
+	$(call SLICE_RUN,route_detail)
+	@grep '^router violations' $(SLICE)/logs/route_detail.log
+
+$(SLICE)/13_antennas.odb: $(SLICE)/12_route_detail.odb flow/antennas.tcl
+	$(call SLICE_RUN,antennas)
+	@grep '^antenna violations' $(SLICE)/logs/antennas.log
+
+$(SLICE)/14_fill.odb: $(SLICE)/13_antennas.odb flow/fill.tcl
+	$(call SLICE_RUN,fill)
+
+# -- Final design and hand-off views -------------------------------------------
+
+# SLICE_FINAL_FROM names an ECO stage that the final design is taken from.
+SLICE_FINAL_FROM ?= 14_fill
+SLICE_VIEWS      := $(SLICE)/views
+
+$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb flow/final.tcl
+	@mkdir -p $(SLICE)/logs; echo "slice stage final"
+	@$(SLICE_ENV) FINAL_FROM=$(SLICE_FINAL_FROM) $(PNR) flow/final.tcl > $(SLICE)/logs/final.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/final.log; exit 1; }
+	@cat $(SLICE)/reports/final_summary.txt
+
+$(SLICE)/final.def $(SLICE_VIEWS)/pna_slice.spef: $(SLICE)/final.odb
+
+# Each timing view is written in a session that loads its corner alone, so
+# that no corner's delays leak into another's view.
+$(SLICE_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb flow/views.tcl
+	@echo "slice views, $* corner"
+	@$(SLICE_ENV) CORNER=$* $(PNR) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/views_$*.log; exit 1; }
+
+$(SLICE_VIEWS)/pna_slice.lef: $(SLICE_VIEWS)/pna_slice_slow.lib
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
+	@echo "slice GDS"
+	@$(LAYOUT_MERGE) -rd design=$< -rd out=$@ -rd macros="$(SLICE_MACROS)" \
+	  > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+
+$(SLICE)/pna_slice.png: $(SLICE)/final.def flow/picture.tcl
+	@$(SLICE_ENV) FLOW_HOOK= $(PICTURE) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/picture.log; exit 1; }
+
+SLICE_MACROS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SLICE_HANDOFF  := $(SLICE)/final.gds $(SLICE_VIEWS)/pna_slice.lef \
+                  $(foreach corner,slow typ fast,$(SLICE_VIEWS)/pna_slice_$(corner).lib) \
+                  $(SLICE)/pna_slice.png
+
+.PHONY: route-slice slice eco-slice
+
+route-slice: $(SLICE)/14_fill.odb
+
+slice: $(SLICE_HANDOFF)
+
+# An ECO round on the routed slice, for the last violations only. The final
+# design and the views are then made again from it.
+$(SLICE)/15_eco.odb: $(SLICE)/final.odb flow/eco.tcl
+	$(call SLICE_RUN,eco)
+
+eco-slice: $(SLICE)/15_eco.odb
+	$(MAKE) slice SLICE_FINAL_FROM=15_eco
+
 # The last netlist of the CI flow against the RTL.
 equiv-slice: $(SLICE)/6_place_global.odb
 	@echo "slice equivalence, global placement against RTL"
@@ -117,22 +193,25 @@ clean-core:
 # ============================================================================
 
 # The top places the hardened slice by its abstract and slow timing view.
-CORE       := $(BUILD)/pna_core
-CORE_VIEWS := $(SLICE)/views/pna_slice.lef $(SLICE)/views/pna_slice_slow.lib
-CORE_ENV   := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(PNR_HOOK)
+CORE        := $(BUILD)/pna_core
+SLICE_VIEWS ?= $(SLICE)/views
+CORE_VIEWS  := $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice_slow.lib
+CORE_HOOK   := tools/hooks/top_checks.tcl
+CORE_ENV    := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(CORE_HOOK) \
+               PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(SLICE_VIEWS)
 CORE_RUN    = @mkdir -p $(CORE)/logs; echo "top stage $(notdir $(basename $(1)))"; \
               $(CORE_ENV) $(PNR) $(1) > $(CORE)/logs/$(notdir $(basename $(1))).log 2>&1 \
               || { tail -20 $(CORE)/logs/$(notdir $(basename $(1))).log; exit 1; }
 
 CORE_SETTINGS := flow/common.tcl flow/pna_core/settings.tcl flow/pna_core/top.tcl \
-                 flow/pna_core/flow.sdc $(CORE_SDC) $(PNR_HOOK)
+                 flow/pna_core/flow.sdc $(CORE_SDC) $(PNR_HOOK) $(CORE_HOOK)
 
 .PHONY: place-core timing-core utilization-core
 
 place-core: timing-core utilization-core
 
-timing-core: $(CORE)/8_place_detail.odb
-	@$(CORE_ENV) STAGE=8_place_detail $(PNR) flow/report_timing.tcl > $(CORE)/logs/report_timing.log 2>&1 \
+timing-core: $(CORE)/8_place_detail.odb flow/pna_core/report_timing.tcl
+	@$(CORE_ENV) STAGE=8_place_detail $(PNR) flow/pna_core/report_timing.tcl > $(CORE)/logs/report_timing.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/report_timing.log; exit 1; }
 	@grep 'func slow' $(CORE)/logs/report_timing.log
 
@@ -145,14 +224,14 @@ $(CORE)/1_floorplan.odb: $(CORE)/synth.v $(CORE_VIEWS) flow/pna_core/floorplan.t
 	$(call CORE_RUN,flow/pna_core/floorplan.tcl)
 	@cat $(CORE)/reports/floorplan.txt
 
-$(CORE)/2_macros.odb: $(CORE)/1_floorplan.odb flow/macros.tcl flow/pna_core/macros.tcl
-	$(call CORE_RUN,flow/macros.tcl)
+$(CORE)/2_macros.odb: $(CORE)/1_floorplan.odb flow/pna_core/macros.tcl
+	$(call CORE_RUN,flow/pna_core/macros.tcl)
 
-$(CORE)/3_pins.odb: $(CORE)/2_macros.odb flow/pins.tcl flow/pna_core/pins.tcl
-	$(call CORE_RUN,flow/pins.tcl)
+$(CORE)/3_pins.odb: $(CORE)/2_macros.odb flow/pna_core/pins.tcl
+	$(call CORE_RUN,flow/pna_core/pins.tcl)
 
-$(CORE)/4_scan.odb: $(CORE)/3_pins.odb flow/scan_swap.tcl
-	$(call CORE_RUN,flow/scan_swap.tcl)
+$(CORE)/4_scan.odb: $(CORE)/3_pins.odb flow/pna_core/scan_swap.tcl
+	$(call CORE_RUN,flow/pna_core/scan_swap.tcl)
 
 $(CORE)/5_grid.odb: $(CORE)/4_scan.odb flow/pna_core/power_grid.tcl
 	$(call CORE_RUN,flow/pna_core/power_grid.tcl)
@@ -161,8 +240,8 @@ $(CORE)/5_grid.odb: $(CORE)/4_scan.odb flow/pna_core/power_grid.tcl
 $(CORE)/6_place_global.odb: $(CORE)/5_grid.odb flow/pna_core/place_global.tcl flow/pna_core/scan_chains.tcl
 	$(call CORE_RUN,flow/pna_core/place_global.tcl)
 
-$(CORE)/7_repair.odb: $(CORE)/6_place_global.odb flow/repair.tcl
-	$(call CORE_RUN,flow/repair.tcl)
+$(CORE)/7_repair.odb: $(CORE)/6_place_global.odb flow/pna_core/repair.tcl
+	$(call CORE_RUN,flow/pna_core/repair.tcl)
 
-$(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/place_detail.tcl
-	$(call CORE_RUN,flow/place_detail.tcl)
+$(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/pna_core/place_detail.tcl
+	$(call CORE_RUN,flow/pna_core/place_detail.tcl)

@@ -2,7 +2,31 @@
 # macros.tcl : pna_core slice and SRAM placement
 # ----------------------------------------------------------------------------
 
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
+source flow/common.tcl
+source flow/pna_core/top.tcl
+load_top_stage 1_floorplan
+
+set block [ord::get_db_block]
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set row        [lindex [$block getRows] 0]
+set site_width [microns [[$row getSite] getWidth]]
+set row_height [microns [[$row getSite] getHeight]]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Macro edges snap down onto the row and site grid of the core.
+proc place_at {inst orientation x y} {
+  global core_x0 core_y0 site_width row_height
+  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "%-24s %-4s at %8.2f %8.2f" [$inst getName] $orientation $x $y]
+}
 
 # -- Slices --------------------------------------------------------------------
 
@@ -31,8 +55,8 @@ foreach {name orientation side end} $corners {
 # Two bands across the middle of the spine, each faced by two SRAMs. The
 # filter band holds the delay stores, the transform band the coefficient
 # store and the transform buffer. Each pair turns its pin edges to its band.
-set two_port [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set one_port [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set two_port [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set one_port [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 if {[llength $two_port] != 3 || [llength $one_port] != 1} {
   fail "expected three two-port and one single-port 256x32 SRAM"
 }
@@ -68,3 +92,33 @@ foreach {name orientation after} $stack {
   if {$after eq "band"} { set top [expr {$top - $sram_band}] }
   if {$after eq "gap"}  { set top [expr {$top - $sram_gap}] }
 }
+
+# -- Legality ------------------------------------------------------------------
+
+set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+set core   [$block getCoreArea]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "$name is off the manufacturing grid" }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+
+# -- Keep-outs -----------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+save_stage 2_macros

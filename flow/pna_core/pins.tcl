@@ -2,6 +2,13 @@
 # pins.tcl : pna_core port groups at the two channels
 # ----------------------------------------------------------------------------
 
+source flow/common.tcl
+source flow/pna_core/top.tcl
+load_top_stage 2_macros
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # Every top wire reaches the spine through a channel, so each edge's ports
 # sit at its channel and may spread pin_reach beyond it into the margin,
 # where they turn to the channel mouth. The clocks take the middle.
@@ -16,15 +23,12 @@ proc edge_group {edge patterns low high} {
   lappend grouped {*}$names
 }
 
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} { lappend slices $inst }
-}
-set core     [$block getCoreArea]
-set middle   [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set lower    {}
-set upper    {}
-foreach slice $slices {
+set grouped {}
+set core    [$block getCoreArea]
+set middle  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set lower   {}
+set upper   {}
+foreach slice [instances_of $slice_master] {
   set box [$slice getBBox]
   if {[$box yMin] < [$core yMin] + 1} {
     lappend lower [expr {double([$box yMax]) / $dbu}]
@@ -55,3 +59,13 @@ edge_group left  $channel_b                            [expr {$middle + 4.0}] $c
 edge_group right {pclk presetn}                        [expr {$middle - 2.0}] [expr {$middle + 2.0}]
 edge_group right {apb_*}                               [expr {$middle + 2.0}] $channel_high
 edge_group right {irq status[*] test_mode scan_*}      $channel_low           [expr {$middle - 2.0}]
+
+# -- Every port in a group -----------------------------------------------------
+
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $grouped} { fail "port [get_full_name $port] has no group" }
+}
+
+place_pins -hor_layers $pin_layer -ver_layers Metal2
+
+save_stage 3_pins

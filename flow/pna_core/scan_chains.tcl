@@ -62,15 +62,29 @@ proc walk_to {flops x y} {
   lreverse $order
 }
 
-# A segment never ends on a synchronizer's first stage.
-proc settle_end {order} {
+# A segment ends on a flop that is no synchronizer's first stage and drives
+# no slice pin. The end drives the next slice's scan input, and a slice's
+# timing view cannot hold two of its pins on one net. The nearest such flop
+# is moved to the end.
+proc may_end {flop} {
   global sync_first
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [string match $sync_first [[lindex $order $last] getName]]} {
-    set order [lreplace $order $last $last]
-    set order [linsert $order 0 [lindex $order $last]]
+  if {[string match $sync_first [$flop getName]]} { return 0 }
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 0 }
   }
-  return $order
+  return 1
+}
+
+proc settle_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    if {[may_end $flop]} {
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  fail "no flop may end a scan segment"
 }
 
 proc output_net {inst name} {
@@ -160,18 +174,31 @@ foreach slice_name $slice_order {
 # -- APB chain -----------------------------------------------------------------
 
 # scan_out of the APB chain is tied low in the RTL until it is stitched here.
+# The tie and any buffer between it and the port go with it.
+proc remove_dangling {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    set next NULL
+    if {$driver ne ""} {
+      if {![string match {sg13g2_tie*} [[$driver getMaster] getName]] &&
+          ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} return
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set out_term [$block findBTerm "scan_out\[$apb_chain\]"]
 set tied     [$out_term getNet]
 $out_term disconnect
-if {$tied ne "NULL"} {
-  foreach iterm [$tied getITerms] {
-    set driver [$iterm getInst]
-    if {[string match "sg13g2_tie*" [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-    }
-  }
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
-}
+remove_dangling $tied
 set in_box [[lindex [[$block findBTerm "scan_in\[$apb_chain\]"] getBPins] 0] getBBox]
 set order  [lreverse [walk_to $apb_flops [microns [$in_box xMin]] [microns [$in_box yMin]]]]
 set order  [settle_end $order]

@@ -9,12 +9,11 @@ set signoff_sdc     constraints/pna_core_func.sdc
 
 # -- Slice views ---------------------------------------------------------------
 
-# The hardened slice's abstract and slow timing view. SLICE_VIEWS names
-# another folder holding pna_slice.lef and pna_slice_slow.lib.
+# The hardened slice's abstract and timing views. SLICE_VIEWS names another
+# folder that holds them under the same names.
 set slice_views     build/pna_slice/views
 if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
 set slice_lef       $slice_views/pna_slice.lef
-set slice_lib       $slice_views/pna_slice_slow.lib
 
 # -- Floorplan -----------------------------------------------------------------
 
@@ -67,7 +66,6 @@ set trunk_stages    3
 
 set core_chains     16
 set apb_chain       16
-set scan_exclude    {}
 set sync_first      {*.stage1*}
 
 # -- Placement -----------------------------------------------------------------

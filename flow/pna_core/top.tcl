@@ -4,16 +4,21 @@
 
 # -- Slice views ---------------------------------------------------------------
 
-proc read_slice_views {} {
-  global slice_lef slice_lib
+# One timing view a corner, named pna_slice_CORNER.lib beside the abstract.
+proc read_slice_views {{corners slow}} {
+  global slice_lef slice_views
   if {![file exists $slice_lef]} { fail "no slice abstract at $slice_lef" }
   if {[[ord::get_db] findMaster pna_slice] eq "NULL"} {
     read_lef $slice_lef
   }
-  if {[file exists $slice_lib]} {
-    read_liberty $slice_lib
-  } else {
-    puts "note: no slice timing view at $slice_lib, slice ports are not timed"
+  foreach corner $corners {
+    set view $slice_views/pna_slice_$corner.lib
+    if {![file exists $view]} { fail "no slice timing view at $view" }
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $view
+    } else {
+      read_liberty $view
+    }
   }
 }
 
@@ -26,11 +31,11 @@ proc load_top_netlist {netlist} {
   read_constraints ""
 }
 
-proc load_top_stage {name {sdc ""}} {
+proc load_top_stage {name {sdc ""} {corners slow}} {
   global stage_dir signal_layers
-  read_libraries
+  read_libraries $corners
   read_db $stage_dir/$name.odb
-  read_slice_views
+  read_slice_views $corners
   read_constraints $sdc
   set_routing_layers -signal $signal_layers -clock $signal_layers
 }

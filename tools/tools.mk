@@ -11,7 +11,7 @@ export PDK_ROOT FLOW_HOME
 # --no-guess stops synthesis on an SDC object that matches nothing. The top
 # lets the slice's pin times be guessed until the slice's layout writes its
 # timing view.
-SYNTH_THREADS := 6
+SYNTH_THREADS ?= 4
 SYNTH         := SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --no-guess
 SYNTH_SLICE   := $(SYNTH) tools/synth.tcl
 SYNTH_CORE    := $(SYNTH) --allow GUESS-236 tools/synth.tcl
@@ -20,14 +20,21 @@ SYNTH_CORE    := $(SYNTH) --allow GUESS-236 tools/synth.tcl
 
 # --no-guess fails a stage on any constraint that matches nothing, and on the
 # end checks that the hook names for that stage.
-PNR_THREADS := 6
+PNR_THREADS ?= 4
 PNR         := laypnr -threads $(PNR_THREADS) --no-guess -exit
-PNR_HOOK    := tools/hooks/placement_checks.tcl
+PNR_HOOK    := tools/hooks/stage_checks.tcl
+
+# -- GDS and pictures ----------------------------------------------------------
+
+# The router writes no picture, so OpenROAD draws it from the final DEF, and
+# KLayout merges the kit's cell layouts into the routed DEF.
+LAYOUT_MERGE := klayout -zz -r flow/gds.py
+PICTURE      := QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 # -- Equivalence ---------------------------------------------------------------
 
 # usage: $(EQUIV) TOP RTL_LIST NETLIST STAGES WORK_DIR
-EQUIV_THREADS := 6
+EQUIV_THREADS ?= 4
 EQUIV         := EQUIV_THREADS=$(EQUIV_THREADS) tclsh tools/equiv.tcl
 
 # -- Simulation ----------------------------------------------------------------

@@ -20,8 +20,15 @@ file mkdir $stage_dir $stage_dir/reports
 
 # -- Libraries -----------------------------------------------------------------
 
-proc read_libraries {} {
-  global cell_dir sram_dir macro_masters
+# Liberty corners of the cells and of the SRAMs, by timing corner
+set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_libraries {{corners slow}} {
+  global cell_dir sram_dir macro_masters corner_libraries
 
   read_lef $cell_dir/lef/sg13g2_tech.lef
   read_lef $cell_dir/lef/sg13g2_stdcell.lef
@@ -29,9 +36,15 @@ proc read_libraries {} {
     read_lef $sram_dir/lef/$master.lef
   }
 
-  read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach master $macro_masters {
-    read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  set scene {}
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cell_corner sram_corner
+    if {[llength $corners] > 1} { set scene [list -corner $corner] }
+    read_liberty {*}$scene $cell_dir/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $macro_masters {
+      read_liberty {*}$scene $sram_dir/lib/${master}_$sram_corner.lib
+    }
   }
 }
 
@@ -45,18 +58,23 @@ proc load_netlist {netlist} {
   read_constraints ""
 }
 
-proc load_stage {name {sdc ""}} {
+proc load_stage {name {sdc ""} {corners slow}} {
   global stage_dir signal_layers
-  read_libraries
+  read_libraries $corners
   read_db $stage_dir/$name.odb
   read_constraints $sdc
   set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
+# Behind the tree the port budgets count from the mean clock arrival, which
+# the SDC reads only once clock_tree_built is set.
 proc read_constraints {sdc} {
   global rc_dir flow_sdc
   if {$sdc eq ""} { set sdc $flow_sdc }
   read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $rc_dir/setRC.tcl
 }
 

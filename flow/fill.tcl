@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# fill.tcl : filler cells in the row gaps
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 13_antennas "" {slow fast}
+
+# Plain fillers only. The kit's decap cells break Metal1 spacing (M1.b) next
+# to some neighbours.
+filler_placement $fill_cells
+global_connect
+
+set report $stage_dir/reports/check_placement.txt
+check_placement -verbose > $report
+if {[file size $report] > 0} {
+  fail "placement is not legal, see $report"
+}
+
+# -- Router check with the fillers ---------------------------------------------
+
+set report $stage_dir/reports/fill_drc.rpt
+detailed_route -check_only -output_drc $report
+set violations [regexp -all -line {^\s*violation type} [exec cat $report]]
+puts "router violations with fillers: $violations"
+if {$violations} { fail "fillers leave $violations violations, see $report" }
+
+estimate_parasitics -global_routing
+
+save_stage 14_fill

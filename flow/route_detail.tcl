@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl : detailed route of every signal and clock net
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 11_route_global "" {slow fast}
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set report $stage_dir/reports/route_drc.rpt
+
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer \
+  -output_drc           $report
+
+set violations 0
+if {[file exists $report]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $report]]
+}
+puts "router violations: $violations"
+if {$violations} { fail "detailed route left $violations violations, see $report" }
+
+# Extraction waits for the final stage, since it drops the router's patches
+# from the database that it reads.
+estimate_parasitics -global_routing
+
+save_stage 12_route_detail

@@ -23,18 +23,18 @@ module pna_slice_result_queue #(
 
   reg  [2:0] write_pointer;
   reg  [2:0] read_pointer;
-  reg  [3:0] count;
+  reg  [2:0] count;
 
   // Pointers and occupancy
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      count <= 4'd0;
+      count <= 3'd0;
     end else if (clear) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      count <= 4'd0;
+      count <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
@@ -43,15 +43,17 @@ module pna_slice_result_queue #(
         read_pointer <= (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
       end
       if (push && !pop) begin
-        count <= count + 4'd1;
+        count <= count + 3'd1;
       end else if (pop && !push) begin
-        count <= count - 4'd1;
+        count <= count - 3'd1;
       end
     end
   end
 
-  // Entries, each on its own clock gate
-  wire [WIDTH*DEPTH-1:0] entries;
+  // Entries on their own clock gates, and the head select
+  wire [WIDTH-1:0] head_chain [0:DEPTH];
+
+  assign head_chain[0] = {WIDTH{1'b0}};
 
   genvar position;
   generate
@@ -72,11 +74,13 @@ module pna_slice_result_queue #(
         data <= push_data;
       end
 
-      assign entries[position*WIDTH +: WIDTH] = data;
+      // The pointer has eight codes for six entries, so the head is an
+      // AND-OR of the entries rather than an index that could run past them.
+      assign head_chain[position + 1] = head_chain[position] | (data & {WIDTH{read_pointer == SLOT}});
     end
   endgenerate
 
-  assign not_empty = (count != 4'd0);
-  assign head = entries[read_pointer*WIDTH +: WIDTH];
+  assign not_empty = (count != 3'd0);
+  assign head = head_chain[DEPTH];
 
 endmodule

@@ -264,6 +264,7 @@ module pna_slice #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .clear         (clear),
+    .fill_done     (fill_done),
     .pp_valid      (pp_valid),
     .pp_spectrum   (pp_spectrum),
     .pp_tone       (pp_tone),

@@ -6,6 +6,7 @@ module pna_slice_accum (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        clear,
+  input  wire        fill_done,
 
   input  wire        pp_valid,
   input  wire        pp_spectrum,
@@ -296,6 +297,37 @@ module pna_slice_accum (
   end
 
   // --------------------------------------------------------------------------
+  // Offset frame event
+  // --------------------------------------------------------------------------
+  // The event is timed from fill_done, since readouts move the last write by
+  // a varying number of cycles. The delay is loaded so that the slice port
+  // pulses 7,936 cycles after fill_done, behind this flop and the output
+  // register. A last write after that point sends the event in the next
+  // cycle instead.
+
+  localparam [12:0] EVENT_DELAY = 13'd7933;
+
+  reg  [12:0] event_wait;
+  reg         frame_written;
+
+  wire        event_open = (event_wait == 13'd0);
+  wire        event_due = event_open & (frame_written | write_last);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_wait <= 13'd0;
+      frame_written <= 1'b0;
+    end else begin
+      if (fill_done) begin
+        event_wait <= EVENT_DELAY;
+      end else if (!event_open) begin
+        event_wait <= event_wait - 13'd1;
+      end
+      frame_written <= (frame_written | write_last) & ~event_open & ~clear;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Frame end, overflow and write-instead-of-add
   // --------------------------------------------------------------------------
 
@@ -309,7 +341,7 @@ module pna_slice_accum (
     end else begin
       write_last <= write_back & merge_last;
       write_overflow <= write_back & overflow;
-      evt_frame <= write_last & ~clear;
+      evt_frame <= event_due & ~clear;
       if (clear) begin
         evt_overflow <= 1'b0;
       end else if (write_overflow) begin

@@ -9,14 +9,17 @@ load_stage 10_repair_timing "" {slow fast}
 # -- Capacity ------------------------------------------------------------------
 
 # Metal2 carries most pin access, so its capacity is cut hardest to keep the
-# detailed router out of crowded Metal2.
+# detailed router out of crowded Metal2. At 0.65 one Metal2 edge overflowed,
+# and 0.6 left none.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # -- Route ---------------------------------------------------------------------
 
-# Without -allow_congestion the router stops on any overflow.
+# Without -allow_congestion the router stops where the real tracks cannot
+# take the overflow. The log's final congestion report gives the overflow
+# against the adjusted capacity.
 global_route -verbose -congestion_report_file $stage_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing

@@ -64,7 +64,7 @@ set hold_margin       0.1
 
 # -- Routing -------------------------------------------------------------------
 
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # -- Antennas and fill ---------------------------------------------------------
 

@@ -98,19 +98,19 @@ module pna_chan_filter (
   reg [3:0] flags_1;
   reg [3:0] flags_2;
   reg [3:0] flags_3;
-  reg [3:0] flags_4;
+  reg [2:0] flags_4;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_1 <= 4'd0;
       flags_2 <= 4'd0;
       flags_3 <= 4'd0;
-      flags_4 <= 4'd0;
+      flags_4 <= 3'd0;
     end else begin
       flags_1 <= flags_0;
       flags_2 <= flags_1;
       flags_3 <= flags_2;
-      flags_4 <= flags_3;
+      flags_4 <= flags_3[2:0];
     end
   end
 
@@ -163,10 +163,10 @@ module pna_chan_filter (
   wire first_tap = flags_3[3];
 
   always @(posedge clk) begin
-    sum_a_re[0] <= (first_tap ? 34'sd16384 : sum_a_re[1]) + product_a_re;
-    sum_a_im[0] <= (first_tap ? 34'sd16384 : sum_a_im[1]) + product_a_im;
-    sum_b_re[0] <= (first_tap ? 34'sd16384 : sum_b_re[1]) + product_b_re;
-    sum_b_im[0] <= (first_tap ? 34'sd16384 : sum_b_im[1]) + product_b_im;
+    sum_a_re[0] <= (first_tap ? 34'sd16384 : sum_a_re[1]) + {{2{product_a_re[31]}}, product_a_re};
+    sum_a_im[0] <= (first_tap ? 34'sd16384 : sum_a_im[1]) + {{2{product_a_im[31]}}, product_a_im};
+    sum_b_re[0] <= (first_tap ? 34'sd16384 : sum_b_re[1]) + {{2{product_b_re[31]}}, product_b_re};
+    sum_b_im[0] <= (first_tap ? 34'sd16384 : sum_b_im[1]) + {{2{product_b_im[31]}}, product_b_im};
     sum_a_re[1] <= sum_a_re[0];
     sum_a_im[1] <= sum_a_im[0];
     sum_b_re[1] <= sum_b_re[0];

@@ -27,12 +27,15 @@ module pna_chan_fft32 (
 
   // Every stage works on the block position of the sample it takes at this
   // step edge. The offsets are the delays and registers between stages.
+  // The twiddles use only the low bits of their positions.
+  // verilator lint_off UNUSEDSIGNAL
   wire [5:0] position_2  = position - 6'd17;
   wire [5:0] position_t1 = position - 6'd25;
   wire [5:0] position_3  = position - 6'd27;
   wire [5:0] position_4  = position - 6'd32;
   wire [5:0] position_t2 = position - 6'd34;
   wire [5:0] position_5  = position - 6'd37;
+  // verilator lint_on UNUSEDSIGNAL
 
   // length-32 step
   wire signed [19:0] stage1_re;
@@ -124,9 +127,12 @@ module pna_chan_fft32 (
     product_held <= product;
   end
 
+  // rounded to bits 34:15
+  // verilator lint_off UNUSEDSIGNAL
   wire signed [35:0] round_sum        = product_held + 36'sd16384;
   wire signed [35:0] round_difference = product + 36'sd16384;
   wire signed [35:0] round_negated    = 36'sd16384 - product_held;
+  // verilator lint_on UNUSEDSIGNAL
 
   wire signed [19:0] delayed_re = stage4_delayed[39:20];
   wire signed [19:0] delayed_im = stage4_delayed[19:0];

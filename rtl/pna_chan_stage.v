@@ -28,11 +28,13 @@ module pna_chan_stage #(
   wire signed [19:0] other_re = turn ? in_im : in_re;
   wire signed [19:0] other_im = turn ? -in_re : in_im;
 
-  // halving sums, half(v) = (v + 1) >> 1
-  wire signed [21:0] sum_re  = head_re + other_re + 22'sd1;
-  wire signed [21:0] sum_im  = head_im + other_im + 22'sd1;
-  wire signed [21:0] diff_re = head_re - other_re + 22'sd1;
-  wire signed [21:0] diff_im = head_im - other_im + 22'sd1;
+  // halving sums, half(v) = (v + 1) >> 1, which drops bit 0
+  // verilator lint_off UNUSEDSIGNAL
+  wire signed [20:0] sum_re  = {head_re[19], head_re} + {other_re[19], other_re} + 21'sd1;
+  wire signed [20:0] sum_im  = {head_im[19], head_im} + {other_im[19], other_im} + 21'sd1;
+  wire signed [20:0] diff_re = {head_re[19], head_re} - {other_re[19], other_re} + 21'sd1;
+  wire signed [20:0] diff_im = {head_im[19], head_im} - {other_im[19], other_im} + 21'sd1;
+  // verilator lint_on UNUSEDSIGNAL
 
   integer index;
 

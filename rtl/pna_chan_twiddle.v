@@ -68,9 +68,11 @@ module pna_chan_twiddle (
     product_y <= in_im * coefficient_y;
   end
 
-  // rounding
+  // rounded to bits 34:15
+  // verilator lint_off UNUSEDSIGNAL
   wire signed [37:0] real_sum = product_x - product_y + 38'sd16384;
   wire signed [37:0] imag_sum = product_x + product_y + 38'sd16384;
+  // verilator lint_on UNUSEDSIGNAL
 
   // The real part is ready at the step edge and held on the step clock. The
   // imaginary part follows one cycle later and needs no enable, because the

@@ -122,8 +122,10 @@ module pna_chan_xbuf (
     end
   endfunction
 
+  // verilator lint_off UNUSEDSIGNAL
   wire signed [20:0] round_re = result_re + 21'sd2;
   wire signed [20:0] round_im = result_im + 21'sd2;
+  // verilator lint_on UNUSEDSIGNAL
 
   wire [15:0] bin_re = saturate(round_re[20:2]);
   wire [15:0] bin_im = saturate(round_im[20:2]);

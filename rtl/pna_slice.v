@@ -5,7 +5,10 @@ module pna_slice #(
   parameter CORDIC_ITERATIONS = 12
 ) (
   input  wire        clk,
+  // The fill checks qualify on the reset as well
+  // verilator lint_off SYNCASYNCNET
   input  wire        rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  wire        bin_frame,
   input  wire        bin_valid,
   input  wire [2:0]  bin_tone,
@@ -21,8 +24,11 @@ module pna_slice #(
   output reg         evt_frame,
   output reg         evt_overflow,
   input  wire        scan_en,
+  // Used only once the layout stitches the chains
+  // verilator lint_off UNUSEDSIGNAL
   input  wire        test_mode,
   input  wire [3:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output wire [3:0]  scan_out
 );
 

@@ -52,9 +52,9 @@ module pna_slice_cordic #(
   endfunction
 
   // Value entering iteration k, either a register or the previous iteration
-  wire signed [19:0]          x_before     [0:CORDIC_ITERATIONS];
-  wire signed [19:0]          y_before     [0:CORDIC_ITERATIONS];
-  wire        [19:0]          z_before     [0:CORDIC_ITERATIONS];
+  wire signed [19:0]          x_before     [0:CORDIC_ITERATIONS] /* verilator split_var */;
+  wire signed [19:0]          y_before     [0:CORDIC_ITERATIONS] /* verilator split_var */;
+  wire        [19:0]          z_before     [0:CORDIC_ITERATIONS] /* verilator split_var */;
   wire                        valid_before [0:CORDIC_ITERATIONS];
   wire        [TAG_WIDTH-1:0] tag_before   [0:CORDIC_ITERATIONS];
 
@@ -80,12 +80,15 @@ module pna_slice_cordic #(
   genvar k;
   generate
     for (k = 0; k < CORDIC_ITERATIONS; k = k + 1) begin : g_iteration
+      // The last two iterations use only part of these
+      // verilator lint_off UNUSEDSIGNAL
       wire               down      = y_before[k][19];
       wire signed [19:0] x_shifted = x_before[k] >>> k;
       wire signed [19:0] y_shifted = y_before[k] >>> k;
       wire signed [19:0] x_next    = down ? x_before[k] - y_shifted : x_before[k] + y_shifted;
       wire signed [19:0] y_next    = down ? y_before[k] + x_shifted : y_before[k] - x_shifted;
       wire        [19:0] z_next    = down ? z_before[k] - angle(k) : z_before[k] + angle(k);
+      // verilator lint_on UNUSEDSIGNAL
 
       if (k % 2 == 0 || k == LAST) begin : g_register
         reg                 valid_q;

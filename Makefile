@@ -192,10 +192,9 @@ clean-core:
 # Top level layout
 # ============================================================================
 
-# The top places the hardened slice by its abstract and slow timing view.
+# The top places the hardened slice by its abstract and timing views.
 CORE        := $(BUILD)/pna_core
-SLICE_VIEWS ?= $(SLICE)/views
-CORE_VIEWS  := $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice_slow.lib
+CORE_VIEWS  := $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice_slow.lib $(SLICE_VIEWS)/pna_slice_fast.lib
 CORE_HOOK   := tools/hooks/top_checks.tcl
 CORE_ENV    := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(CORE_HOOK) \
                PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(SLICE_VIEWS)
@@ -245,3 +244,50 @@ $(CORE)/7_repair.odb: $(CORE)/6_place_global.odb flow/pna_core/repair.tcl
 
 $(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/pna_core/place_detail.tcl
 	$(call CORE_RUN,flow/pna_core/place_detail.tcl)
+
+$(CORE)/9_clock_tree.odb: $(CORE)/8_place_detail.odb flow/pna_core/clock_tree.tcl
+	$(call CORE_RUN,flow/pna_core/clock_tree.tcl)
+	@cat $(CORE)/reports/sram_clocks.txt $(CORE)/reports/clock_balance.txt
+
+$(CORE)/10_repair_timing.odb: $(CORE)/9_clock_tree.odb flow/pna_core/repair_timing.tcl
+	$(call CORE_RUN,flow/pna_core/repair_timing.tcl)
+
+$(CORE)/11_route_global.odb: $(CORE)/10_repair_timing.odb flow/pna_core/route_global.tcl
+	$(call CORE_RUN,flow/pna_core/route_global.tcl)
+
+$(CORE)/12_route_detail.odb: $(CORE)/11_route_global.odb flow/pna_core/route_detail.tcl
+	$(call CORE_RUN,flow/pna_core/route_detail.tcl)
+
+$(CORE)/13_antennas.odb: $(CORE)/12_route_detail.odb flow/pna_core/antennas.tcl
+	$(call CORE_RUN,flow/pna_core/antennas.tcl)
+
+$(CORE)/14_fill.odb: $(CORE)/13_antennas.odb flow/pna_core/fill.tcl
+	$(call CORE_RUN,flow/pna_core/fill.tcl)
+
+$(CORE)/final.odb: $(CORE)/14_fill.odb flow/pna_core/final.tcl
+	$(call CORE_RUN,flow/pna_core/final.tcl)
+	@cat $(CORE)/reports/final_summary.txt
+
+$(CORE)/final.def: $(CORE)/final.odb
+
+# -- Top GDS, picture and hand-off ---------------------------------------------
+
+CORE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLICE_GDS   ?= $(SLICE)/final.gds
+
+$(CORE)/final.gds: $(CORE)/final.def $(SLICE_GDS) $(SLICE_VIEWS)/pna_slice.lef flow/pna_core/gds.py
+	@echo "top GDS"
+	@klayout -zz -r flow/pna_core/gds.py -rd design=$< -rd out=$@ -rd macros="$(CORE_MACROS)" \
+	  -rd block_lef=$(SLICE_VIEWS)/pna_slice.lef -rd block_gds=$(SLICE_GDS) \
+	  > $(CORE)/logs/gds.log 2>&1 || { tail -20 $(CORE)/logs/gds.log; exit 1; }
+	@tail -1 $(CORE)/logs/gds.log
+
+$(CORE)/pna_core.png: $(CORE)/final.def flow/pna_core/picture.tcl
+	@$(CORE_ENV) FLOW_HOOK= $(PICTURE) flow/pna_core/picture.tcl > $(CORE)/logs/picture.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/picture.log; exit 1; }
+
+.PHONY: route-core core
+
+route-core: $(CORE)/14_fill.odb
+
+core: $(CORE)/final.gds $(CORE)/pna_core.png

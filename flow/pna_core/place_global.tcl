@@ -145,9 +145,18 @@ foreach inst [$block getInsts] {
 set area [expr {($mx1 - $mx0) * ($my1 - $my0)}]
 set cell_share [expr {($middle_target * $area - $macro_area) / ($area - $macro_area)}]
 if {$cell_share <= 0.05} { fail "the SRAMs alone fill the middle of the spine" }
-set blockage [create_blockage -region $middle -max_density [expr {round(100 * $cell_share)}]]
+set blockages [list [create_blockage -region $middle -max_density [expr {round(100 * $cell_share)}]]]
 puts [format "middle of the spine: SRAMs %.0f%%, cells held to %.0f%% of the rest" \
   [expr {100 * $macro_area / $area}] [expr {100 * $cell_share}]]
+
+# -- Channels ------------------------------------------------------------------
+
+# Every wire between the pins and the spine runs through the two channels,
+# whose ten rows leave no room for logic as well. The port registers and
+# the APB side are held to the channel mouths.
+foreach box [dict values [channel_boxes]] {
+  lappend blockages [create_blockage -region $box -max_density [expr {round(100 * $channel_target)}]]
+}
 
 # -- First placement -----------------------------------------------------------
 
@@ -161,9 +170,11 @@ source flow/pna_core/scan_chains.tcl
 
 global_placement -skip_io -density $place_density -timing_driven -incremental
 
-# The blockage serves global placement only. Legalization would read it as
-# a rule for the fixed trunk buffers at the centre.
-odb::dbBlockage_destroy $blockage
+# The blockages serve global placement only. Legalization would read them
+# as rules for the fixed trunk buffers at the centre and in the channel.
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # -- Constraint coverage -------------------------------------------------------
 

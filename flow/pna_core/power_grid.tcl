@@ -76,7 +76,7 @@ proc sram_grid {name instances pins_south height} {
   }
 
   define_pdn_grid -name $name -macro -instances $instances -voltage_domains CORE \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -halo {2.0 2.0 2.0 2.0}
   foreach {net key width} [list VSS VSS $band_strap VDD VDD $band_strap VDD ARRAY $array_strap] {
     add_pdn_stripe -grid $name -layer $macro_strap -nets $net -width $width \
       -offset [expr {[dict get $offsets $key] - $width / 2.0}] -pitch [expr {2 * $height}]
@@ -226,7 +226,6 @@ puts "ring: [$inner getName] inside, [$outer getName] outside"
 # sides. The outer rail's stop short of the inner ring, and a TopMetal1
 # jumper under it reaches the outer ring.
 set tm1_inner [net_shapes $inner TopMetal1]
-set tm1_outer [net_shapes $outer TopMetal1]
 set straps_inner {}
 set straps_outer {}
 
@@ -249,12 +248,13 @@ for {set k $first} {$k <= $last} {incr k} {
   supply_rect $outer TopMetal2 $strap_x0 $y0 $strap_x1 $y1
   lappend straps_outer [list $strap_x0 $y0 $strap_x1 $y1]
 
-  # A jumper reaches into the core only as far as the inner rail's own
-  # TopMetal1 allows, which matters in the channels.
+  # A jumper stops 2 um short of the core, because each slice's abstract
+  # closes TopMetal1 over the whole slice, and shorter where the inner rail's
+  # own TopMetal1 comes closer.
   set outer_x0 [expr {$core_x0 - $outer_offset - $ring_width}]
   set outer_x1 [expr {$core_x1 + $outer_offset + $ring_width}]
-  set reach_x0 [expr {$strap_x0 + $cross_strap}]
-  set reach_x1 [expr {$strap_x1 - $cross_strap}]
+  set reach_x0 [expr {min($strap_x0 + $cross_strap, $core_x0 - 2.0)}]
+  set reach_x1 [expr {max($strap_x1 - $cross_strap, $core_x1 + 2.0)}]
   foreach shape $tm1_inner {
     lassign $shape sx0 sy0 sx1 sy1
     if {$sy1 <= $y0 - 2.0 || $sy0 >= $y1 + 2.0} continue
@@ -266,7 +266,6 @@ for {set k $first} {$k <= $last} {incr k} {
   }
   foreach jumper [list [list $outer_x0 $y0 $reach_x0 $y1] [list $reach_x1 $y0 $outer_x1 $y1]] {
     supply_rect $outer TopMetal1 {*}$jumper
-    lappend tm1_outer $jumper
   }
   top_via $outer $outer_x0 $y0 [expr {$outer_x0 + $ring_width}] $y1
   top_via $outer $strap_x0 $y0 $reach_x0 $y1
@@ -297,9 +296,11 @@ puts "cross straps: [llength $straps_inner] pairs, $joints joints to TopMetal1"
 # and three quarters of the die width. An outer-rail tap is a TopMetal2 stub
 # onto the outer ring. An inner-rail tap stops short of the outer ring and
 # a TopMetal1 bridge under that ring carries it to the inner ring, so each
-# bridge is moved along the edge until it clears the other rail's straps.
+# bridge is moved along the edge until it clears every TopMetal1 strap. Its
+# own rail's straps count too, since their vias onto the inner ring would
+# overlap the bridge's.
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-set tm1_outer [net_shapes $outer TopMetal1]
+set tm1_straps [concat [net_shapes $outer TopMetal1] [net_shapes $inner TopMetal1]]
 set sources {}
 foreach net [list $inner $outer] {
   set term [$block findBTerm [$net getName]]
@@ -337,7 +338,7 @@ foreach edge {north south} {
       set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
       set bridge_x0 [expr {$x + $shift - $tap_width}]
       set bridge    [list $bridge_x0 [expr {min($inner_near, $edge_y)}] [expr {$bridge_x0 + $tap_width}] [expr {max($inner_near, $edge_y)}]]
-      if {[clear_of $tm1_outer $bridge 2.0]} break
+      if {[clear_of $tm1_straps $bridge 2.0]} break
     }
     if {$step == 200} { fail "no room for a [$inner getName] tap bridge near x $x on the $edge edge" }
     set bridge_x1 [expr {$bridge_x0 + $tap_width}]

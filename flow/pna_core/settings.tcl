@@ -25,7 +25,7 @@ set site_name       CoreSite
 set channel_rows    10
 
 # Ring, tap stubs and 10 um to the die edge.
-set core_margin     60.0
+set core_margin     70.0
 
 # -- Macros --------------------------------------------------------------------
 
@@ -44,7 +44,9 @@ set supply_volts    1.2
 set rail_width      0.44
 set ring_width      20.0
 set ring_spacing    5.0
-set ring_offset     5.0
+# The ring stands off the core far enough for the outer rail's jumper vias
+# to fit between the inner ring and the slices.
+set ring_offset     15.0
 set tap_width       20.0
 set tap_spacing     10.0
 set end_gap         2.5
@@ -57,10 +59,13 @@ set macro_strap     Metal5
 set band_strap      8.0
 set array_strap     6.0
 
-# -- Clock trunk ---------------------------------------------------------------
+# -- Clock trunk and trees -----------------------------------------------------
 
-set trunk_buffer    sg13g2_buf_16
-set trunk_stages    3
+set trunk_buffer     sg13g2_buf_16
+set trunk_stages     3
+set clock_gate       sg13g2_slgcp_1
+set cts_cluster_size 8
+set cts_max_skew     0.15
 
 # -- Scan ----------------------------------------------------------------------
 
@@ -74,3 +79,23 @@ set signal_layers   Metal2-TopMetal1
 set place_density   0.50
 set spine_limit     0.56
 set middle_target   0.48
+set channel_target  0.10
+
+# -- Timing repair -------------------------------------------------------------
+
+set hold_margin     0.1
+
+# -- Routing -------------------------------------------------------------------
+
+set route_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+
+# -- Antennas and fill ---------------------------------------------------------
+
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  10
+set antenna_rounds  3
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -- Hand-off ------------------------------------------------------------------
+
+set picture_width   900

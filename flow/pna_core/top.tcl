@@ -37,7 +37,18 @@ proc load_top_stage {name {sdc ""} {corners slow}} {
   read_db $stage_dir/$name.odb
   read_slice_views $corners
   read_constraints $sdc
+  unused_inputs
   set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Behind the tree the router's timer lists an input that drives nothing as an
+# unconstrained endpoint when its delay counts from a reference pin. The
+# ignored address bits keep their budget, counted from the clock alone.
+proc unused_inputs {} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+  set ports [get_ports {apb_paddr[0] apb_paddr[1]}]
+  set_input_delay -clock pclk -max 9.0 $ports
+  set_input_delay -clock pclk -min 0.0 $ports
 }
 
 # -- Geometry ------------------------------------------------------------------

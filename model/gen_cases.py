@@ -156,6 +156,13 @@ def samples_for(frames):
     return BRANCHES * (frames + 8)
 
 
+def check_first_word_changes(run, name):
+    """The testbench spots post-processing by the first result word's real part changing."""
+    first = [model.unpack_accumulator(run.accumulator_words(k, 0)[0])[0] for k in (1, 2)]
+    if first[0] == first[1]:
+        raise RuntimeError(f"{name} case: first result word equal after fills 1 and 2")
+
+
 def case_workload(folder):
     rng = np.random.default_rng(11)
     fills = 5
@@ -175,6 +182,7 @@ def case_small(folder):
     run = write_case(folder, "small", samples, prototype_taps(), fills)
     if run.overflow.any():
         raise RuntimeError("small case must not overflow")
+    check_first_word_changes(run, "small")
     return run
 
 
@@ -203,10 +211,7 @@ def case_clear(folder):
     samples = comb(count, rng, tone_amplitudes(rng, 870, 720), drift_turns=0.3, walk_turns=0.02)
     run = write_case(folder, "clear", samples, prototype_taps(), fills, candidates)
 
-    # The testbench spots post-processing by the first result word changing
-    first = [model.unpack_accumulator(run.accumulator_words(k, 0)[0])[0] for k in (1, 2)]
-    if first[0] == first[1]:
-        raise RuntimeError("clear case: first result word equal after fills 1 and 2")
+    check_first_word_changes(run, "clear")
     return run
 
 

@@ -265,6 +265,7 @@ module pna_core_tb;
   // --------------------------------------------------------------------------
   bit     stream_on     = 1'b0;
   bit     stream_junk   = 1'b1;
+  bit     stream_wrap   = 1'b0;
   int     stream_index  = 0;
   int     stream_phase  = 0;
   longint stream_cycles = 0;
@@ -276,6 +277,10 @@ module pna_core_tb;
         smp_valid = 1'b1;
         smp_data  = samples[stream_index];
         stream_index++;
+        if (stream_index == sample_count && stream_wrap)
+          stream_index = 0;
+        else if (stream_index == sample_count)
+          $display("%0.1f ns: last sample of the case sent", $realtime);
       end else begin
         smp_valid = 1'b0;
         if (stream_junk)
@@ -456,6 +461,8 @@ module pna_core_tb;
           fail("apb_pready high outside an access cycle");
         if (apb_pready && $isunknown(apb_pslverr))
           fail("apb_pslverr unknown with apb_pready");
+        if (apb_pslverr === 1'b1 && !apb_pready)
+          fail("apb_pslverr high without apb_pready");
         if (apb_prdata !== 32'd0 && !(access && apb_pready && !apb_pwrite))
           fail($sformatf("apb_prdata %h outside the cycle that ends a read", apb_prdata));
       end
@@ -661,6 +668,8 @@ module pna_core_tb;
       overflow_rises_taken[s] = overflow_rises[s];
     end
     frames_since_clear = 0;
+    for (int i = 0; i < SLICES * USED_WORDS; i++)
+      last_fill_seen[i] = 0;
   endtask
 
   function automatic int min_frames_done();
@@ -1141,6 +1150,40 @@ module pna_core_tb;
   // ==========================================================================
   // Test: coefficient sets and a core reset alone
   // ==========================================================================
+  task automatic core_reset_mid_traffic(input int slice, input int word, input bit stop_stream);
+    real hold_ns;
+    steady_since = -1;
+    hold_ns = rand_below(40);
+    fork
+      begin
+        apb_transfer(1'b0, acc_apb_address(slice, word, 1'b0), 32'd0);
+        if (!xfer_error && xfer_rdata != expected_word(frames_done[slice], slice, word)[31:0]
+            && xfer_rdata != expected_word(next_fill(slice), slice, word)[31:0])
+          fail($sformatf("read in flight at the core reset returned %h", xfer_rdata));
+      end
+      begin
+        #(40.0 + rand_below(80));
+        rst_n = 1'b0;
+        if (stop_stream)
+          stream_on = 1'b0;
+      end
+    join
+    wait (rst_n == 1'b0);
+    wait_pclk(4);
+    apb_transfer(1'b0, ADDR_ID, 32'd0);
+    apb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h0000_00FF);
+    #(hold_ns);
+    rst_n = 1'b1;
+
+    // Access in the first pclk cycle after the reset
+    apb_transfer(1'b0, ADDR_ID, 32'd0);
+    if (!xfer_error && xfer_rdata != ID_VALUE)
+      fail($sformatf("ID read just after the core reset returned %h", xfer_rdata));
+    run_shadow = 32'd0;
+    clear_frame_counts();
+    wait_pclk(CORE_UP_EDGES + 2);
+  endtask
+
   task automatic test_coef_reset();
     logic [31:0] value;
     logic [63:0] word;
@@ -1151,10 +1194,9 @@ module pna_core_tb;
     int          accepted = 0;
     int          target;
     int          seen;
-    real         hold_ns;
 
     load_case("small");
-    deadline_ns = 350000.0;
+    deadline_ns = 550000.0;
     reset_both(150.0);
     check_reset_values();
 
@@ -1208,37 +1250,40 @@ module pna_core_tb;
     for (int i = 0; i < 48; i++) begin
       read_word(i % SLICES, (i * 37) % USED_WORDS, word, ok);
       check_word(i % SLICES, (i * 37) % USED_WORDS, word, 1, 1, matched);
-      kept[i] = word;
     end
 
-    // Core reset in mid-traffic, during an accumulator read
-    steady_since = -1;
-    hold_ns = rand_below(40);
-    fork
-      begin
-        apb_transfer(1'b0, acc_apb_address(1, 100, 1'b0), 32'd0);
-        if (!xfer_error && xfer_rdata != expected_word(1, 1, 100)[31:0])
-          fail($sformatf("read in flight at the core reset returned %h", xfer_rdata));
-      end
-      begin
-        #(40.0 + rand_below(80));
-        rst_n = 1'b0;
-      end
-    join
-    wait (rst_n == 1'b0);
-    wait_pclk(4);
-    apb_transfer(1'b0, ADDR_ID, 32'd0);
-    apb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h0000_00FF);
-    #(hold_ns);
-    rst_n = 1'b1;
+    // Core reset while samples stream and post-processing may run; the
+    // restart follows the model's convention, so every stage must come out
+    // of the reset clean for the first offset frame to match
+    core_reset_mid_traffic(1, 100, 1'b1);
+    check_reset_values();
+    start_processing(8'h0F);
+    expect_steady_frames();
+    wait_frames(1, 200000.0);
+    for (int i = 0; i < 48; i++) begin
+      read_word(i % SLICES, (i * 41 + 3) % USED_WORDS, word, ok);
+      check_word(i % SLICES, (i * 41 + 3) % USED_WORDS, word, 1, 1, matched);
+    end
 
-    // Access in the first pclk cycle after the reset
-    apb_transfer(1'b0, ADDR_ID, 32'd0);
-    if (!xfer_error && xfer_rdata != ID_VALUE)
-      fail($sformatf("ID read just after the core reset returned %h", xfer_rdata));
-    run_shadow = 32'd0;
-    clear_frame_counts();
-    wait_pclk(CORE_UP_EDGES + 2);
+    // Second core reset during the post-processing of fill 2
+    forever begin
+      if (irq)
+        poll_irq();
+      if (frames_done[0] >= 2) begin
+        fail("second offset frame finished before its post-processing was seen");
+        break;
+      end
+      apb_read(acc_apb_address(0, 0, 1'b0), value);
+      if (value == expected_word(2, 0, 0)[31:0])
+        break;
+    end
+    stream_wrap = 1'b1;
+    core_reset_mid_traffic(2, 7, 1'b0);
+    for (int i = 0; i < 48; i++) begin
+      read_word(i % SLICES, (i * 37) % USED_WORDS, word, ok);
+      check_word(i % SLICES, (i * 37) % USED_WORDS, word, 1, 2, matched);
+      kept[i] = word;
+    end
 
     // Nothing is sent or accumulated until a set is loaded and swapped
     check_reset_values();

@@ -11,8 +11,10 @@ module pna_core (
   input  wire        apb_psel,
   input  wire        apb_penable,
   input  wire        apb_pwrite,
+  // Byte address bits 1:0 are ignored
   // verilator lint_off UNUSEDSIGNAL
   input  wire [15:0] apb_paddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  wire [31:0] apb_pwdata,
   output wire [31:0] apb_prdata,
   output wire        apb_pready,
@@ -21,6 +23,8 @@ module pna_core (
   output wire [8:0]  status,
   input  wire        test_mode,
   input  wire        scan_en,
+  // Bit 16 is used only once the layout stitches the APB chain
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [16:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output wire [16:0] scan_out
@@ -30,6 +34,7 @@ module pna_core (
   // Resets
   // --------------------------------------------------------------------------
 
+  // Each synchronized reset is also data to the other domain's synchronizer
   // verilator lint_off SYNCASYNCNET
   wire core_rst_n;
   wire apb_rst_n;

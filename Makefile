@@ -268,21 +268,20 @@ $(CORE)/final.odb: $(CORE)/14_fill.odb flow/pna_core/final.tcl
 	$(call CORE_RUN,flow/pna_core/final.tcl)
 	@cat $(CORE)/reports/final_summary.txt
 
-$(CORE)/final.def: $(CORE)/final.odb
-
 # -- Top GDS, picture and hand-off ---------------------------------------------
 
 CORE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLICE_GDS   ?= $(SLICE)/final.gds
 
-$(CORE)/final.gds: $(CORE)/final.def $(SLICE_GDS) $(SLICE_VIEWS)/pna_slice.lef flow/pna_core/gds.py
+# The final stage writes final.def beside final.odb.
+$(CORE)/final.gds: $(CORE)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/pna_slice.lef flow/pna_core/gds.py
 	@echo "top GDS"
-	@klayout -zz -r flow/pna_core/gds.py -rd design=$< -rd out=$@ -rd macros="$(CORE_MACROS)" \
+	@klayout -zz -r flow/pna_core/gds.py -rd design=$(CORE)/final.def -rd out=$@ -rd macros="$(CORE_MACROS)" \
 	  -rd block_lef=$(SLICE_VIEWS)/pna_slice.lef -rd block_gds=$(SLICE_GDS) \
 	  > $(CORE)/logs/gds.log 2>&1 || { tail -20 $(CORE)/logs/gds.log; exit 1; }
 	@tail -1 $(CORE)/logs/gds.log
 
-$(CORE)/pna_core.png: $(CORE)/final.def flow/pna_core/picture.tcl
+$(CORE)/pna_core.png: $(CORE)/final.odb flow/pna_core/picture.tcl
 	@$(CORE_ENV) FLOW_HOOK= $(PICTURE) flow/pna_core/picture.tcl > $(CORE)/logs/picture.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/picture.log; exit 1; }
 

@@ -87,7 +87,7 @@ set hold_margin     0.1
 
 # -- Routing -------------------------------------------------------------------
 
-set route_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
 
 # -- Antennas and fill ---------------------------------------------------------
 

@@ -1469,6 +1469,12 @@ module pna_core_tb;
     if (value != previous[63:32])
       fail($sformatf("imaginary half of %s read %h, expected the held %h", word_name(0, x_word), value, previous[63:32]));
 
+    // The held half serves one read only
+    apb_read(acc_apb_address(0, x_word, 1'b1), value);
+    if (value != expected_word(2, 0, x_word)[63:32])
+      fail($sformatf("second imaginary read of %s returned %h, model %h", word_name(0, x_word), value,
+                     expected_word(2, 0, x_word)[63:32]));
+
     // Any other accumulator read between drops the held half
     apb_read(acc_apb_address(0, x_word, 1'b0), value);
     apb_read(acc_apb_address(1, y_word, 1'b0), value);

@@ -1245,6 +1245,12 @@ module pna_core_tb;
     if (rejected < 2)
       fail($sformatf("only %0d coefficient writes met a pending swap", rejected));
 
+    // Writes reach only the inactive set, so garbage there leaves fill 1 intact
+    for (int w = 0; w < 64; w += 5)
+      apb_write(ADDR_COEF + 16'(4 * w), coef_words[w] ^ 32'h5A5A_A5A5);
+    for (int w = 0; w < 64; w += 5)
+      apb_write(ADDR_COEF + 16'(4 * w), coef_words[w]);
+
     // First offset frame
     wait_frames(1, 200000.0);
     for (int i = 0; i < 48; i++) begin

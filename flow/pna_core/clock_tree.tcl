@@ -35,10 +35,13 @@ estimate_parasitics -placement
 
 # -- Arrivals ------------------------------------------------------------------
 
+# The latest arrival at an unconstrained clock pin is that of the falling
+# edge, which leaves the port half a period after the rising one, so half a
+# period is taken off to give the latency.
 proc pin_arrival {pin} {
-  set paths [find_timing_paths -rise_to $pin -path_delay max -scenes slow -unconstrained]
+  set paths [find_timing_paths -to $pin -path_delay max -scenes slow -unconstrained]
   if {![llength $paths]} { return "" }
-  get_property [lindex $paths 0] arrival
+  expr {[get_property [lindex $paths 0] arrival] - $::period / 2.0}
 }
 
 proc mean {values} {
@@ -73,7 +76,7 @@ proc flops_across {iterm} {
 # A read port is held to the flops that capture its data, a write-only port
 # to the flops that launch its address and data.
 set report [open $stage_dir/reports/sram_clocks.txt w]
-puts $report [format "%-24s %10s %10s %10s %6s" "clock pin" arrival flops difference count]
+puts $report [format "%-24s %10s %10s %10s %6s" "clock pin" latency flops difference count]
 set worst 0.0
 foreach master $macro_masters {
   foreach inst [instances_of $master] {

@@ -59,7 +59,6 @@ foreach {layer adjustment} $route_adjustments {
 
 # -- Route ---------------------------------------------------------------------
 
-# Without -allow_congestion the router stops on any overflow.
 global_route -verbose -congestion_report_file $stage_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing

@@ -84,7 +84,7 @@ dict for {name pins} [net_pins] {
     incr rerouted
   }
 }
-puts "[dict size $changed_cells] cells changed, $rerouted nets routed again"
+puts "[dict size $changed_cells] cells changed, wires removed from $rerouted nets"
 
 global_route -end_incremental
 

@@ -164,7 +164,8 @@ route-slice: $(SLICE)/14_fill.odb
 slice: $(SLICE_HANDOFF)
 
 # An ECO round on the routed slice, for the last violations only. The final
-# design and the views are then made again from it.
+# design and the views are then made again from it. SIGNOFF_DIR may name a
+# sign-off run on the same final design, whose parasitics the round reads.
 $(SLICE)/15_eco.odb: $(SLICE)/final.odb flow/eco.tcl
 	$(call SLICE_RUN,eco)
 

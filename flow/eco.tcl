@@ -5,7 +5,15 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage final "" {slow fast}
-read_spef $stage_dir/views/$design.spef
+
+# The sign-off run's own parasitics, one file a corner, where SIGNOFF_DIR
+# names a run on this final design. Otherwise the flow's extraction.
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+  read_spef -corner slow $::env(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+} else {
+  read_spef $stage_dir/views/$design.spef
+}
 
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer

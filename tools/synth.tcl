@@ -37,9 +37,13 @@ foreach macro $macros($top) {
 }
 
 # The slice's own timing view, once its layout has written one.
+set viewed {}
 foreach box $boxes($top) {
   set view build/$box/views/${box}_slow.lib
-  if {[file exists $view]} { read_liberty $view }
+  if {[file exists $view]} {
+    read_liberty $view
+    lappend viewed $box
+  }
 }
 
 read_lef $cell_dir/lef/sg13g2_tech.lef
@@ -67,8 +71,20 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
+# A block that its timing view stands for loses the file of its own module,
+# whose text would clash with the view's cell (SV-003). Until the view
+# exists, the block is read as a black box.
+foreach box $viewed {
+  set sources [lmap source $sources {
+    set file [open $source]
+    set defines [regexp -line "^\\s*module\\s+$box\\M" [read $file]]
+    close $file
+    if {$defines} continue
+    set source
+  }]
+}
 foreach box $boxes($top) {
-  read_rtl -blackbox $box
+  if {$box ni $viewed} { read_rtl -blackbox $box }
 }
 read_rtl -top $top -ignore_assertions {*}$sources
 

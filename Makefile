@@ -46,7 +46,10 @@ $(BUILD)/pna_slice/synth.v: $(BUILD)/pna_slice/rtl.f $(SLICE_RTL) $(SLICE_SDC) t
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
 
-$(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl
+# The top reads the slice's slow timing view once the slice's layout has
+# written it, so a new view synthesizes the top again.
+$(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl \
+                           $(wildcard $(BUILD)/pna_slice/views/pna_slice_slow.lib)
 	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt

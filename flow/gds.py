@@ -70,6 +70,9 @@ if missing:
     print("GDS ERROR: no layout for " + " ".join(sorted(set(missing))))
     sys.exit(1)
 
+# No timestamps, so that the same DEF always streams to the same bytes.
 layout.cleanup()
-layout.write(out)
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("wrote %s with %d cells" % (out, layout.cells()))

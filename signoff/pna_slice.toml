@@ -61,3 +61,11 @@ reason = "scan flops are swapped and the chains stitched in the layout flow"
 # TopMetal2 wide-line spacing table and the via rules the grid generator names.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice holds no reset synchronizer to bypass; the port keeps the slice's scan interface equal to the top's"

@@ -327,12 +327,10 @@ module pna_core_tb;
   int          pending_high_count   = 0;
   int          pending_low_count    = 0;
   int          overflow_rises      [0:3];
-  longint      overflow_rise_cycle [0:3];
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
       overflow_rises[s]      = 0;
-      overflow_rise_cycle[s] = 0;
     end
   end
 
@@ -414,7 +412,6 @@ module pna_core_tb;
         for (int s = 0; s < SLICES; s++) begin
           if (status[4+s] && !status_prev[4+s]) begin
             overflow_rises[s]++;
-            overflow_rise_cycle[s] = clk_cycle;
           end
           if (!status[4+s] && status_prev[4+s] && !clear_window)
             fail($sformatf("overflow flag of slice %0d fell without a clear", s));
@@ -478,13 +475,12 @@ module pna_core_tb;
   // --------------------------------------------------------------------------
   // APB master
   // --------------------------------------------------------------------------
-  logic [31:0] xfer_rdata        = 32'd0;
-  bit          xfer_error        = 1'b0;
-  bit          xfer_aborted      = 1'b0;
-  int          xfer_access       = 0;
-  int          xfer_core         = CORE_UP;
-  longint      xfer_start_cycle  = 0;
-  bit          xfer_active       = 1'b0;
+  logic [31:0] last_rdata        = 32'd0;
+  bit          last_error        = 1'b0;
+  bit          last_aborted      = 1'b0;
+  int          last_access       = 0;
+  int          last_core         = CORE_UP;
+  longint      last_start_cycle  = 0;
   longint      apb_transfers     = 0;
 
   // Requests to the master process
@@ -518,12 +514,12 @@ module pna_core_tb;
       wait (request_count != done_count);
       @(posedge pclk);
       #1;
-      xfer_aborted = 1'b0;
-      xfer_error   = 1'b0;
-      xfer_rdata   = 32'd0;
-      xfer_access  = 0;
+      last_aborted = 1'b0;
+      last_error   = 1'b0;
+      last_rdata   = 32'd0;
+      last_access  = 0;
       if (!presetn) begin
-        xfer_aborted = 1'b1;
+        last_aborted = 1'b1;
         done_count   = request_count;
         continue;
       end
@@ -534,8 +530,7 @@ module pna_core_tb;
       apb_pwrite       = request_write;
       apb_paddr        = request_address;
       apb_pwdata       = request_write ? request_data : rand32();
-      xfer_active      = 1'b1;
-      xfer_start_cycle = clk_cycle;
+      last_start_cycle = clk_cycle;
       changes_at_setup = rst_changes;
       low_edges        = rst_low_pclk;
       high_edges       = rst_high_pclk;
@@ -547,49 +542,48 @@ module pna_core_tb;
         @(posedge pclk);
         #1;
         if (!presetn) begin
-          xfer_aborted = 1'b1;
+          last_aborted = 1'b1;
           break;
         end
         apb_penable = 1'b1;
-        xfer_access++;
+        last_access++;
         if (apb_pready) begin
-          xfer_rdata = apb_prdata;
-          xfer_error = apb_pslverr;
+          last_rdata = apb_prdata;
+          last_error = apb_pslverr;
           break;
         end
-        if (xfer_access > APB_TIMEOUT) begin
+        if (last_access > APB_TIMEOUT) begin
           fail($sformatf("APB transfer to %h never ended", request_address));
-          xfer_aborted = 1'b1;
+          last_aborted = 1'b1;
           break;
         end
       end
-      xfer_active = 1'b0;
 
       // Core reset outcome, as seen when the transfer started
       if (rst_changes != changes_at_setup)
-        xfer_core = CORE_MIXED;
+        last_core = CORE_MIXED;
       else if (!rst_n && low_edges >= 3)
-        xfer_core = CORE_DOWN;
+        last_core = CORE_DOWN;
       else if (rst_n && high_edges >= CORE_UP_EDGES)
-        xfer_core = CORE_UP;
+        last_core = CORE_UP;
       else
-        xfer_core = CORE_MIXED;
+        last_core = CORE_MIXED;
 
-      if (!xfer_aborted) begin
-        if (xfer_error && xfer_rdata != 32'd0)
-          fail($sformatf("transfer to %h ended with apb_pslverr and data %h", request_address, xfer_rdata));
-        if (xfer_core == CORE_DOWN) begin
-          if (!xfer_error)
+      if (!last_aborted) begin
+        if (last_error && last_rdata != 32'd0)
+          fail($sformatf("transfer to %h ended with apb_pslverr and data %h", request_address, last_rdata));
+        if (last_core == CORE_DOWN) begin
+          if (!last_error)
             fail($sformatf("transfer to %h during the core reset ended without apb_pslverr", request_address));
-          if (preset_edges >= 3 && xfer_access != 1)
+          if (preset_edges >= 3 && last_access != 1)
             fail($sformatf("transfer to %h during the core reset took %0d access cycles", request_address,
-                           xfer_access));
-        end else if (xfer_core == CORE_UP && xfer_access < 2) begin
+                           last_access));
+        end else if (last_core == CORE_UP && last_access < 2) begin
           fail($sformatf("transfer to %h ended with no wait state", request_address));
         end
       end
 
-      if (!request_keep_open && !xfer_aborted) begin
+      if (!request_keep_open && !last_aborted) begin
         @(posedge pclk);
         #1;
         apb_psel    = 1'b0;
@@ -597,26 +591,26 @@ module pna_core_tb;
       end
       if (verbose)
         $display("%0.1f ns: %s %h %h%s%s (%0d access cycles)", $realtime, request_write ? "write" : "read ",
-                 request_address, request_write ? request_data : xfer_rdata, xfer_error ? " pslverr" : "",
-                 xfer_aborted ? " aborted" : "", xfer_access);
+                 request_address, request_write ? request_data : last_rdata, last_error ? " pslverr" : "",
+                 last_aborted ? " aborted" : "", last_access);
       done_count = request_count;
     end
   end
 
   task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
     apb_transfer(1'b0, address, 32'd0);
-    data = xfer_rdata;
-    if (xfer_aborted || xfer_error)
-      fail($sformatf("read of %h failed (aborted %b, pslverr %b)", address, xfer_aborted, xfer_error));
+    data = last_rdata;
+    if (last_aborted || last_error)
+      fail($sformatf("read of %h failed (aborted %b, pslverr %b)", address, last_aborted, last_error));
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
     if (address[15:2] == ADDR_IRQ_ENABLE[15:2])
       irq_enable_known = 1'b0;
     apb_transfer(1'b1, address, data);
-    if (xfer_aborted || xfer_error)
-      fail($sformatf("write of %h to %h failed (aborted %b, pslverr %b)", data, address, xfer_aborted, xfer_error));
-    if (address[15:2] == ADDR_IRQ_ENABLE[15:2] && !xfer_aborted && !xfer_error) begin
+    if (last_aborted || last_error)
+      fail($sformatf("write of %h to %h failed (aborted %b, pslverr %b)", data, address, last_aborted, last_error));
+    if (address[15:2] == ADDR_IRQ_ENABLE[15:2] && !last_aborted && !last_error) begin
       irq_enable_shadow = data[7:0];
       irq_enable_known  = 1'b1;
       irq_settle        = 4;
@@ -626,13 +620,13 @@ module pna_core_tb;
   task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string name);
     logic [31:0] data;
     apb_read(address, data);
-    if (!xfer_aborted && !xfer_error && data !== expected)
+    if (!last_aborted && !last_error && data !== expected)
       fail($sformatf("%s at %h read %h, expected %h", name, address, data, expected));
   endtask
 
   task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data);
     apb_transfer(write, address, data);
-    if (xfer_aborted || !xfer_error)
+    if (last_aborted || !last_error)
       fail($sformatf("%s of unmapped address %h ended without apb_pslverr", write ? "write" : "read", address));
   endtask
 
@@ -641,7 +635,7 @@ module pna_core_tb;
     longint first;
     bit     found;
     apb_read(ADDR_STATUS, value);
-    first = (clk_cycle - xfer_start_cycle > 60) ? clk_cycle - 60 : xfer_start_cycle;
+    first = (clk_cycle - last_start_cycle > 60) ? clk_cycle - 60 : last_start_cycle;
     found = 1'b0;
     for (longint c = first; c <= clk_cycle; c++)
       if (status_history[c % 64] == value[8:0])
@@ -695,7 +689,7 @@ module pna_core_tb;
     enabled = irq_enable_shadow;
 
     apb_read(ADDR_IRQ_STATUS, value);
-    if (xfer_aborted || xfer_error)
+    if (last_aborted || last_error)
       return;
     if (value[31:8] != 0)
       fail($sformatf("IRQ_STATUS read %h, bits above 7 set", value));
@@ -780,9 +774,9 @@ module pna_core_tb;
   task automatic read_word(input int slice, input int word, output logic [63:0] value, output bit ok);
     logic [31:0] real_part;
     apb_transfer(1'b0, acc_apb_address(slice, word, 1'b0), 32'd0, 1'b1);
-    real_part = xfer_rdata;
-    ok        = !xfer_aborted && !xfer_error;
-    if (xfer_aborted) begin
+    real_part = last_rdata;
+    ok        = !last_aborted && !last_error;
+    if (last_aborted) begin
       value = {32'd0, real_part};
       return;
     end
@@ -791,8 +785,8 @@ module pna_core_tb;
     if (irq && poll_between_halves)
       poll_irq();
     apb_transfer(1'b0, acc_apb_address(slice, word, 1'b1), 32'd0);
-    ok    = ok && !xfer_aborted && !xfer_error;
-    value = {xfer_rdata, real_part};
+    ok    = ok && !last_aborted && !last_error;
+    value = {last_rdata, real_part};
   endtask
 
   function automatic string word_name(input int slice, input int word);
@@ -903,22 +897,6 @@ module pna_core_tb;
     swap_window = 1'b0;
     read_status(value);
     expect_read(ADDR_CTRL, run_shadow, "CTRL after SWAP");
-  endtask
-
-  // A swap while samples stream waits for the next filter frame
-  task automatic swap_streaming();
-    int waited = 0;
-    swap_window         = 1'b1;
-    swap_active_changes = 0;
-    apb_write(ADDR_CTRL, run_shadow | CTRL_SWAP);
-    while (status[1] && waited < 400) begin
-      wait_clk(1);
-      waited++;
-    end
-    wait_clk(4);
-    if (status[1] || !status[0] || swap_active_changes != 1)
-      fail($sformatf("swap while streaming: status %h, ACTIVE_SET changed %0d times", status, swap_active_changes));
-    swap_window = 1'b0;
   endtask
 
   task automatic set_run(input bit run);
@@ -1157,9 +1135,9 @@ module pna_core_tb;
     fork
       begin
         apb_transfer(1'b0, acc_apb_address(slice, word, 1'b0), 32'd0);
-        if (!xfer_error && xfer_rdata != expected_word(frames_done[slice], slice, word)[31:0]
-            && xfer_rdata != expected_word(next_fill(slice), slice, word)[31:0])
-          fail($sformatf("read in flight at the core reset returned %h", xfer_rdata));
+        if (!last_error && last_rdata != expected_word(frames_done[slice], slice, word)[31:0]
+            && last_rdata != expected_word(next_fill(slice), slice, word)[31:0])
+          fail($sformatf("read in flight at the core reset returned %h", last_rdata));
       end
       begin
         #(40.0 + rand_below(80));
@@ -1177,8 +1155,8 @@ module pna_core_tb;
 
     // Access in the first pclk cycle after the reset
     apb_transfer(1'b0, ADDR_ID, 32'd0);
-    if (!xfer_error && xfer_rdata != ID_VALUE)
-      fail($sformatf("ID read just after the core reset returned %h", xfer_rdata));
+    if (!last_error && last_rdata != ID_VALUE)
+      fail($sformatf("ID read just after the core reset returned %h", last_rdata));
     run_shadow = 32'd0;
     clear_frame_counts();
     wait_pclk(CORE_UP_EDGES + 2);
@@ -1222,7 +1200,7 @@ module pna_core_tb;
       coef_write_watch   = 1'b1;
       apb_transfer(1'b1, ADDR_COEF + 16'(4 * target), ~coef_words[target]);
       coef_write_watch   = 1'b0;
-      if (xfer_error) begin
+      if (last_error) begin
         rejected++;
         if (pending_high_count == 0)
           fail("coefficient write rejected while no swap was pending");
@@ -1242,6 +1220,7 @@ module pna_core_tb;
         fail($sformatf("ACTIVE_SET changed %0d times for one swap", swap_active_changes));
       swap_window = 1'b0;
     end
+    $display("coef_reset: %0d coefficient writes met a pending swap, %0d came after it", rejected, accepted);
     if (rejected < 2)
       fail($sformatf("only %0d coefficient writes met a pending swap", rejected));
 
@@ -1320,9 +1299,9 @@ module pna_core_tb;
     coef_write_watch    = 1'b1;
     apb_transfer(1'b1, ADDR_COEF, coef_words[0]);
     coef_write_watch    = 1'b0;
-    if (xfer_error && pending_high_count == 0)
+    if (last_error && pending_high_count == 0)
       fail("coefficient write rejected while no swap was pending");
-    if (!xfer_error && pending_low_count == 0)
+    if (!last_error && pending_low_count == 0)
       fail("coefficient write accepted while a swap was pending");
     seen = 0;
     while (status[1] && seen < 400) begin
@@ -1378,10 +1357,10 @@ module pna_core_tb;
       fork
         begin
           apb_transfer(1'b0, acc_apb_address(slice, x_word, 1'b0), 32'd0);
-          if (!xfer_aborted && !xfer_error
-              && xfer_rdata != expected_word(frames_done[slice], slice, x_word)[31:0]
-              && xfer_rdata != expected_word(next_fill(slice), slice, x_word)[31:0])
-            fail($sformatf("read of %s returned %h", word_name(slice, x_word), xfer_rdata));
+          if (!last_aborted && !last_error
+              && last_rdata != expected_word(frames_done[slice], slice, x_word)[31:0]
+              && last_rdata != expected_word(next_fill(slice), slice, x_word)[31:0])
+            fail($sformatf("read of %s returned %h", word_name(slice, x_word), last_rdata));
         end
         begin
           #(offset);
@@ -1399,10 +1378,10 @@ module pna_core_tb;
       else
         check_word(slice, y_word, word, frames_done[slice], frames_done[slice] + 1, matched);
       apb_transfer(1'b0, acc_apb_address(slice, x_word, 1'b1), 32'd0);
-      if (xfer_error || xfer_aborted
-          || (xfer_rdata != expected_word(frames_done[slice], slice, x_word)[63:32]
-              && xfer_rdata != expected_word(next_fill(slice), slice, x_word)[63:32]))
-        fail($sformatf("imaginary half of %s after the APB reset read %h", word_name(slice, x_word), xfer_rdata));
+      if (last_error || last_aborted
+          || (last_rdata != expected_word(frames_done[slice], slice, x_word)[63:32]
+              && last_rdata != expected_word(next_fill(slice), slice, x_word)[63:32]))
+        fail($sformatf("imaginary half of %s after the APB reset read %h", word_name(slice, x_word), last_rdata));
       read_and_check(slice, x_word, matched);
     end
 
@@ -1731,8 +1710,8 @@ module pna_core_tb;
     // From the start state straight into minimum-length resets
     reset_both(RESET_MIN_NS);
     apb_transfer(1'b0, ADDR_ID, 32'd0);
-    if (!xfer_error && xfer_rdata != ID_VALUE)
-      fail($sformatf("first ID read returned %h", xfer_rdata));
+    if (!last_error && last_rdata != ID_VALUE)
+      fail($sformatf("first ID read returned %h", last_rdata));
     wait_pclk(4);
     check_reset_values();
 
@@ -1761,9 +1740,9 @@ module pna_core_tb;
               presetn = 1'b0;
           end
         join
-        if (!xfer_aborted && !write && !xfer_error && xfer_rdata != {24'd0, original})
-          fail($sformatf("IRQ_ENABLE read cut by a reset returned %h, register held %h", xfer_rdata, original));
-        if (!xfer_aborted && !core && xfer_error)
+        if (!last_aborted && !write && !last_error && last_rdata != {24'd0, original})
+          fail($sformatf("IRQ_ENABLE read cut by a reset returned %h, register held %h", last_rdata, original));
+        if (!last_aborted && !core && last_error)
           fail("transfer cut by the APB reset alone ended with apb_pslverr");
         wait (rst_n == 1'b0 || presetn == 1'b0);
         #(RESET_MIN_NS);
@@ -1773,9 +1752,9 @@ module pna_core_tb;
 
         // Access in the first pclk cycle after the reset
         apb_transfer(1'b0, ADDR_ID, 32'd0);
-        if (xfer_aborted || (!xfer_error && xfer_rdata != ID_VALUE))
-          fail($sformatf("ID read just after the reset returned %h (pslverr %b)", xfer_rdata, xfer_error));
-        if (!core && xfer_error)
+        if (last_aborted || (!last_error && last_rdata != ID_VALUE))
+          fail($sformatf("ID read just after the reset returned %h (pslverr %b)", last_rdata, last_error));
+        if (!core && last_error)
           fail("ID read just after the APB reset alone ended with apb_pslverr");
         wait_pclk(CORE_UP_EDGES + 1);
         apb_read(ADDR_IRQ_ENABLE, value);

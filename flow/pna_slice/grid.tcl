@@ -15,11 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # -- Core grid -----------------------------------------------------------------
 
-# Sized for a budget of 60 mW a slice, so 62.5 mA a rail at 1.25 times peak,
-# where the sign-off power run gives 15.3 mW for the workload. Each TopMetal1
-# strap is a supply pin and carries 6 um x 9.0 mA/um = 54 mA under the
-# derated limit, with ten a rail. A Metal1 rail reaches at most 45 um from its
-# strap and carries about 0.02 mA there, against 0.26 mA for a 0.44 um rail.
+# Each TopMetal1 strap is a supply pin and carries 6 um x 9.0 mA/um = 54 mA
+# under the derated limit, with ten a rail, and a Metal1 rail reaches at most
+# 45 um from its strap. For the 15.3 mW that the sign-off power run gives for
+# the workload, the worst Metal1 rail segment carries 28% of its derated limit
+# at 1.25 times the current. The rails, not the straps, therefore bound the
+# slice at about 55 mW.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

@@ -22,7 +22,7 @@ SYNTH_CORE    := $(SYNTH) --allow GUESS-236 tools/synth.tcl
 # end checks that the hook names for that stage.
 PNR_THREADS ?= 4
 PNR         := laypnr -threads $(PNR_THREADS) --no-guess -exit
-PNR_HOOK    := tools/hooks/stage_checks.tcl
+PNR_HOOK    := tools/hooks/layout_hooks.tcl
 
 # -- GDS and pictures ----------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# stage_checks.tcl : laypnr end checks for each layout stage
+# layout_hooks.tcl : laypnr end checks and tree options of the stages
 # ----------------------------------------------------------------------------
 
 # Under --no-guess a stage fails on a constraint that matches nothing, and on
@@ -35,3 +35,10 @@ proc scene_checks {checks} {
 # limits (DRT-9890). Density is met by the fill of the GDS and the current
 # limits by the project's own electromigration check, so the message passes.
 check_run -allow DRT-9890
+
+# -- Tree builder --------------------------------------------------------------
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+proc clock_tree_options {max_skew} {
+  list -max_skew $max_skew
+}

@@ -9,12 +9,15 @@ estimate_parasitics -placement
 
 # -- Tree ----------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds clock nets too, so leaf clusters stay at 8.
-# Without a skew limit the tree spends skew on data paths, which moves the
-# port registers away from the mean arrival that the port budgets count from.
-clock_tree_synthesis \
-  -sink_clustering_size $cts_cluster_size \
-  -max_skew             $cts_max_skew
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters stay at
+# 8. The skew limit keeps the port registers near the mean arrival that the
+# port budgets count from. The option that sets it is the tool's own, so the
+# hook spells it.
+set tree_options {}
+if {[llength [info procs clock_tree_options]]} {
+  set tree_options [clock_tree_options $cts_max_skew]
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 
 # -- Port budgets behind the tree ----------------------------------------------
 
@@ -30,7 +33,7 @@ estimate_parasitics -placement
 proc pin_arrival {pin} {
   set paths [find_timing_paths -to $pin -path_delay max -scenes slow -unconstrained]
   if {![llength $paths]} { return "" }
-  get_property [lindex $paths 0] arrival
+  get_property [lindex [get_property [lindex $paths 0] points] end] arrival
 }
 
 # Flops behind a net, through any buffers that repair put in between

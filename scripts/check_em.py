@@ -14,6 +14,7 @@ from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 TECH_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
+CELL_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"
 SRAM_LEF = KIT / "sg13g2_sram" / "lef"
 
 CURRENT_SCALE = 1.25
@@ -313,6 +314,11 @@ def check(args):
             raise Unreadable(f"missing LEF {lef}")
         read_macro_lef(Path(lef), macros)
 
+    cells = {}
+    if not Path(args.cell_lef).is_file():
+        raise Unreadable(f"missing LEF {args.cell_lef}")
+    read_macro_lef(Path(args.cell_lef), cells)
+
     nets, vias, components, port_shapes = read_def(Path(args.def_file), tech_vias, layers)
     if not nets:
         raise Unreadable(f"{args.def_file} has no supply nets")
@@ -333,15 +339,19 @@ def check(args):
             index.add(layer, rect, {"kind": "wire", "direction": path[0] if path else None, "width": path[1] if path else None})
         for layer, rect in port_shapes.get(net, []):
             index.add(layer, rect, {"kind": "port"})
+        # The solver meshes the supply pins of every placed cell with the
+        # rails, so a Metal1 segment may run from a rail into a cell's own
+        # finger. Those fingers are indexed beside the macros' pins.
         pins_of = {pin for inst, pin in content["connections"] if inst == "*"}
         for name, (master, origin, orientation) in components.items():
-            if master not in macros:
+            view = macros.get(master) or cells.get(master)
+            if view is None:
                 continue
             own = {pin for inst, pin in content["connections"] if inst == name}
-            for pin, shapes in macros[master]["pins"].items():
+            for pin, shapes in view["pins"].items():
                 if pin in pins_of or pin in own:
                     for layer, rect in shapes:
-                        index.add(layer, place_rect(rect, macros[master]["size"], orientation, origin), {"kind": f"pin {name}/{pin}"})
+                        index.add(layer, place_rect(rect, view["size"], orientation, origin), {"kind": f"pin {name}/{pin}"})
         via_index = Index()
         via_current = {}
         for number, (name, (x, y)) in enumerate(content["vias"]):
@@ -436,6 +446,7 @@ def main():
     parser.add_argument("--ir-dir", help="folder of NET.current.csv (default: build/signoff/NAME/ir)")
     parser.add_argument("--lef", action="append", help="macro LEF (default: the configuration's macros)")
     parser.add_argument("--tech-lef", default=str(TECH_LEF))
+    parser.add_argument("--cell-lef", default=str(CELL_LEF), help="standard cell LEF, for the cells' own supply pins")
     args = parser.parse_args()
 
     try:
@@ -478,7 +489,7 @@ def main():
             print(f"{layer if first else '':<11} {counted[layer] if first else '':>7} {over if first else '':>6} "
                   f"{value:>10.4f} {limit:>8.3f} {unit if first else '':<7} {use:>7.1%}  {where}{'  OVER' if use > 1.0 else ''}")
     print("-" * 100)
-    print(f"read: {args.def_file}, {', '.join(read_files)}, {args.tech_lef}" + (f", {', '.join(args.lef)}" if args.lef else ""))
+    print(f"read: {args.def_file}, {', '.join(read_files)}, {args.tech_lef}, {args.cell_lef}" + (f", {', '.join(args.lef)}" if args.lef else ""))
     if unmatched:
         print("not matched to a shape: " + ", ".join(f"{layer} {len(found)}" for layer, found in sorted(unmatched.items())))
         for layer, found in sorted(unmatched.items()):

@@ -7,6 +7,9 @@ DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 VIAS 1 ;
     - via1_2_2000_440_1_4_410_410 + VIARULE via1Array + CUTSIZE 190 190  + LAYERS Metal1 Via1 Metal2  + CUTSPACING 220 220  + ENCLOSURE 50 125 5 50  + ROWCOL 1 4  ;
 END VIAS
+COMPONENTS 1 ;
+    - flop sg13g2_sdfrbpq_1 + PLACED ( 20000 10000 ) FS ;
+END COMPONENTS
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 0 10000 ) ( 100000 10000 )

@@ -152,15 +152,26 @@ result "core aspect (height/width)" [format "%.3f (%.1f x %.1f um)" $aspect $cor
 
 # -- Utilization ---------------------------------------------------------------
 
+# Fillers, decaps and taps are left out of utilization, as the
+# specification and the sign-off command count it. The kit's decaps are
+# spacers like its fillers.
+proc is_fill {master} {
+  set type [$master getType]
+  expr {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]}
+}
+
 set cell_area  0.0
 set macro_area 0.0
+set fill_area  0.0
 set unplaced   0
 set macros     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$inst isPlaced]} { incr unplaced }
-  if {[$master isBlock]} {
+  if {[is_fill $master]} {
+    set fill_area [expr {$fill_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
@@ -173,7 +184,8 @@ result "settings utilization" $utilization "<= $max_utilization" [expr {$utiliza
 
 if {$design eq "pna_slice"} {
   set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  result "utilization (cells + macros)" [format "%.1f%%" [expr {100 * $used}]] \
+  set filled [expr {$fill_area / ($core_width * $core_height)}]
+  result "utilization (cells + macros)" [format "%.1f%% (fill %.1f%% left out)" [expr {100 * $used}] [expr {100 * $filled}]] \
     [format "<= %.0f%%" [expr {100 * $max_utilization}]] [expr {$used <= $max_utilization}]
 }
 
@@ -355,8 +367,8 @@ if {$design eq "pna_core"} {
     set ry1 [expr {$ry0 + $third}]
     set used 0.0
     foreach inst [$block getInsts] {
-      set master_name [[$inst getMaster] getName]
-      if {[regexp {^pna_slice} $master_name]} continue
+      set master [$inst getMaster]
+      if {[regexp {^pna_slice} [$master getName]] || [is_fill $master]} continue
       lassign [box_um $inst] x0 y0 x1 y1
       set dx [expr {min($x1, $east_edge) - max($x0, $west_edge)}]
       set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]

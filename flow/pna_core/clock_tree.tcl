@@ -21,9 +21,12 @@ set period [get_property [get_clocks clk] period]
 delete_clock [get_clocks clk]
 create_clock -name clk -period $period [get_pins clock_top/X]
 
-clock_tree_synthesis \
-  -sink_clustering_size $cts_cluster_size \
-  -max_skew             $cts_max_skew
+# The skew limit is an option of the tool's own, so the layout hook spells it.
+set tree_options {}
+if {[llength [info procs clock_tree_options]]} {
+  set tree_options [clock_tree_options $cts_max_skew]
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 
 # -- Port budgets behind the tree ----------------------------------------------
 

@@ -21,7 +21,7 @@ if {[file size $report] > 0} {
 # -- Router check with the fillers ---------------------------------------------
 
 set report $stage_dir/reports/fill_drc.rpt
-detailed_route -check_only -output_drc $report
+drt::check_drc -output_file $report
 set violations [regexp -all -line {^\s*violation type} [exec cat $report]]
 puts "router violations with fillers: $violations"
 if {$violations} { fail "fillers leave $violations violations, see $report" }

@@ -49,7 +49,8 @@
       "+test=readout",
       "+test=overflow",
       "+test=clear",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/spec.rst",

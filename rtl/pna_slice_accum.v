@@ -386,11 +386,12 @@ module pna_slice_accum (
   // An accepted result must own the next read slot, and its merge stage the
   // next write slot, unless a clear drops it.
 
+  // Judged only out of reset, since a random start state holds no accepted result.
   always @(posedge clk) begin
-    if (accept) begin
+    if (rst_n && accept) begin
       assert (port_enable && !port_write && port_address == result_address);
     end
-    if (write_back) begin
+    if (rst_n && write_back) begin
       assert (port_enable && port_write && port_address == merge_address);
     end
   end

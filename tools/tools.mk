@@ -39,4 +39,25 @@ EQUIV         := EQUIV_THREADS=$(EQUIV_THREADS) tclsh tools/equiv.tcl
 
 # -- Simulation ----------------------------------------------------------------
 
-SIM := poppy
+# SIM runs the own checks' testbenches in four states. The scripts call it
+# from their own work folders, so its path is absolute.
+SIM             := $(CURDIR)/tools/simulate.sh
+BENCH_FOURSTATE := tools/bench_fourstate.sh
+
+# -- Own checks ----------------------------------------------------------------
+
+# The layout checks run in the router without --no-guess, because they read
+# constraints only to time a finished layout.
+CHECK_THREADS ?= 4
+ROUTER        := laypnr -threads $(CHECK_THREADS) -exit
+PYTHON        := $(or $(PYTHON_EXE),python3)
+
+# -- Tools present -------------------------------------------------------------
+
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+.PHONY: tools
+tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed (tools/README.rst)"; exit 1; }; \
+	done

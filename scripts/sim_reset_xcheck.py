@@ -65,11 +65,11 @@ def main():
 
     # The cell models' timing checks are off: only the logic of the clock
     # gate cell is wanted here.
-    command = shlex.split(simulator) + ["sim", "-f", str(work / "files.f"), "--top", "sim_reset_xcheck_tb",
-                                        "-nospecify", "--seed", str(args.seed), "--threads", "2"] + plusargs
+    command = shlex.split(simulator) + [str(work / "files.f"), "sim_reset_xcheck_tb"] + plusargs
     log = work / "sim.log"
     with open(log, "w") as stream:
-        run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=work)
+        run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=work,
+                             env=dict(os.environ, SIM_SEED=str(args.seed)))
     text = log.read_text(errors="replace")
 
     # -- Result ----------------------------------------------------------------

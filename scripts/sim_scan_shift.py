@@ -52,8 +52,7 @@ def main():
     # -- Run -------------------------------------------------------------------
 
     # The netlists run from unknown states with the cells' timing off.
-    command = shlex.split(simulator) + ["sim", "-f", str(work / "files.f"), "--top", "sim_scan_shift_tb",
-                                        "-nospecify", "--threads", "2"]
+    command = shlex.split(simulator) + [str(work / "files.f"), "sim_scan_shift_tb"]
     log = work / "sim.log"
     with open(log, "w") as stream:
         run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=work)

@@ -1,0 +1,39 @@
+==========================
+Genesee-PNA runs
+==========================
+
+1. Runs table
+=============
+
+Each run that decided something is listed below, newest last. Slack is the
+func mode at the slow corner in ns, and hold the worse of the slow and fast
+corners. Overflow is global-route overflow in tracks against the adjusted
+capacity. DRC is the router's count after detailed routing. A figure marked
+est. rests on slice views written from a placed database.
+
+===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
+Run   Level      Stage reached                WNS    TNS   Hold   Overflow DRC   Area                  Commit
+===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
+S0    both       synthesis                    -1.07  -53.6 n/a    n/a      n/a   609,680 um2 slice     3b989bd
+S1    pna_slice  detailed placement           +1.04  0.00  n/a    n/a      n/a   53.1% utilized        3b989bd
+S2    pna_slice  GDS and views                +0.96  0.00  +0.09  1        0     371,241 um2 cells     6b2b327
+S3    pna_slice  GDS and views                +0.97  0.00  +0.09  0        0     371,263 um2 cells     f5170a8
+T1    pna_core   detailed placement           +0.65  0.00  n/a    n/a      n/a   5.81 mm2 est.         7e47adf
+T2    pna_core   detailed route, failed       n/a    n/a   n/a    3,480    340   n/a                   b3da63c-
+T3    pna_core   GDS                          +0.23  0.00  +0.11  6        0     5.84 mm2              b3da63c
+===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
+
+S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
+any repair.
+
+2. Records
+==========
+
+The records of the decisive runs are:
+
+* ``r01_first_synthesis.rst``: cell counts and the choice of
+  ``CORDIC_ITERATIONS``;
+* ``r02_offset_frame_event.rst``: offset frame events moved by readouts;
+* ``r03_top_first_route.rst``: the top's first detailed route and its grid
+  faults;
+* ``r04_first_signoff.rst``: the first whole sign-off runs of both levels.

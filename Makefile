@@ -4,15 +4,75 @@
 
 include tools/tools.mk
 
-BUILD := build
+BUILD   := build
+SLICE   := $(BUILD)/pna_slice
+CORE    := $(BUILD)/pna_core
+CHECKS  := $(BUILD)/checks
+RESULTS := $(BUILD)/signoff
 
-.PHONY: ci synth-slice synth-core place-slice timing-slice equiv-slice clean-slice clean-core FORCE
+.DEFAULT_GOAL := ci
+
+.PHONY: ci ci-bench-slice ci-bench-core ci-layout ci-early-slice ci-early-core \
+        model bench bench-fourstate synth-slice synth-core place-slice timing-slice equiv-slice \
+        views gds signoff signoff-runs signoff-slice signoff-core clean-slice clean-core FORCE
+
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+
+# usage: $(call SIGNOFF_RUN,CONFIG,OUT,OPTIONS,VERDICTS)
+# The run fails make on a non-zero exit, and on a verdict line that is
+# missing or not one of VERDICTS (a case pattern).
+SIGNOFF_RUN = @mkdir -p $(dir $(2)); echo "sign-off $(notdir $(basename $(1))) $(3)"; \
+  signoff run $(1) --out $(2) $(3) > $(2).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error) ' $(2).log | cut -c1-160; \
+  verdict=$$(grep '^SIGNOFF ' $(2).log | tail -1); \
+  echo "$${verdict:-no verdict, see $(2).log}"; \
+  case "$$verdict" in $(4)) exit $$status ;; *) exit 1 ;; esac
+
+EARLY_VERDICTS := 'SIGNOFF PARTIAL '*|'SIGNOFF PASS '*
+WHOLE_VERDICTS := 'SIGNOFF PASS '*|'SIGNOFF OPEN '*
 
 # ============================================================================
 # CI
 # ============================================================================
 
-ci: synth-slice synth-core equiv-slice
+# The two bench runs take most of CI's time, so they run beside the layout
+# lane, which keeps to one step at a time.
+ci:
+	@$(MAKE) --no-print-directory -j 3 ci-bench-slice ci-bench-core ci-layout
+
+ci-layout: tools synth-slice synth-core ci-early-core place-global-slice check-floorplan \
+           ci-early-slice equiv-slice check-selftest
+
+.NOTPARALLEL: ci-layout
+
+CI_CHECKS := lock,design,bench,mutants,coverage
+
+ci-bench-slice:
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice,--only $(CI_CHECKS) -j 3,$(EARLY_VERDICTS))
+
+ci-bench-core:
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core,--only $(CI_CHECKS) -j 3,$(EARLY_VERDICTS))
+
+ci-early-slice: $(SLICE)/6_place_global.odb
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice.early,--early $(SLICE)/6_place_global.def,$(EARLY_VERDICTS))
+
+ci-early-core: $(CORE)/synth.v
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core.early,--early $(CORE)/synth.v,$(EARLY_VERDICTS))
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+model:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	BUILD=$(BUILD)/tb tb/run.sh verilator
+
+bench-fourstate:
+	BUILD=$(BUILD)/tb $(BENCH_FOURSTATE)
 
 # ============================================================================
 # Synthesis
@@ -25,31 +85,31 @@ CORE_RTL  := $(sort $(wildcard rtl/*.v))
 SLICE_SDC := constraints/pna_slice_func.sdc constraints/pna_slice_common.sdc
 CORE_SDC  := constraints/pna_core_func.sdc constraints/pna_core_common.sdc
 
-synth-slice: $(BUILD)/pna_slice/synth.v
-synth-core:  $(BUILD)/pna_core/synth.v
+synth-slice: $(SLICE)/synth.v
+synth-core:  $(CORE)/synth.v
 
 # A list file changes only when files are added or removed, so that an edit of
 # this Makefile does not rebuild every level.
 LIST_FILE = @mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
             cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(BUILD)/pna_slice/rtl.f: FORCE
+$(SLICE)/rtl.f: FORCE
 	$(call LIST_FILE,$(SLICE_RTL))
 
-$(BUILD)/pna_core/rtl.f: FORCE
+$(CORE)/rtl.f: FORCE
 	$(call LIST_FILE,$(CORE_RTL))
 
 FORCE:
 
-$(BUILD)/pna_slice/synth.v: $(BUILD)/pna_slice/rtl.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+$(SLICE)/synth.v: $(SLICE)/rtl.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	$(SYNTH_SLICE) pna_slice $< $(firstword $(SLICE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
 
 # The top reads the slice's slow timing view once the slice's layout has
 # written it, so a new view synthesizes the top again.
-$(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl \
-                           $(wildcard $(BUILD)/pna_slice/views/pna_slice_slow.lib)
+$(CORE)/synth.v: $(CORE)/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl \
+                 $(wildcard $(SLICE)/views/pna_slice_slow.lib)
 	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
@@ -58,13 +118,15 @@ $(BUILD)/pna_core/synth.v: $(BUILD)/pna_core/rtl.f $(CORE_RTL) $(CORE_SDC) tools
 # Slice layout
 # ============================================================================
 
-SLICE     := $(BUILD)/pna_slice
 SLICE_ENV := DESIGN=pna_slice STAGE_DIR=$(SLICE) NETLIST=$(SLICE)/synth.v FLOW_HOOK=$(PNR_HOOK)
 SLICE_RUN  = @mkdir -p $(SLICE)/logs; echo "slice stage $(1)"; \
              $(SLICE_ENV) $(PNR) flow/$(1).tcl > $(SLICE)/logs/$(1).log 2>&1 \
              || { tail -20 $(SLICE)/logs/$(1).log; exit 1; }
 
 SLICE_SETTINGS := flow/common.tcl $(wildcard flow/pna_slice/*) $(PNR_HOOK)
+
+.PHONY: place-global-slice
+place-global-slice: $(SLICE)/6_place_global.odb
 
 place-slice: timing-slice
 
@@ -135,7 +197,10 @@ $(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb flow/final.tcl
 	  || { tail -20 $(SLICE)/logs/final.log; exit 1; }
 	@cat $(SLICE)/reports/final_summary.txt
 
-$(SLICE)/final.def $(SLICE_VIEWS)/pna_slice.spef: $(SLICE)/final.odb
+# The final stage also writes the netlist, SDC and parasitics of the views.
+SLICE_NETLIST_VIEWS := $(addprefix $(SLICE_VIEWS)/pna_slice.,v sdc spef)
+
+$(SLICE)/final.def $(SLICE_NETLIST_VIEWS): $(SLICE)/final.odb
 
 # Each timing view is written in a session that loads its corner alone, so
 # that no corner's delays leak into another's view.
@@ -183,6 +248,166 @@ equiv-slice: $(SLICE)/6_place_global.odb
 	@tail -1 $(SLICE)/logs/equiv.log | cut -c1-160
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+views: $(SLICE_HANDOFF) $(SLICE_NETLIST_VIEWS)
+	@printf '%s\n' $^
+
+gds: $(SLICE)/final.gds $(CORE)/final.gds
+	@printf '%s\n' $^
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is built again from nothing, then judged whole, one run at a
+# time. All runs and checks go ahead after a failure, and make fails at the
+# end.
+signoff:
+	rm -rf $(SLICE) $(CORE)
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory core
+	$(MAKE) --no-print-directory -k signoff-runs
+
+signoff-runs: signoff-slice signoff-core project-checks
+
+.NOTPARALLEL: signoff-runs project-checks
+
+signoff-slice:
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,,$(WHOLE_VERDICTS))
+
+signoff-core:
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core,,$(WHOLE_VERDICTS))
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# usage: $(call OWN_CHECK,NAME,COMMAND)
+OWN_CHECK = @mkdir -p $(CHECKS); echo "check $(1)"; \
+  $(2) > $(CHECKS)/$(1).log 2>&1 || { tail -30 $(CHECKS)/$(1).log; exit 1; }; \
+  tail -1 $(CHECKS)/$(1).log
+
+.PHONY: project-checks check-floorplan check-floorplan-final check-floorplan-top \
+        sim-reset-xcheck check-em check-ir-budget check-tm2-spacing check-clock-trunk \
+        check-clock-tree flat-timing sim-scan-shift
+
+# -- In CI, on the placed slice ------------------------------------------------
+
+check-floorplan: $(SLICE)/6_place_global.odb
+	$(call OWN_CHECK,floorplan,DESIGN=pna_slice LAYOUT=$(SLICE)/6_place_global.def $(ROUTER) scripts/check_floorplan.tcl)
+
+# -- With sign-off, on the final layouts and the sign-off runs -----------------
+
+project-checks: check-floorplan-final check-floorplan-top sim-reset-xcheck check-em check-ir-budget \
+                check-tm2-spacing check-clock-trunk check-clock-tree flat-timing sim-scan-shift
+
+check-floorplan-final: $(SLICE)/final.odb
+	$(call OWN_CHECK,floorplan_final,DESIGN=pna_slice LAYOUT=$(SLICE)/final.def $(ROUTER) scripts/check_floorplan.tcl)
+
+check-floorplan-top: $(CORE)/final.odb
+	$(call OWN_CHECK,floorplan_top,DESIGN=pna_core LAYOUT=$(CORE)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
+	  $(ROUTER) scripts/check_floorplan.tcl)
+
+sim-reset-xcheck:
+	$(call OWN_CHECK,reset_xcheck,SIM="$(SIM)" $(PYTHON) scripts/sim_reset_xcheck.py --work $(CHECKS)/reset_xcheck)
+
+check-em:
+	$(call OWN_CHECK,em_slice,$(PYTHON) scripts/check_em.py pna_slice --ir-dir $(RESULTS)/pna_slice/ir)
+	$(call OWN_CHECK,em_core,$(PYTHON) scripts/check_em.py pna_core --ir-dir $(RESULTS)/pna_core/ir)
+
+check-ir-budget:
+	$(call OWN_CHECK,ir_budget,$(PYTHON) scripts/check_ir_budget.py --reports $(RESULTS))
+
+check-tm2-spacing:
+	$(call OWN_CHECK,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(CORE)/final.gds)
+
+check-clock-trunk:
+	$(call OWN_CHECK,clock_trunk,LAYOUT=$(CORE)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
+	  $(ROUTER) scripts/check_clock_trunk.tcl)
+
+check-clock-tree:
+	$(call OWN_CHECK,clock_tree,SIGNOFF_DIR=$(RESULTS) WORK=$(CHECKS)/clock_tree $(ROUTER) scripts/check_clock_tree.tcl)
+
+flat-timing:
+	$(call OWN_CHECK,flat_timing,SIGNOFF_DIR=$(RESULTS) WORK=$(CHECKS)/flat_timing $(ROUTER) scripts/flat_timing.tcl)
+
+sim-scan-shift:
+	$(call OWN_CHECK,scan_shift,SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py \
+	  --top-netlist $(RESULTS)/pna_core/layout/final.v --slice-netlist $(RESULTS)/pna_slice/layout/final.v \
+	  --work $(CHECKS)/scan_shift)
+
+# -- Each check on its bad input, in CI ----------------------------------------
+
+# Each check must fail on its small bad case in tests/cases/ and name the
+# fault it was given.
+SELFTEST := $(BUILD)/selftest
+BAD      := tests/cases
+
+.PHONY: check-selftest selftest-floorplan selftest-reset-xcheck selftest-em selftest-ir-budget \
+        selftest-tm2-spacing selftest-clock-trunk selftest-flat-timing selftest-clock-tree \
+        selftest-scan-shift
+
+check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
+                selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
+                selftest-reset-xcheck
+	@echo "check-selftest: every own check failed on its bad case"
+
+selftest-floorplan:
+	@mkdir -p $(SELFTEST); echo "selftest floorplan"
+	@! DESIGN=pna_slice LAYOUT=$(BAD)/floorplan_bad.def $(ROUTER) scripts/check_floorplan.tcl > $(SELFTEST)/floorplan.log 2>&1
+	@grep -q "u_frame0 orientation .* FAIL" $(SELFTEST)/floorplan.log
+	@grep -q "scan chain 1 .* broken" $(SELFTEST)/floorplan.log
+	@! DESIGN=pna_slice LAYOUT=$(BAD)/floorplan_dense.def $(ROUTER) scripts/check_floorplan.tcl > $(SELFTEST)/floorplan_dense.log 2>&1
+	@grep -q "utilization (cells + macros) .* FAIL" $(SELFTEST)/floorplan_dense.log
+
+selftest-reset-xcheck:
+	@mkdir -p $(SELFTEST); echo "selftest reset_xcheck"
+	@! SIM="$(SIM)" $(PYTHON) scripts/sim_reset_xcheck.py --work $(SELFTEST)/xcheck +skip_reset > $(SELFTEST)/xcheck.log 2>&1
+	@grep -q "^irq .* [1-9][0-9]*$$" $(SELFTEST)/xcheck.log
+
+selftest-em:
+	@mkdir -p $(SELFTEST); echo "selftest em"
+	@! $(PYTHON) scripts/check_em.py em_bad --def $(BAD)/em_bad/layout.def --ir-dir $(BAD)/em_bad > $(SELFTEST)/em.log 2>&1
+	@grep -q "Via1 .* OVER" $(SELFTEST)/em.log
+	@grep -q "not matched to a shape: Metal1 1$$" $(SELFTEST)/em.log
+
+selftest-ir-budget:
+	@mkdir -p $(SELFTEST); echo "selftest ir_budget"
+	@! $(PYTHON) scripts/check_ir_budget.py --reports $(BAD)/ir_budget_bad > $(SELFTEST)/ir_budget.log 2>&1
+	@grep -q "VDD .* both .* FAIL" $(SELFTEST)/ir_budget.log
+
+selftest-tm2-spacing:
+	@mkdir -p $(SELFTEST); echo "selftest tm2_spacing"
+	@! $(PYTHON) scripts/check_tm2_spacing.py $(BAD)/tm2_spacing_bad.def > $(SELFTEST)/tm2.log 2>&1
+	@grep -q "close pairs, run over 50 um .* 2 " $(SELFTEST)/tm2.log
+
+selftest-clock-trunk:
+	@mkdir -p $(SELFTEST); echo "selftest clock_trunk"
+	@! LAYOUT=$(BAD)/clock_trunk_bad/layout.def SLICE_LEF=$(BAD)/clock_trunk_bad/slice.lef SLICES=2 \
+	  $(ROUTER) scripts/check_clock_trunk.tcl > $(SELFTEST)/trunk.log 2>&1
+	@grep -q "narrowest 0.200 um on Metal3" $(SELFTEST)/trunk.log
+
+selftest-flat-timing:
+	@mkdir -p $(SELFTEST); echo "selftest flat_timing"
+	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad SDC=$(BAD)/flat_timing_bad/%s.sdc INSTANCES=u_slice0 WORK=$(SELFTEST)/flat \
+	  $(ROUTER) scripts/flat_timing.tcl > $(SELFTEST)/flat.log 2>&1
+	@grep -q "func   slow_1p08V_125C .* FAIL" $(SELFTEST)/flat.log
+
+selftest-clock-tree:
+	@mkdir -p $(SELFTEST); echo "selftest clock_tree"
+	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad SDC=$(BAD)/clock_tree_bad/%s.sdc INSTANCES=u_slice0 WORK=$(SELFTEST)/tree \
+	  $(ROUTER) scripts/check_clock_tree.tcl > $(SELFTEST)/tree.log 2>&1
+	@grep -q "func   slow_1p08V_125C .* FAIL" $(SELFTEST)/tree.log
+
+selftest-scan-shift:
+	@mkdir -p $(SELFTEST); echo "selftest scan_shift"
+	@! SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py --top-netlist $(BAD)/scan_shift_bad/pna_core.v \
+	  --slice-netlist $(BAD)/scan_shift_bad/pna_slice.v --work $(SELFTEST)/scan > $(SELFTEST)/scan.log 2>&1
+	@grep -q " 2 .* FAIL (no shift)" $(SELFTEST)/scan.log
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
@@ -190,7 +415,7 @@ clean-slice:
 	rm -rf $(SLICE)
 
 clean-core:
-	rm -rf $(BUILD)/pna_core
+	rm -rf $(CORE)
 
 # ============================================================================
 # Top level layout

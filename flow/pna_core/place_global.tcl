@@ -80,14 +80,14 @@ set span      [expr {($centre_x - $core_x0) / ($trunk_stages + 1)}]
 for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
   set buffer [add_buffer clock_trunk_$stage $trunk_buffer [expr {$core_x0 + ($stage - 1) * $span + 2.0}] $pin_y]
   [$buffer findITerm A] connect $driven
-  set driven [add_net clock_trunk_$stage]
+  set driven [add_net clk_trunk_$stage]
   [$buffer findITerm X] connect $driven
   lappend trunk $driven
 }
 
 set root [add_buffer clock_root $trunk_buffer $centre_x $centre_y]
 [$root findITerm A] connect $driven
-set root_net [add_net clock_root]
+set root_net [add_net clk_root]
 [$root findITerm X] connect $root_net
 lappend trunk $root_net
 
@@ -97,7 +97,7 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getNam
   set inward [expr {$x < $centre_x ? 20.0 : -40.0}]
   set branch [add_buffer clock_branch_$index $trunk_buffer [expr {$x + $inward}] $y]
   [$branch findITerm A] connect $root_net
-  set branch_net [add_net clock_branch_$index]
+  set branch_net [add_net clk_branch_$index]
   [$branch findITerm X] connect $branch_net
   $iterm connect $branch_net
   lappend trunk $branch_net
@@ -107,7 +107,7 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getNam
 
 set top_root [add_buffer clock_top $trunk_buffer [expr {$centre_x + [microns [[$root getMaster] getWidth]] + 2.0}] $centre_y]
 [$top_root findITerm A] connect $root_net
-set top_net [add_net clock_top]
+set top_net [add_net clk_top]
 [$top_root findITerm X] connect $top_net
 foreach iterm $top_sinks { $iterm connect $top_net }
 

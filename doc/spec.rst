@@ -539,3 +539,39 @@ sg13g2_slgcp_1 with the scan enable on its test input. Each slice has four
 chains. In the top, chains 0 to 15 each join a top segment on ``clk`` to one
 slice chain, and chain 16 holds the ``pclk`` flops. No chain changes clock
 domain or ends on a synchronizer's first stage.
+
+11. Sizes
+=========
+
+11.1 CORDIC iterations
+----------------------
+
+``CORDIC_ITERATIONS`` is 12. The first synthesis gave 81,794 cells at 16
+iterations (slice 16,043, top 17,622) and each iteration costs about 300
+cells a slice, so 12, the end of the accepted range, brings the total nearest
+the planned 76,000 cells (76,873 synthesized). The phase error against an
+exact arctangent is then at most 5.9 LSB of the 16-bit phase for bins above
+8,192 in magnitude.
+
+11.2 Slice outline
+------------------
+
+The slice outline is derived by the floorplan stage from the synthesized
+netlist, with allowances for scan flops and the clock tree. The figures at
+12 iterations are listed below.
+
+=================================== ==============
+Item                                Value
+=================================== ==============
+Standard-cell area, synthesized     283,883 um2
+Scan allowance                      51,094 um2
+Clock tree and repair allowance     50,246 um2
+SRAM area                           309,542 um2
+Core area at 56%                    1,241,875 um2
+Core outline (1.6:1)                880.80 x 1,409.94 um
+Die outline                         890.40 x 1,417.50 um
+=================================== ==============
+
+The outline is 4% wider and taller than the plan's estimate, because the
+slice's logic is larger than 15,000 cells once registers keep their names for
+sign-off. The top grows by the same amount on each side.

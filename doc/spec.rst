@@ -478,9 +478,11 @@ outputs.
 --------
 
 The slice has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps. The TopMetal1 straps are the slice's supply pins. An SRAM's supply
-pins lie only in a band of about 39 um along its pin edge (47 um on the
-two-port macros), so Metal5 straps of each rail cross that band. Signals are
+straps. The TopMetal1 straps are the slice's supply pins. An SRAM's VDD!
+and VSS! pins lie in a band of about 39 um along its pin edge (47 um on the
+two-port macros), so Metal5 straps of each rail cross that band. Its
+VDDARRAY! pins run from 45.5 um off the pin edge to the far edge, so a
+further Metal5 VDD strap crosses them just beyond the band. Signals are
 routed on Metal1 to Metal5, and the Metal5 straps leave tracks for signals
 over the macros.
 

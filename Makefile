@@ -30,8 +30,8 @@ SIGNOFF_RUN = @mkdir -p $(dir $(2)); echo "sign-off $(notdir $(basename $(1))) $
   echo "$${verdict:-no verdict, see $(2).log}"; \
   case "$$verdict" in $(4)) exit $$status ;; *) exit 1 ;; esac
 
-EARLY_VERDICTS := 'SIGNOFF PARTIAL '*|'SIGNOFF PASS '*
-WHOLE_VERDICTS := 'SIGNOFF PASS '*|'SIGNOFF OPEN '*
+PARTIAL_VERDICTS := 'SIGNOFF PARTIAL '*|'SIGNOFF PASS '*
+WHOLE_VERDICTS   := 'SIGNOFF PASS '*|'SIGNOFF OPEN '*
 
 # ============================================================================
 # CI
@@ -50,16 +50,16 @@ ci-layout: tools synth-slice synth-core ci-early-core place-global-slice check-f
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-bench-slice:
-	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice,--only $(CI_CHECKS) -j 3,$(EARLY_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice,--only $(CI_CHECKS) -j 3,$(PARTIAL_VERDICTS))
 
 ci-bench-core:
-	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core,--only $(CI_CHECKS) -j 3,$(EARLY_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core,--only $(CI_CHECKS) -j 3,$(PARTIAL_VERDICTS))
 
 ci-early-slice: $(SLICE)/6_place_global.odb
-	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice.early,--early $(SLICE)/6_place_global.def,$(EARLY_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice.early,--early $(SLICE)/6_place_global.def,$(PARTIAL_VERDICTS))
 
 ci-early-core: $(CORE)/synth.v
-	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core.early,--early $(CORE)/synth.v,$(EARLY_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core.early,--early $(CORE)/synth.v,$(PARTIAL_VERDICTS))
 
 # ============================================================================
 # Verification
@@ -274,11 +274,14 @@ signoff-runs: signoff-slice signoff-core project-checks
 
 .NOTPARALLEL: signoff-runs project-checks
 
+# SIGNOFF_FLAGS adds options to both whole runs (--record, say).
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
 
 signoff-core:
-	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core,,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
 
 # ============================================================================
 # Own checks

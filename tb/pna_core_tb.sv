@@ -157,6 +157,8 @@ module pna_core_tb;
   // Cycle and reset counters
   // --------------------------------------------------------------------------
   longint clk_cycle         = 0;
+  real    clk_edge_ns       = 0.0;
+  longint release_cycle     = 0;
   int     rst_low_clk       = 0;
   int     rst_low_pclk      = 0;
   int     rst_high_pclk     = 0;
@@ -165,6 +167,7 @@ module pna_core_tb;
 
   always @(posedge clk) begin
     clk_cycle++;
+    clk_edge_ns = $realtime;
     if (!rst_n)
       rst_low_clk++;
     else
@@ -187,6 +190,9 @@ module pna_core_tb;
 
   always @(rst_n)
     rst_changes++;
+
+  always @(posedge rst_n)
+    release_cycle = clk_cycle;
 
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -266,14 +272,17 @@ module pna_core_tb;
   bit     stream_on     = 1'b0;
   bit     stream_junk   = 1'b1;
   bit     stream_wrap   = 1'b0;
+  bit     stream_gaps   = 1'b0;
   int     stream_index  = 0;
-  int     stream_phase  = 0;
+  int     stream_wait   = 0;
   longint stream_cycles = 0;
 
+  // Samples come every fourth cycle, or with gaps of one to three more
+  // cycles after about a quarter of them when stream_gaps is set
   always @(posedge clk) begin
     #1;
     if (stream_on && stream_index < sample_count) begin
-      if (stream_phase == 0) begin
+      if (stream_wait == 0) begin
         smp_valid = 1'b1;
         smp_data  = samples[stream_index];
         stream_index++;
@@ -281,12 +290,15 @@ module pna_core_tb;
           stream_index = 0;
         else if (stream_index == sample_count)
           $display("%0.1f ns: last sample of the case sent", $realtime);
+        stream_wait = 3;
+        if (stream_gaps && rand_below(4) == 0)
+          stream_wait += 1 + rand_below(3);
       end else begin
         smp_valid = 1'b0;
         if (stream_junk)
           smp_data = {rand32(), rand32()};
+        stream_wait--;
       end
-      stream_phase = (stream_phase + 1) % 4;
       stream_cycles++;
     end else begin
       smp_valid     = 1'b0;
@@ -296,7 +308,7 @@ module pna_core_tb;
 
   task automatic stream_start();
     stream_index = 0;
-    stream_phase = 0;
+    stream_wait  = 0;
     stream_on    = 1'b1;
   endtask
 
@@ -327,6 +339,7 @@ module pna_core_tb;
   int          pending_high_count   = 0;
   int          pending_low_count    = 0;
   int          overflow_rises      [0:3];
+  int          frame_gap_limit      = 136;
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
@@ -356,7 +369,8 @@ module pna_core_tb;
             interval = clk_cycle - toggle_cycle;
             if (interval > frame_interval_max)
               frame_interval_max = int'(interval);
-            if (steady_since >= 0 && toggle_cycle >= steady_since && interval != 128)
+            if (interval < 128 || (steady_since >= 0 && toggle_cycle >= steady_since && interval != 128
+                                   && !stream_gaps))
               fail($sformatf("valid frames %0d cycles apart, expected 128", interval));
           end
           toggles++;
@@ -364,8 +378,8 @@ module pna_core_tb;
           valid_wait   = 1;
         end
         if (steady_since >= 0 && stream_cycles > 0
-            && clk_cycle - ((toggle_cycle > steady_since) ? toggle_cycle : steady_since) > 136) begin
-          fail("no valid channelizer frame for over 136 cycles while samples stream");
+            && clk_cycle - ((toggle_cycle > steady_since) ? toggle_cycle : steady_since) > frame_gap_limit) begin
+          fail($sformatf("no valid channelizer frame for over %0d cycles while samples stream", frame_gap_limit));
           steady_since = clk_cycle;
         end
         if (valid_wait > 0) begin
@@ -674,6 +688,14 @@ module pna_core_tb;
     return low;
   endfunction
 
+  // With some frame bits masked, a slice that lags gets no interrupt of its own
+  function automatic bit frames_lagging();
+    for (int s = 1; s < SLICES; s++)
+      if (frames_done[s] != frames_done[0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic poll_irq();
     logic [31:0] value;
     logic [31:0] count;
@@ -743,7 +765,7 @@ module pna_core_tb;
   task automatic wait_frames(input int count, input real limit_ns);
     real start = $realtime;
     while (min_frames_done() < count) begin
-      if (irq || irq_enable_shadow == 8'd0)
+      if (irq || irq_enable_shadow == 8'd0 || frames_lagging())
         poll_irq();
       else
         wait_pclk(4);
@@ -840,6 +862,81 @@ module pna_core_tb;
       return;
     end
     check_word(slice, word, value, done, done + 1, matched);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CLEAR on a chosen clk phase
+  // --------------------------------------------------------------------------
+  // The slave takes a request on the second pclk edge after the call, and the
+  // core end first samples it on the next clk edge. The write is held back
+  // until that edge has the given parity from the core reset release, with
+  // 1 ns clear of both clocks, so the resulting ctl_clear lands on a known
+  // phase of the accumulator's alternating read and write slots.
+  task automatic write_ctrl_on_parity(input logic [31:0] value, input int parity);
+    real    launch_ns;
+    real    capture_ns;
+    longint capture_cycle;
+    int     edges;
+    forever begin
+      @(posedge pclk);
+      #0.5;
+      launch_ns     = $realtime - 0.5 + 2.0 * pclk_period_ns;
+      edges         = int'($floor((launch_ns - clk_edge_ns) / clk_period_ns)) + 1;
+      capture_ns    = clk_edge_ns + edges * clk_period_ns;
+      capture_cycle = clk_cycle + edges;
+      if (capture_ns - launch_ns > 1.0 && capture_ns - launch_ns < clk_period_ns - 1.0
+          && (capture_cycle - release_cycle) % 2 == parity)
+        break;
+    end
+    apb_write(ADDR_CTRL, value);
+  endtask
+
+  // After a CLEAR in the post-processing of new_fill, and with no fill since,
+  // every word holds its sum after old_fill or after new_fill. Results are
+  // written bin by bin, so the last bin whose first word is new and the bin
+  // after it hold the accumulate that the CLEAR cut.
+  task automatic check_cut_frame(input int slice, input int old_fill, input int new_fill);
+    logic [63:0] value;
+    bit          ok;
+    int          low = 0;
+    int          high = 31;
+    int          middle;
+    int          last_new = -1;
+    int          word;
+    int          matched;
+
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (irq)
+        poll_irq();
+      read_word(slice, middle, value, ok);
+      check_word(slice, middle, value, old_fill, new_fill, matched);
+      if (matched == new_fill) begin
+        last_new = middle;
+        low      = middle + 1;
+      end else begin
+        high = middle - 1;
+      end
+    end
+
+    for (int bin = last_new; bin <= last_new + 1; bin++) begin
+      if (bin < 0 || bin > 31)
+        continue;
+      for (int tone = 0; tone < 7; tone++) begin
+        for (int spectrum = 0; spectrum < 2; spectrum++) begin
+          word = spectrum * 224 + tone * 32 + bin;
+          if (irq)
+            poll_irq();
+          read_word(slice, word, value, ok);
+          if (!ok)
+            fail($sformatf("readout of %s after the CLEAR failed", word_name(slice, word)));
+          else
+            check_word(slice, word, value, old_fill, new_fill, matched);
+        end
+      end
+    end
+    if (verbose)
+      $display("slice %0d: CLEAR cut the offset frame after bin %0d", slice, last_new);
   endtask
 
   // --------------------------------------------------------------------------
@@ -999,6 +1096,13 @@ module pna_core_tb;
     $display("workload: %0d words checked, %0d APB transfers, %0d valid frames", words_checked, apb_transfers, toggles);
     $display("FIGURE channelizer_frame_cycles %0d", frame_interval_max);
     $display("FIGURE offset_frame_cycles %0d", offset_max);
+
+    // Readouts move the last write of each offset frame, never its event
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 2; k <= fills; k++)
+        if (frame_event_cycle[s][k] - frame_event_cycle[s][k-1] != 8192)
+          fail($sformatf("slice %0d offset frames %0d and %0d are %0d cycles apart, expected 8192", s, k - 1, k,
+                         frame_event_cycle[s][k] - frame_event_cycle[s][k-1]));
     if (frame_interval_max > 128)
       fail($sformatf("channelizer frames up to %0d cycles apart, limit 128", frame_interval_max));
     if (offset_max > 8192 || offset_max == 0)
@@ -1339,6 +1443,10 @@ module pna_core_tb;
     load_case("small");
     deadline_ns = 350000.0;
     reset_both(150.0);
+
+    // Samples with gaps, which move every frame and beat off the 128-cycle grid
+    stream_gaps     = 1'b1;
+    frame_gap_limit = 32 * 7 + 8;
     start_processing(8'h0F);
     expect_steady_frames();
     wait_frames(1, 200000.0);
@@ -1439,7 +1547,9 @@ module pna_core_tb;
     load_case("small");
     deadline_ns = 400000.0;
     reset_both(150.0);
-    start_processing(8'h0F);
+
+    // Only slice 0's offset frame raises irq, so its rise times that slice
+    start_processing(8'h01);
     expect_steady_frames();
     wait_frames(1, 200000.0);
 
@@ -1483,7 +1593,7 @@ module pna_core_tb;
     end
     round = 0;
     while (min_frames_done() < 3) begin
-      if (irq) begin
+      if (irq || frames_lagging()) begin
         poll_irq();
       end else begin
         pick = round % 6;
@@ -1507,6 +1617,12 @@ module pna_core_tb;
     $display("readout: %0d hammered words seen before and after their accumulate, %0d reads", crossed, round);
     if (crossed == 0)
       fail("no hammered read saw a word change");
+
+    // Hammered reads delayed the last writes of fill 3 but not of fill 2
+    for (int k = 2; k <= 3; k++)
+      if (frame_event_cycle[0][k] - frame_event_cycle[0][k-1] != 8192)
+        fail($sformatf("slice 0 offset frames %0d and %0d are %0d cycles apart, expected 8192", k - 1, k,
+                       frame_event_cycle[0][k] - frame_event_cycle[0][k-1]));
     steady_since = -1;
   endtask
 
@@ -1519,20 +1635,21 @@ module pna_core_tb;
     bit          ok;
     int          matched;
     int          saturated = 0;
+    int          checked = 2;
     logic [31:0] part_real;
     logic [31:0] part_imag;
 
     load_case("overflow");
-    deadline_ns = 350000.0;
+    deadline_ns = 500000.0;
     reset_both(150.0);
     start_processing(8'hFF);
     expect_steady_frames();
-    wait_frames(fills, 300000.0);
+    wait_frames(checked, 300000.0);
 
     // Every word with a saturated or clipped part, and a spread of others
     for (int s = 0; s < SLICES; s++) begin
       for (int w = 0; w < USED_WORDS; w++) begin
-        word      = expected_word(fills, s, w);
+        word      = expected_word(checked, s, w);
         part_real = word[31:0];
         part_imag = word[63:32];
         if (part_real == 32'h7FFF_FFFF || part_real == 32'h8000_0000
@@ -1551,18 +1668,34 @@ module pna_core_tb;
       fail("overflow case has no word at a 32-bit limit");
 
     read_status(value);
-    if (value[7:4] != expect_flags[fills-1][3:0])
-      fail($sformatf("STATUS overflow bits %b, model %b", value[7:4], expect_flags[fills-1][3:0]));
+    if (value[7:4] != expect_flags[checked-1][3:0])
+      fail($sformatf("STATUS overflow bits %b, model %b", value[7:4], expect_flags[checked-1][3:0]));
     for (int s = 0; s < SLICES; s++)
-      if (overflow_bit_seen[s] != expect_flags[fills-1][s])
+      if (overflow_bit_seen[s] != expect_flags[checked-1][s])
         fail($sformatf("IRQ_STATUS overflow bit of slice %0d seen %b, model %b", s, overflow_bit_seen[s],
-                       expect_flags[fills-1][s]));
-    if (expect_flags[fills-1][3:0] == 4'h0 || expect_flags[fills-1][3:0] == 4'hF)
+                       expect_flags[checked-1][s]));
+    if (expect_flags[checked-1][3:0] == 4'h0 || expect_flags[checked-1][3:0] == 4'hF)
       fail("overflow case should raise the flag in some slices only");
 
-    // CLEAR lowers every flag and raises no event
+    // Wait for the post-processing of the next fill
+    forever begin
+      if (irq)
+        poll_irq();
+      if (frames_done[0] > checked) begin
+        fail("next offset frame finished before its post-processing was seen");
+        break;
+      end
+      apb_read(acc_apb_address(0, 0, 1'b0), value);
+      if (value == expected_word(checked + 1, 0, 0)[31:0])
+        break;
+    end
+
+    // CLEAR on the slot phase that the clear run does not use, with RUN low
+    // so that every word keeps what the cut offset frame left
+    wait_clk(rand_below(200));
     clear_window = 1'b1;
-    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_CLEAR);
+    write_ctrl_on_parity(CTRL_CLEAR, 1);
+    run_shadow = 32'd0;
     wait_clk(16);
     if (status[7:4] != 4'h0)
       fail($sformatf("overflow flags %b after CLEAR", status[7:4]));
@@ -1571,6 +1704,13 @@ module pna_core_tb;
     apb_read(ADDR_IRQ_STATUS, value);
     if (value[7:4] != 4'h0)
       fail($sformatf("IRQ_STATUS %h after CLEAR lowered the flags", value));
+    expect_read(ADDR_FRAME_COUNT, 32'd0, "FRAME_COUNT after CLEAR");
+
+    // Nothing accumulates after the CLEAR, so no flag may rise again
+    for (int s = 0; s < SLICES; s++)
+      check_cut_frame(s, checked, checked + 1);
+    if (status[7:4] != 4'h0)
+      fail($sformatf("overflow flags %b rose after CLEAR with RUN low", status[7:4]));
     steady_since = -1;
   endtask
 
@@ -1612,13 +1752,14 @@ module pna_core_tb;
         fail($sformatf("first result word read %h during post-processing", value));
     end
 
-    // CLEAR just after a frame strobe
+    // CLEAR just after a frame strobe, on the other slot phase than the
+    // overflow run's
     seen = toggles;
     while (toggles == seen)
       wait_clk(1);
     clear_frame  = toggles + 2;
     clear_window = 1'b1;
-    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_CLEAR);
+    write_ctrl_on_parity(CTRL_RUN | CTRL_CLEAR, 0);
     clear_cycle = clk_cycle;
     wait_clk(16);
     if (status[7:4] != 4'h0)
@@ -1638,6 +1779,13 @@ module pna_core_tb;
     while (toggles < seen + 4)
       wait_clk(1);
     set_run(1'b0);
+
+    // The new fill is not post-processed for another 120 us, so the words
+    // still show where the CLEAR cut fill 2
+    for (int s = 0; s < SLICES; s++)
+      check_cut_frame(s, 1, 2);
+    if (clk_cycle - clear_cycle > 12000)
+      fail("cut offset frame read too late, the new fill may have reached the accumulators");
     for (int s = 0; s < SLICES; s++)
       frames_done[s] = 0;
     check_flags_at_frame = 1'b0;

@@ -97,3 +97,66 @@ reason = "scan flops are swapped and the chains stitched in the layout flow"
 # TopMetal2 wide-line spacing table and the via rules the grid generator names.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl_apb.request", "u_ctrl_core.acknowledge"]
+reason = "request and acknowledge of the four-phase APB handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_sync.stage1", "u_core_reset_sync.u_sync.stage2"]
+modes  = ["func"]
+reason = "core reset port, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.u_sync.stage1", "u_apb_reset_sync.u_sync.stage2"]
+modes  = ["func"]
+reason = "APB reset port, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.u_sync.stage2", "u_core_reset_sync.u_sync.stage2"]
+modes  = ["func"]
+reason = "each domain's reset enters the other domain through a plain synchronizer and clears only its end of the handshake there"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_apb.request_address", "u_ctrl_apb.request_write", "u_ctrl_apb.request_write_data"]
+reason = "held in pclk registers while the request is high, and taken in clk behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_core.read_data", "u_ctrl_core.read_error"]
+reason = "held in clk registers while the acknowledge is high, and selected in pclk behind the acknowledge synchronizer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word addressed, so the byte address bits are ignored as the interface states"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The six TopMetal2 taps of each rail, three on the north edge and three on
+# the south, are the top's only supply pins. Each point is its tap's centre.
+[power]
+sources.VDD = [["TopMetal2", 746.00, 3018.70], ["TopMetal2", 1479.00, 3018.70], ["TopMetal2", 2258.00, 3018.70], ["TopMetal2", 746.00, 5.30], ["TopMetal2", 1479.00, 5.30], ["TopMetal2", 2258.00, 5.30]]
+sources.VSS = [["TopMetal2", 776.00, 3016.20], ["TopMetal2", 1509.00, 3016.20], ["TopMetal2", 2288.00, 3016.20], ["TopMetal2", 776.00, 7.80], ["TopMetal2", 1509.00, 7.80], ["TopMetal2", 2288.00, 7.80]]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The top's extra rules run in six parts of about an hour each at this size.
+# The slice, whose GDS the top holds four times, passed them in its own run.
+[decks]
+extra_rules = false

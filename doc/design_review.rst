@@ -35,22 +35,22 @@ The findings of the first review are listed below.
      - medium
      - A 128-word delay ring was overwritten by the next frame's samples while frame n still read its tap 3 samples.
      - The ring is addressed by an 8-bit sample counter over all 256 words (specification 4.2).
-     - Assertion in the filter bank. Run ``test=workload`` has a distinct tone in every bin and is compared with the model.
+     - Assertion in the channelizer on the delay stores. Run ``test=workload`` has a distinct tone in every bin and is compared with the model.
    * - DR-3
      - high
      - An APB transfer waited through a core reset and ran when it ended. A core reset could raise ``apb_pready`` with cleared data, and an APB reset changed the held address and data under the core end.
      - Each reset reaches the other domain through a synchronizer. A transfer during core reset ends at once with ``apb_pslverr``, and the held address and data have no reset (specification 2.1).
-     - Runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_sweep``.
+     - Runs ``test=coef_reset`` (core reset in mid-traffic), ``test=apb_reset`` and ``test=reset_sweep``, the last also from a random start state.
    * - DR-4
      - high
      - The first offset frame after reset read unwritten delay, transform and coefficient words, which made every accumulator word unknown.
      - A frame is valid only after 128 samples and with an active coefficient set, and a slice fills only from a strobe (specification 4.3 and 5.1).
-     - Run ``test=workload`` from random SRAM contents, and the four-state reset simulation.
+     - The sign-off netlist simulations from random and all-ones start states, run ``test=coef_reset`` (restart after a core reset, compared with the model), and the four-state reset simulation (``scripts/sim_reset_xcheck.py``).
    * - DR-5
      - medium
      - A core reset alone returned the set select to 0, and the filter read the unwritten set 0.
      - A core reset clears the record of an active set, and nothing is sent until a reload and swap.
-     - Run ``test=coef``.
+     - Run ``test=coef_reset``.
    * - DR-6
      - medium
      - Leaving test mode with the core running handed the reset to synchronizers holding scan data.
@@ -92,17 +92,17 @@ The cases of the second review are listed below.
      - high
      - An asynchronous clear from the other domain's reset changed the coefficient write enable inside the SRAM's setup window.
      - Each reset enters the other domain through a plain synchronizer and acts there only as a synchronous clear of the handshake.
-     - Run ``test=reset_sweep``.
+     - Run ``test=reset_sweep``, which asserts each reset every 3 ns across a read and a write.
    * - R2-2
      - medium
      - A 64-bit word read as two 32-bit halves could mix two offset frames.
      - A read of the real half fetches the whole word and holds the imaginary half (specification 6.3).
-     - Run ``test=workload``.
+     - Runs ``test=workload`` and ``test=readout``.
    * - R2-3
      - medium
      - Coefficient writes after a swap request reached the set about to become active.
      - Writes are rejected with ``apb_pslverr`` while the swap is pending (specification 4.4).
-     - Run ``test=coef``.
+     - Run ``test=coef_reset``.
    * - R2-4
      - medium
      - A clear during post-processing left old sums in part of the accumulator store.
@@ -112,4 +112,4 @@ The cases of the second review are listed below.
      - medium
      - After an APB reset a new accumulator read could take the previous read's reply.
      - The record of an outstanding slice read is kept through an APB reset (specification 6.4).
-     - Run ``test=apb_reset_read``.
+     - Run ``test=apb_reset``.

@@ -83,10 +83,7 @@ foreach {name orientation after} $stack {
   if {$after eq "gap"}  { set stack_height [expr {$stack_height + $sram_gap}] }
 }
 
-# The stack stands half a strap pitch east of the centre, so that no SRAM
-# edge lies under a pair of TopMetal1 spine straps. There the SRAM grid's
-# Metal5 straps would run on past the SRAM into the rails' vias.
-set centre_x [expr {($core_x0 + $core_x1 + $spine_pitch) / 2.0}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set top      [expr {($core_y0 + $core_y1 + $stack_height) / 2.0}]
 foreach {name orientation after} $stack {
   lassign [macro_size $sram($name)] width height

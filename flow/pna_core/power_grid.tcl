@@ -52,10 +52,15 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
 # The spine straps give way over the slices to the slices' own TopMetal1
 # pins, which leaves short pieces in both channels to feed the channel rows.
+# The pairs stand half a pitch off the centre line. The clock root and the
+# trees' first nets run there, and the vias under a strap leave few tracks.
+# It also keeps every SRAM edge of the centred stack between two pairs,
+# where the SRAM grid's Metal5 straps would otherwise run on past the SRAM
+# into the rails' vias.
 lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 lassign [core_centre] centre_x centre_y
 set pair   [expr {2 * $spine_strap + $tm2_spacing}]
-set offset [expr {fmod($centre_x - $core_x0 - $pair / 2.0, $spine_pitch)}]
+set offset [expr {fmod($centre_x + $spine_pitch / 2.0 - $core_x0 - $pair / 2.0, $spine_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $spine_strap -pitch $spine_pitch \
   -offset $offset -spacing $tm2_spacing -extend_to_core_ring
 

@@ -87,7 +87,7 @@ set hold_margin     0.1
 
 # -- Routing -------------------------------------------------------------------
 
-set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
+set route_adjustments {Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # -- Antennas and fill ---------------------------------------------------------
 

@@ -6,7 +6,6 @@
 #   -rd macros="NAME ..." -rd block_lef=LEF -rd block_gds=GDS
 
 import os
-import re
 import sys
 
 import pya
@@ -73,24 +72,8 @@ if missing:
     print("GDS ERROR: no layout for " + " ".join(sorted(set(missing))))
     sys.exit(1)
 
-# -- One copy of each kit cell -------------------------------------------------
-
-# Copying the slice brings its own copies of the kit's cells under numbered
-# names. Their instances are moved to the top's copy, so that every kit cell
-# is drawn once under its own name.
-kit_names = set(cell.name for cell in libraries[0].each_cell())
-moved = 0
-for cell in list(layout.each_cell()):
-    match = re.match(r"^(.+)\$\d+$", cell.name)
-    if not match or match.group(1) not in kit_names or not layout.has_cell(match.group(1)):
-        continue
-    original = layout.cell(match.group(1)).cell_index()
-    for parent in list(cell.each_parent_inst()):
-        instance = parent.inst()
-        instance.cell_index = original
-        moved += 1
-    cell.delete()
-
+# The slice keeps its own copies of the kit's cells under numbered names, so
+# that its cell stays equal to the slice's own GDS.
 layout.cleanup()
 layout.write(out)
-print("wrote %s with %d cells, %d slice instances moved to the kit's cells" % (out, layout.cells(), moved))
+print("wrote %s with %d cells" % (out, layout.cells()))

@@ -326,6 +326,13 @@ module pna_core (
   // Slices
   // --------------------------------------------------------------------------
 
+  // Scan data reaches a slice only while shifting. The layout places a top
+  // segment in front of each slice chain, and this gate keeps that segment's
+  // functional data off the slice's scan inputs.
+  wire [15:0] slice_scan_in;
+
+  assign slice_scan_in = scan_in[15:0] & {16{scan_en}};
+
   pna_slice u_slice0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -345,7 +352,7 @@ module pna_core (
     .evt_overflow (evt_overflow[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[3:0]),
+    .scan_in      (slice_scan_in[3:0]),
     .scan_out     (scan_out[3:0])
   );
 
@@ -368,7 +375,7 @@ module pna_core (
     .evt_overflow (evt_overflow[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[7:4]),
+    .scan_in      (slice_scan_in[7:4]),
     .scan_out     (scan_out[7:4])
   );
 
@@ -391,7 +398,7 @@ module pna_core (
     .evt_overflow (evt_overflow[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[11:8]),
+    .scan_in      (slice_scan_in[11:8]),
     .scan_out     (scan_out[11:8])
   );
 
@@ -415,7 +422,7 @@ module pna_core (
     .evt_overflow (evt_overflow[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[15:12]),
+    .scan_in      (slice_scan_in[15:12]),
     .scan_out     (scan_out[15:12])
   );
 

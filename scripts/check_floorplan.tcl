@@ -432,12 +432,35 @@ proc scan_stops {net} {
         lappend stops [list flop $inst]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend stops [list block $inst $index]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_buffer $inst] || [scan_enable_gate $inst $iterm]} {
         lappend pending {*}[output_nets $inst]
       }
     }
   }
   return $stops
+}
+
+# An AND gate whose other input comes from the scan_en port, through buffers
+# only, passes scan data while shifting (the slices' scan inputs).
+proc scan_enable_gate {inst iterm} {
+  if {![string match {sg13g2_and2_*} [[$inst getMaster] getName]]} { return 0 }
+  foreach other [$inst getITerms] {
+    if {![$other isInputSignal] || $other eq $iterm} continue
+    set net [$other getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "scan_en"}] }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || ![is_buffer $driver]} { return 0 }
+      set net ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} { set net [$candidate getNet] }
+      }
+    }
+  }
+  return 0
 }
 
 # Clock root of a pin, traced back through buffers, clock gates and slices.

@@ -88,7 +88,7 @@ lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and the chains stitched in the layout flow"
+reason = "scan flops are swapped and the chains stitched in the layout flow, which puts a top segment in front of each slice chain"
 
 # ----------------------------------------------------------------------------
 # Platform

@@ -147,6 +147,18 @@ set wedges [expr {[llength $slice_order] * 4}]
 
 set wedge 0
 set report [open $stage_dir/reports/scan_chains.txt w]
+# The RTL gates each slice scan input with scan_en, so the segment goes in
+# front of the gate's input that the scan_in port drives.
+proc gate_input {slice_in start} {
+  foreach iterm [[$slice_in getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $start} { return $input }
+    }
+  }
+  fail "[[$slice_in getInst] getName]/[[$slice_in getMTerm] getName] is not driven by a gate on its scan_in port"
+}
+
 foreach slice_name $slice_order {
   set slice [$block findInst $slice_name]
   set number [string range $slice_name end end]
@@ -162,9 +174,10 @@ foreach slice_name $slice_order {
     lassign [pin_centre $slice_in] x y
     set order     [settle_end [walk_to $flops $x $y]]
     set start     [port_net "scan_in\[$port\]"]
-    $slice_in disconnect
+    set entry     [gate_input $slice_in $start]
+    $entry disconnect
     set end [stitch $start $order scan_link_$port]
-    $slice_in connect $end
+    $entry connect $end
     set line [format "chain %2d: %4d top flops, then %s scan_in\[%d\]" $port [llength $order] $slice_name $chain]
     puts $line
     puts $report $line

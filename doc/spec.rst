@@ -465,9 +465,12 @@ the west channel to a root buffer at the die centre, and from there to each
 slice's clock pin and to the top's own tree. From the pin to each slice's
 clock pin the trunk is routed at twice the minimum width and twice the
 minimum spacing on every layer that it uses, because it carries the largest
-continuous clock current for fifteen years at 125 C. The four slice clock
-pins are placed symmetrically about the die centre, so the four branches are
-equal. The ``pclk`` tree serves only the APB-side registers near the east
+continuous clock current for fifteen years at 125 C. The router narrows a
+wire to the pin's own width in its last stub into a cell or port pin (a
+taper). Such stubs of at most 1.5 um are pin access, not trunk wire, and are
+listed by the trunk check. The four slice
+clock pins are placed symmetrically about the die centre, so the four
+branches are equal. The ``pclk`` tree serves only the APB-side registers near the east
 edge. SRAM clock pins are balanced against the flops that capture their
 outputs.
 

@@ -139,7 +139,45 @@ proc buckets {shape reach} {
 # -- Width ---------------------------------------------------------------------
 
 set tech [ord::get_db_tech]
+
+# The router narrows a wire to the pin's own width in its last stub into a
+# cell pin (a taper), and a port's pin is drawn at the pin width. A shape no
+# longer than the access reach that touches a pin of its net, or a port pin
+# itself, is counted as pin access and listed, never as trunk wire.
+set access_reach [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 1.5}]
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] port]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc is_access {shape boxes} {
+  global access_reach dbu
+  lassign $shape layer x0 y0 x1 y1
+  set reach [expr {round($access_reach * $dbu)}]
+  set length [expr {max($x1 - $x0, $y1 - $y0)}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1 kind
+    if {$kind eq "port" && $x0 == $bx0 && $y0 == $by0 && $x1 == $bx1 && $y1 == $by1} { return 1 }
+    if {$length > $reach} continue
+    if {$x1 >= $bx0 - $reach && $x0 <= $bx1 + $reach && $y1 >= $by0 - $reach && $y0 <= $by1 + $reach} { return 1 }
+  }
+  return 0
+}
+
 set rows {}
+set access_stubs {}
 set misses 0
 set trunk_shapes {}
 set unrouted {}
@@ -151,8 +189,13 @@ dict for {name net} $trunk {
   }
   set narrow 0
   set narrowest ""
+  set boxes [pin_boxes $net]
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1
+    if {[is_access $shape $boxes]} {
+      lappend access_stubs [list $name $shape]
+      continue
+    }
     set need [expr {$factor * [[$tech findLayer $layer] getWidth]}]
     set width [expr {min($x1 - $x0, $y1 - $y0)}]
     if {$width < $need} {
@@ -229,6 +272,12 @@ dict for {name net} $trunk {
   }
 }
 puts [string repeat - 80]
+set longest 0
+foreach stub $access_stubs {
+  lassign [lindex $stub 1] - x0 y0 x1 y1
+  set longest [expr {max($longest, max($x1 - $x0, $y1 - $y0))}]
+}
+puts [format "pin access stubs, not judged: %d shapes, longest %.3f um (reach %.2f um)" [llength $access_stubs] [um $longest] $access_reach]
 set slices_reached [dict size $reached]
 puts "slice clock pins reached: $slices_reached of $slice_count ([join [lsort [dict keys $reached]] {, }])"
 if {$slices_reached != $slice_count} { incr misses }

@@ -47,9 +47,11 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
   }
 
+  # The link keeps the hierarchy, because read_spef -path needs each slice
+  # instance and its ports. A flat link has no instance to read into.
   read_verilog [netlist_of $block_name]
   read_verilog [netlist_of $top]
-  link_design $top
+  link_design -hier $top
 
   read_spef [spef_of $top $corner]
   foreach instance $instances {
@@ -61,13 +63,32 @@ if {[info exists ::env(FLAT_MODE)]} {
   read_sdc [format $sdc_pattern $mode]
   set_propagated_clock [all_clocks]
 
+  # Loaded nets without parasitics
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    set others [lsearch -all -inline -exact -not [lmap pin [get_pins -quiet -of_objects $net] { get_full_name $pin }] $name]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $others] || [llength $outputs]} {
+      puts "no parasitics on the loaded net of $name"
+      incr bare
+    }
+  }
+
   set setup_wns [worst_slack -max]
   set setup_tns [total_negative_slack -max]
   set hold_wns  [worst_slack -min]
   set hold_tns  [total_negative_slack -min]
   report_checks -path_delay max -group_path_count 3 -digits 3
   report_checks -path_delay min -group_path_count 3 -digits 3
-  puts [format "FLAT %s %s %.4f %.4f %.4f %.4f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  puts [format "FLAT %s %s %.4f %.4f %.4f %.4f %d" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $bare]
   exit 0
 }
 
@@ -95,6 +116,7 @@ if {[llength $missing]} {
 set work [setting WORK build/flat_timing]
 file mkdir $work
 set rows {}
+set unannotated {}
 set misses 0
 set broken 0
 foreach mode $modes {
@@ -102,8 +124,9 @@ foreach mode $modes {
     set log $work/$mode.$corner.log
     set ::env(FLAT_MODE)   $mode
     set ::env(FLAT_CORNER) $corner
-    catch {exec [info nameofexecutable] -exit [info script] > $log 2>@1}
-    set found [regexp -line "^FLAT $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" [read [set stream [open $log]]] -> setup_wns setup_tns hold_wns hold_tns]
+    catch {exec [info nameofexecutable] -threads [thread_count] -exit [info script] > $log 2>@1}
+    set stream [open $log]
+    set found [regexp -line "^FLAT $mode $corner (\\S+) (\\S+) (\\S+) (\\S+) (\\d+)$" [read $stream] -> setup_wns setup_tns hold_wns hold_tns bare]
     close $stream
     if {!$found || ![string is double -strict $setup_wns] || ![string is double -strict $hold_wns]} {
       lappend rows [list $mode $corner - - - - "FAIL (no result, see $log)"]
@@ -113,6 +136,10 @@ foreach mode $modes {
     set ok [expr {$setup_wns >= 0 && $hold_wns >= 0}]
     if {!$ok} { incr misses }
     lappend rows [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [expr {$ok ? "pass" : "FAIL"}]]
+    if {$bare} {
+      lappend unannotated "$mode $corner: $bare loaded nets without parasitics, FAIL"
+      incr misses
+    }
   }
 }
 unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
@@ -128,11 +155,12 @@ foreach row $rows {
   }
 }
 puts [string repeat - 84]
+foreach line $unannotated { puts $line }
 puts "read: [join $inputs {, }]"
-puts "slices linked flat: [join $instances {, }]; reports in $work"
+puts "slice parasitics read into: [join $instances {, }]; reports in $work"
 if {$misses || $broken} {
-  puts "flat_timing: FAIL, [expr {$misses + $broken}] of [llength $rows] runs with negative slack or no result"
+  puts "flat_timing: FAIL, [expr {$misses + $broken}] items with negative slack, nets without parasitics or no result"
   exit 1
 }
-puts "flat_timing: PASS, no negative slack in [llength $rows] runs"
+puts "flat_timing: PASS, no negative slack and every loaded net annotated in [llength $rows] runs"
 exit 0

@@ -49,9 +49,12 @@ if {[info exists ::env(TREE_MODE)]} {
       read_liberty $lib
     }
   }
+
+  # The link keeps the hierarchy, because read_spef -path needs each slice
+  # instance and its ports. A flat link has no instance to read into.
   read_verilog [netlist_of $block_name]
   read_verilog [netlist_of $top]
-  link_design $top
+  link_design -hier $top
   read_spef [spef_of $top $corner]
   foreach instance $instances {
     read_spef -path $instance [spef_of $block_name $corner]
@@ -76,7 +79,9 @@ if {[info exists ::env(TREE_MODE)]} {
   set_propagated_clock [all_clocks]
 
   # Clock tree pins, walked from each clock source through buffers, gates
-  # and muxes up to the register and macro clock pins.
+  # and muxes up to the register and macro clock pins. A net seen from a
+  # slice port ends at the port, so the walk goes on into the net on its
+  # other side, which carries the port's name.
   set sinks [dict create]
   foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] 1 }
   set tree [dict create]
@@ -88,8 +93,11 @@ if {[info exists ::env(TREE_MODE)]} {
       if {[dict exists $seen [get_full_name $net]]} continue
       dict set seen [get_full_name $net] 1
       foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin is_hierarchical]} continue
         set name [get_full_name $pin]
+        if {[get_property $pin is_hierarchical]} {
+          lappend pending {*}[get_nets -quiet $name] {*}[get_nets -quiet -of_objects $pin]
+          continue
+        }
         dict set tree $name $pin
         if {[get_property $pin direction] ne "input" || [dict exists $sinks $name]} continue
         set cell [get_cells -of_objects $pin]
@@ -116,29 +124,39 @@ if {[info exists ::env(TREE_MODE)]} {
     }
     if {$limit ne "" && $slew > $limit} { incr over }
   }
-  puts [format "TREE_SLEW %s %s %d %.4f %s %s %d" $mode $corner [dict size $tree] $worst_slew \
-    [expr {$limit eq "" ? "none" : $limit}] [expr {$worst_pin eq "" ? "-" : $worst_pin}] $over]
+  set unreached 0
+  dict for {name -} $sinks {
+    if {![dict exists $tree $name]} { incr unreached }
+  }
+  puts [format "TREE_SLEW %s %s %d %.4f %s %s %d %d" $mode $corner [dict size $tree] $worst_slew \
+    [expr {$limit eq "" ? "none" : $limit}] [expr {$worst_pin eq "" ? "-" : $worst_pin}] $over $unreached]
 
   # Insertion delay and skew, in the functional mode only
   if {$mode eq "func"} {
     foreach clock [all_clocks] {
       set clock_name [get_name $clock]
-      set arrivals {}
-      foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        lappend arrivals [get_property $pin arrival_max_rise]
+      set groups [dict create]
+      foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+          set arrival [get_property $pin arrival_max_$edge]
+          set group top
+          foreach instance $instances {
+            if {[string first "$instance/" [get_full_name $pin]] == 0} { set group $instance }
+          }
+          dict lappend groups all $arrival
+          dict lappend groups $group $arrival
+        }
       }
-      foreach pin [all_registers -fall_clock $clock -clock_pins] {
-        lappend arrivals [get_property $pin arrival_max_fall]
+      dict for {group arrivals} $groups {
+        set low  [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts [format "TREE_REGS %s %s %s %d %.4f %.4f" $corner $clock_name $group [llength $arrivals] $low $high]
       }
-      if {![llength $arrivals]} continue
-      set low  [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      puts [format "TREE_REGS %s %s %d %.4f %.4f" $corner $clock_name [llength $arrivals] $low $high]
     }
 
     # A slice's clock pin is read at the first cells that it feeds: tree
-    # pins inside the slice on a net driven from outside it. The flat link
-    # keeps no pin of the slice itself.
+    # pins inside the slice on a net driven from outside it. The timer keeps
+    # no arrival of its own at a hierarchical pin.
     foreach instance $instances {
       set arrival ""
       dict for {name pin} $tree {
@@ -185,7 +203,7 @@ foreach mode $modes {
     set log $work/$mode.$corner.log
     set ::env(TREE_MODE)   $mode
     set ::env(TREE_CORNER) $corner
-    catch {exec [info nameofexecutable] -exit [info script] > $log 2>@1}
+    catch {exec [info nameofexecutable] -threads [thread_count] -exit [info script] > $log 2>@1}
     set stream [open $log]
     set found [read $stream]
     close $stream
@@ -201,16 +219,16 @@ set misses 0
 
 # -- Insertion delay and skew --------------------------------------------------
 
-puts [format "%-16s %-10s %8s %10s %10s %10s %10s  %s" corner sinks count "min (ns)" "max (ns)" "skew (ns)" target result]
-puts [string repeat - 94]
+puts [format "%-16s %-14s %8s %10s %10s %10s %10s  %s" corner sinks count "min (ns)" "max (ns)" "skew (ns)" target result]
+puts [string repeat - 98]
 foreach corner $corners {
-  foreach {- clock count low high} [regexp -all -inline -line "^TREE_REGS $corner (\\S+) (\\d+) (\\S+) (\\S+)$" $text] {
-    puts [format "%-16s %-10s %8d %10.3f %10.3f %10.3f %10s  %s" $corner "$clock regs" $count $low $high [expr {$high - $low}] - reported]
+  foreach {- clock group count low high} [regexp -all -inline -line "^TREE_REGS $corner (\\S+) (\\S+) (\\d+) (\\S+) (\\S+)$" $text] {
+    puts [format "%-16s %-14s %8d %10.3f %10.3f %10.3f %10s  %s" $corner "$clock $group" $count $low $high [expr {$high - $low}] - reported]
   }
   set slice_arrivals {}
   foreach {- instance arrival} [regexp -all -inline -line "^TREE_SLICE $corner (\\S+) (\\S+)$" $text] {
     if {![string is double -strict $arrival]} {
-      puts [format "%-16s %-10s %8s %10s %10s %10s %10s  %s" $corner $instance - - - - - "FAIL (clock pin not found)"]
+      puts [format "%-16s %-14s %8s %10s %10s %10s %10s  %s" $corner $instance - - - - - "FAIL (clock pin not found)"]
       incr misses
       continue
     }
@@ -218,13 +236,13 @@ foreach corner $corners {
   }
   if {[llength $slice_arrivals] != [llength $instances]} {
     incr misses
-    puts [format "%-16s %-10s %8d %10s %10s %10s %10s  %s" $corner "slice pins" [llength $slice_arrivals] - - - - FAIL]
+    puts [format "%-16s %-14s %8d %10s %10s %10s %10s  %s" $corner "slice pins" [llength $slice_arrivals] - - - - FAIL]
   } else {
     set low  [tcl::mathfunc::min {*}$slice_arrivals]
     set high [tcl::mathfunc::max {*}$slice_arrivals]
     set ok [expr {$high - $low <= $slice_skew_limit}]
     if {!$ok} { incr misses }
-    puts [format "%-16s %-10s %8d %10.3f %10.3f %10.3f %10s  %s" $corner "slice pins" [llength $slice_arrivals] \
+    puts [format "%-16s %-14s %8d %10.3f %10.3f %10.3f %10s  %s" $corner "slice pins" [llength $slice_arrivals] \
       $low $high [expr {$high - $low}] "<= $slice_skew_limit" [expr {$ok ? "pass" : "FAIL"}]]
   }
 }
@@ -233,18 +251,23 @@ foreach corner $corners {
 
 puts ""
 puts [format "%-6s %-16s %8s %10s %10s %6s  %s" mode corner pins "worst (ns)" limit over result]
-puts [string repeat - 94]
-foreach {- mode corner pins worst limit pin over} [regexp -all -inline -line {^TREE_SLEW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\d+)$} $text] {
+puts [string repeat - 98]
+foreach {- mode corner pins worst limit pin over unreached} [regexp -all -inline -line {^TREE_SLEW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\d+) (\d+)$} $text] {
   if {$limit eq "none"} {
     set result "reported (no -clock_path limit)"
   } else {
     set result [expr {$over ? "FAIL" : "pass"}]
     if {$over} { incr misses }
   }
+  # A register clock pin that the walk missed would leave its slew unread.
+  if {$unreached} {
+    set result "FAIL ($unreached register clock pins not reached)"
+    incr misses
+  }
   puts [format "%-6s %-16s %8d %10.3f %10s %6d  %s" $mode $corner $pins $worst $limit $over $result]
   if {$over} { puts "    worst at $pin" }
 }
-puts [string repeat - 94]
+puts [string repeat - 98]
 puts "read: [join $inputs {, }]"
 puts "not checked: register skew and insertion delay against a bound, since the specification states none; logs in $work"
 if {$misses || $broken} {

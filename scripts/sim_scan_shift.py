@@ -45,6 +45,17 @@ def main():
     if missing:
         fail(f"cannot decide: missing {', '.join(missing)}")
 
+    # -- Scan flops --------------------------------------------------------------
+
+    # Every scan flop of the top and of each slice copy must lie on a chain.
+    top_text = netlists[0].read_text(errors="replace")
+    block_text = netlists[1].read_text(errors="replace")
+    block = re.search(r"^\s*module\s+(\w+)", block_text, re.M)
+    copies = len(re.findall(rf"^\s*{block.group(1)}\s+\S+\s*\(", top_text, re.M)) if block else 0
+    top_flops = len(re.findall(r"^\s*sg13g2_sdf\w*\s", top_text, re.M))
+    block_flops = len(re.findall(r"^\s*sg13g2_sdf\w*\s", block_text, re.M))
+    scan_flops = top_flops + copies * block_flops
+
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     (work / "files.f").write_text("".join(f"{path}\n" for path in files))
@@ -63,11 +74,16 @@ def main():
     shown = [line for line in text.splitlines()
              if re.match(r"^(chain  clock|\s*\d+\s+(clk|pclk)\s)", line) or line.startswith(("stages shifted", "ID read"))]
     print("\n".join(shown))
+    shifted = re.search(r"^stages shifted: (\d+)", text, re.M)
+    stages = int(shifted.group(1)) if shifted else 0
+    print(f"scan flops in the netlists: {scan_flops} (top {top_flops}, {copies} x {block_flops} in the slice)")
     verdict = re.findall(r"^RESULT (PASS|FAIL)(.*)$", text, re.M)
     print(f"read: {args.top_netlist}, {args.slice_netlist}, the kit's cell and SRAM models")
     print(f"not checked: capture; the cells' timing (the netlists run without delays); log in {log}")
     if run.returncode != 0 or len(verdict) != 1 or verdict[0][0] != "PASS":
         fail(verdict[-1][1].strip(": ") if verdict else f"the simulator ended with {run.returncode} and no result, see {log}")
+    if stages != scan_flops:
+        fail(f"{stages} stages shifted, but the netlists hold {scan_flops} scan flops")
     print(f"sim_scan_shift: PASS{verdict[0][1]}")
 
 

@@ -433,9 +433,20 @@ edge.
 
 The top is square. The slices sit at its corners and a spine runs north to
 south between the two slice columns. The two slices of a column are
-separated by a plain channel of 40 um at mid-height. The core is therefore
-2 x 1,350 + 40 = 2,740 um tall and, being square, leaves a spine of about
-2,740 - 2 x 845 = 1,050 um.
+separated by a plain channel of at most 40 um at mid-height. With the planned
+outline the core would be 2 x 1,350 + 40 = 2,740 um tall and, being square,
+would leave a spine of about 2,740 - 2 x 845 = 1,050 um. With the slice
+outline of section 11 and a channel of 37.8 um (the most whole rows under
+40 um), the layout has the sizes below.
+
+=========================== ======================
+Item                        Value
+=========================== ======================
+Core                        2,873.28 x 2,872.80 um
+Spine                       1,092.48 um wide
+Channel between slices      37.8 um
+Die                         3,024 x 3,024 um
+=========================== ======================
 
 The slice instances are placed as listed below.
 

@@ -155,8 +155,9 @@ if {[info exists ::env(TREE_MODE)]} {
     }
 
     # A slice's clock pin is read at the first cells that it feeds: tree
-    # pins inside the slice on a net driven from outside it. The timer keeps
-    # no arrival of its own at a hierarchical pin.
+    # pins inside the slice on a net driven from outside it. At the
+    # hierarchical pin itself the timer gives the driver's arrival, without
+    # the wire.
     foreach instance $instances {
       set arrival ""
       dict for {name pin} $tree {

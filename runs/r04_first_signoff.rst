@@ -44,12 +44,15 @@ was older than the change to the top's RTL.
 
 The figures before and after are listed below.
 
-=========================== ============== ==============
-Check                       First run      Second run
-=========================== ============== ==============
-equiv                       16 pins differ pass
-lvs                         slice differs  not reached
-ir                          no feed point  no feed point
-levels                      not reached    slice run older
-passed checks               24             28
-=========================== ============== ==============
+=========================== ================ ================
+Check                       First run        Second run
+=========================== ================ ================
+equiv                       16 pins differ   pass
+lvs                         slice differs    pass
+ir                          not reached      no feed point
+levels                      not reached      slice run older
+passed checks               21 when stopped  28
+=========================== ================ ================
+
+The first run was stopped once the GDS fault was found, so the checks after
+``lvs`` did not run.

@@ -591,3 +591,13 @@ Die outline                         890.40 x 1,417.50 um
 The outline is 4% wider and taller than the plan's estimate, because the
 slice's logic is larger than 15,000 cells once registers keep their names for
 sign-off. The top grows by the same amount on each side.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit a7d6a3b, after both levels' whole sign-off runs.
+Coverage there is 99.5% of lines and 98.7% of branches at the top, and
+99.4% and 98.7% at the slice. A later change to the RTL needs a reason from
+a report, a review or a failing test, and is recorded in the runs folder.
+The slice outline of section 11.2 (die 890.40 x 1,417.50 um, 1,262,137 um2)
+joins the limits at this freeze.

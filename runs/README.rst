@@ -21,7 +21,20 @@ S3    pna_slice  GDS and views                +0.97  0.00  +0.09  0        0    
 T1    pna_core   detailed placement           +0.65  0.00  n/a    n/a      n/a   5.81 mm2 est.         7e47adf
 T2    pna_core   detailed route, failed       n/a    n/a   n/a    3,480    340   n/a                   b3da63c-
 T3    pna_core   GDS                          +0.23  0.00  +0.11  6        0     5.84 mm2              b3da63c
+T5    pna_core   GDS                          +1.03  0.00  +0.09  13       0     5.84 mm2              a9c8726
+T6    pna_core   GDS                          +0.59  0.00  +0.08  8        0     5.83 mm2              a7d6a3b
+F1    pna_slice  whole sign-off, FAIL         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     6b2b327
+F2    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     6b60be7
+F3    pna_core   whole sign-off, stopped      +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     580af35
+F4    pna_core   whole sign-off, FAIL         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b
+F5    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     a7d6a3b
+F6    pna_core   whole sign-off, PASS         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
+
+Rows S0 to T6 give the layout's own timing with the router's extraction.
+Rows F1 to F6 give the sign-off command's figures, with its own extraction,
+at the slow corner for setup and the fast corner for hold. F6 and F5 are the
+signed-off runs whose figures stand in ``signoff.csv``.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.

@@ -25,7 +25,7 @@ T5    pna_core   GDS                          +1.03  0.00  +0.09  13       0    
 T6    pna_core   GDS                          +0.59  0.00  +0.08  8        0     5.83 mm2              a7d6a3b
 F1    pna_slice  whole sign-off, FAIL         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     6b2b327
 F2    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     6b60be7
-F3    pna_core   whole sign-off, stopped      +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     580af35
+F3    pna_core   whole sign-off, stopped      +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     cf526e0
 F4    pna_core   whole sign-off, FAIL         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b
 F5    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     a7d6a3b
 F6    pna_core   whole sign-off, PASS         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b

@@ -62,3 +62,7 @@ max = 128
 [[goal]]
 figure = "bench_offset_frame_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 9145000

@@ -24,3 +24,7 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_offset_frame_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 1262200

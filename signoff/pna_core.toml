@@ -1,157 +1,4 @@
-include = "signoff/pna_core.limits.toml"
-design  = "designs/pna_core.json"
-patience = 3
-
-[files]
-synth = "build/pna_core/synth.v"
-def   = "build/pna_core/final.def"
-gds   = "build/pna_core/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/pna_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pna_core_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the specification's
-# ----------------------------------------------------------------------------
-# Scan ports get 20% of the clk period from the tester side, in both modes.
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.0, 1.702]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 1.702]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.0, 8.0]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["shift"]
-output_ns = [0.0, 8.0]
-
-# Shift mode keeps the functional budgets of the other ports.
-[[timing.port]]
-name      = ["smp_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 3.4]
-
-[[timing.port]]
-name      = ["apb_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-
-[[timing.port]]
-name      = ["irq", "status*"]
-modes     = ["shift"]
-output_ns = [0.0, 4.7]
-load_ff   = 20.0
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "pna_slice"
-lef  = "build/pna_slice/views/pna_slice.lef"
-gds  = "build/pna_slice/final.gds"
-lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna_slice/views/pna_slice_typ.lib", fast = "build/pna_slice/views/pna_slice_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped and the chains stitched in the layout flow, which puts a top segment in front of each slice chain"
-
-# ----------------------------------------------------------------------------
-# Platform
-# ----------------------------------------------------------------------------
-# The layout is built on the PDK's own technology LEF, which holds the
-# TopMetal2 wide-line spacing table and the via rules the grid generator names.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl_apb.request", "u_ctrl_core.acknowledge"]
-reason = "request and acknowledge of the four-phase APB handshake"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset_sync.u_sync.stage1", "u_core_reset_sync.u_sync.stage2"]
-modes  = ["func"]
-reason = "core reset port, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_apb_reset_sync.u_sync.stage1", "u_apb_reset_sync.u_sync.stage2"]
-modes  = ["func"]
-reason = "APB reset port, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_apb_reset_sync.u_sync.stage2", "u_core_reset_sync.u_sync.stage2"]
-modes  = ["func"]
-reason = "each domain's reset enters the other domain through a plain synchronizer and clears only its end of the handshake there"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ctrl_apb.request_address", "u_ctrl_apb.request_write", "u_ctrl_apb.request_write_data"]
-reason = "held in pclk registers while the request is high, and taken in clk behind the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ctrl_core.read_data", "u_ctrl_core.read_error"]
-reason = "held in clk registers while the acknowledge is high, and selected in pclk behind the acknowledge synchronizer"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are word addressed, so the byte address bits are ignored as the interface states"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-# The six TopMetal2 taps of each rail, three on the north edge and three on
-# the south, are the top's only supply pins. Each point is its tap's centre.
-[power]
-sources.VDD = [["TopMetal2", 746.00, 3018.70], ["TopMetal2", 1502.00, 3018.70], ["TopMetal2", 2258.00, 3018.70], ["TopMetal2", 746.00, 5.30], ["TopMetal2", 1502.00, 5.30], ["TopMetal2", 2258.00, 5.30]]
-sources.VSS = [["TopMetal2", 776.00, 3016.20], ["TopMetal2", 1532.00, 3016.20], ["TopMetal2", 2288.00, 3016.20], ["TopMetal2", 776.00, 7.80], ["TopMetal2", 1532.00, 7.80], ["TopMetal2", 2288.00, 7.80]]
+include = "signoff/pna_core.common.toml"
 
 # ----------------------------------------------------------------------------
 # Decks

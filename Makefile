@@ -14,7 +14,7 @@ RESULTS := $(BUILD)/signoff
 
 .PHONY: ci ci-bench-slice ci-bench-core ci-layout ci-early-slice ci-early-core \
         model bench bench-fourstate synth-slice synth-core place-slice timing-slice equiv-slice \
-        views gds signoff signoff-runs signoff-slice signoff-core clean-slice clean-core FORCE
+        signoff signoff-runs signoff-slice signoff-core clean-slice clean-core FORCE
 
 # ============================================================================
 # Sign-off runs
@@ -246,16 +246,6 @@ equiv-slice: $(SLICE)/6_place_global.odb
 	@$(EQUIV) pna_slice $(SLICE)/rtl.f $(SLICE)/6_place_global.v $(SLICE)/synth_stages $(SLICE)/equiv \
 	  > $(SLICE)/logs/equiv.log 2>&1 || { tail -5 $(SLICE)/logs/equiv.log; exit 1; }
 	@tail -1 $(SLICE)/logs/equiv.log | cut -c1-160
-
-# ============================================================================
-# Hand-off
-# ============================================================================
-
-views: $(SLICE_HANDOFF) $(SLICE_NETLIST_VIEWS)
-	@printf '%s\n' $^
-
-gds: $(SLICE)/final.gds $(CORE)/final.gds
-	@printf '%s\n' $^
 
 # ============================================================================
 # Sign-off
@@ -522,3 +512,11 @@ $(CORE)/pna_core.png: $(CORE)/final.odb flow/pna_core/picture.tcl
 route-core: $(CORE)/14_fill.odb
 
 core: $(CORE)/final.gds $(CORE)/pna_core.png
+
+# ============================================================================
+# Hand-off views, EM and IR reports, sizes
+# ============================================================================
+
+include mk/handoff.mk
+include mk/reports.mk
+include mk/sizes.mk

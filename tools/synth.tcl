@@ -36,10 +36,11 @@ foreach macro $macros($top) {
   read_liberty $sram_dir/lib/${macro}_$corner.lib
 }
 
-# The slice's own timing view, once its layout has written one.
+# The slice's own timing view, once its layout has written one, from the
+# build folder that holds OUT_DIR.
 set viewed {}
 foreach box $boxes($top) {
-  set view build/$box/views/${box}_slow.lib
+  set view [file dirname $out_dir]/$box/views/${box}_slow.lib
   if {[file exists $view]} {
     read_liberty $view
     lappend viewed $box

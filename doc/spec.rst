@@ -27,15 +27,23 @@ formats, the floorplan, clocking and power plan.
 1.1 Size
 --------
 
-The planned size is given below. The first synthesis corrects it (section 9).
+The plan's estimate of 76,000 cells counted logic only, that is the gates,
+registers and clock gates that synthesis maps the RTL to. The layout adds
+clock tree, repair and hold buffers, tie cells and antenna diodes, and no
+function was added or removed. Each level's own cells are given below, and
+the total counts the top and four slices. Section 11 defines the counts and
+gives the placed cells by class.
 
-========== ===================== ======================================= ==========
-Level      Own cells (estimate)  SRAMs                                   Instances
-========== ===================== ======================================= ==========
-pna_slice  15,000                2 x 1P 512x32, 1 x 1P 512x64            4
-pna_core   16,000                3 x 2P 256x32, 1 x 1P 256x32            1
-Total      about 76,000          16
-========== ===================== ======================================= ==========
+========== ============= ============ ======== ==================================== =========
+Level      Plan (logic)  Synthesized  Placed   SRAMs                                Instances
+========== ============= ============ ======== ==================================== =========
+pna_slice  15,000        14,822       18,621   2 x 1P 512x32, 1 x 1P 512x64         4
+pna_core   16,000        17,634       26,949   3 x 2P 256x32, 1 x 1P 256x32         1
+Total      76,000        76,922       101,433  16
+========== ============= ============ ======== ==================================== =========
+
+The placed logic, registers and clock gates of the core number 74,808, within
+2% of the plan.
 
 2. Clocks, resets and modes
 ===========================

@@ -14,7 +14,8 @@ at the top.
 2. Results
 ==========
 
-The counts are listed below, buffers included.
+The counts are listed below. They are synthesized cells as the
+specification defines them (section 11), buffers and tie cells included.
 
 ============================== ============ ============ ==============
 Level                          Planned      Synthesized  Logic area

@@ -28,6 +28,7 @@ selftest-cell-classes:
 	  bad=$(BAD)/cell_classes_bad.def > $(SELFTEST)/cell_classes.log 2>&1
 	@grep -q "spare_1 (sg13g2_mystery_1, not in any LEF)" $(SELFTEST)/cell_classes.log
 	@grep -q "rebuffer7 (sg13g2_nand2_1, 0 classes)" $(SELFTEST)/cell_classes.log
+	@grep -q "sizer12 (sg13g2_buf_2, 0 classes)" $(SELFTEST)/cell_classes.log
 	@! $(PYTHON) scripts/cell_classes.py --lef $(KIT_LEF) --out $(SELFTEST)/cell_classes.rst \
 	  count=$(BAD)/cell_classes_count.def > $(SELFTEST)/cell_classes_count.log 2>&1
 	@grep -q "declares 3 components and holds 2" $(SELFTEST)/cell_classes_count.log

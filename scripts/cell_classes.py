@@ -142,11 +142,12 @@ def read_def(path):
             words = pending.split()
             pending = ""
             place = None
+            source = words[words.index("SOURCE") + 1] if "SOURCE" in words else "NETLIST"
             for status in ("PLACED", "FIXED"):
                 if status in words:
                     at = words.index(status)
                     place = (int(words[at + 2]) / units, int(words[at + 3]) / units, words[at + 5])
-            components[words[1]] = (words[2], place)
+            components[words[1]] = (words[2], place, source)
         else:
             if line.lstrip().startswith("- "):
                 net = words[1]
@@ -171,7 +172,7 @@ def read_def(path):
 
 # -- Classes -------------------------------------------------------------------
 
-def classify(name, master, macro):
+def classify(name, master, source, macro):
     """Every class whose rule the cell meets"""
     lef_class = macro["class"]
     if lef_class.startswith("BLOCK"):
@@ -202,7 +203,9 @@ def classify(name, master, macro):
         found.append("Logic rebuilt by timing repair")
     named = CLOCK_NAME.match(name) or HOLD_NAME.match(name) or REPAIR_NAME.match(name) \
         or REBUILT_NAME.match(name)
-    if not named:
+    # A cell that timing repair inserted under a name not listed above is
+    # left out of every class, so that it cannot pass as logic.
+    if not named and source != "TIMING":
         found.append("Logic")
     return found
 
@@ -392,13 +395,13 @@ def main():
         components, nets = read_def(path)
         classes = {}
         unclassified = []
-        for instance, (master, place) in components.items():
+        for instance, (master, place, source) in components.items():
             if master not in macros:
                 unclassified.append(f"{instance} ({master}, not in any LEF)")
                 continue
             if place is None:
                 fail(f"{name}: {instance} is not placed")
-            found = classify(instance, master, macros[master])
+            found = classify(instance, master, source, macros[master])
             if len(found) != 1:
                 unclassified.append(f"{instance} ({master}, {len(found)} classes)")
                 continue
@@ -423,7 +426,7 @@ def main():
 
         netlist = Netlist(components, nets, macros, classes)
         blocks = []
-        for instance, (master, place) in components.items():
+        for instance, (master, place, _) in components.items():
             if master in names:
                 width, height = macros[master]["size"]
                 if place[2] in ("E", "W", "FE", "FW"):
@@ -440,7 +443,7 @@ def main():
             repair = repair_kind(instance)
             target = netlist.served(instance)
             served[name][(target, repair)] += 1
-            master, (x, y, _) = components[instance]
+            master, (x, y, _), _ = components[instance]
             where = region(x, y, blocks)
             if where != "-":
                 places[name][(target, where)] += 1

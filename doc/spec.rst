@@ -663,7 +663,7 @@ Repair buffers                   buffers, inverters and delay cells named ``inpu
                                  ``max_cap*``, ``fanout*``, ``rebuffer*`` or ``split*``
 Hold buffers                     buffers and delay cells named ``hold*``
 Logic rebuilt by timing repair   gates named ``remap*`` or ``clone*``
-Logic                            every other cell, as named by synthesis
+Logic                            every other cell that the router did not insert
 Fillers and decaps               LEF class CORE SPACER, not counted
 ================================ ==========================================================
 

@@ -641,7 +641,7 @@ Macros and slices                        3        8            20
 
 The plan's 76,000 cells counted logic only. Placed, the logic, registers
 and clock gates of the core number 74,808 (slice 14,366, top 17,344), and
-the layout adds 26,625 cells to them. A slice places 18,621 cells and the
+the other classes hold 26,625 cells. A slice places 18,621 cells and the
 top 26,949.
 
 Each cell falls into exactly one class, by its master and, for the cells

@@ -33,7 +33,7 @@ Figure   Where it stood                      What it counts
 ======== =================================== =====================================================
 74,589   README, ``all_levels_cells``        17,137 + 4 x 14,363, synthesized cells less buffers
                                              and tie cells
-76,873   specification, section 11.1         no netlist; the first synthesis gave 76,882
+76,873   specification, section 11.1         matches no netlist (the first synthesis gave 76,882)
 76,922   ``synth_cells`` of F5 and F6        17,634 + 4 x 14,822, every standard cell of the
                                              synthesized netlists
 101,433  ``placed_cells`` of F5 and F6       26,949 + 4 x 18,621, standard cells of the final

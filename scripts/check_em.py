@@ -299,6 +299,33 @@ def cross_width(rect, along, item):
     return rect[3] - rect[1] if along == "horizontal" else rect[2] - rect[0]
 
 
+# -- Configuration -------------------------------------------------------------
+
+def merge(into, table, origin):
+    for key, value in table.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, origin)
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        else:
+            raise Unreadable(f"{origin} sets {key} again")
+
+
+def load_config(path):
+    """A sign-off configuration with its included files, which add up as the sign-off command reads them."""
+    table = tomllib.loads(Path(path).read_text())
+    included = table.pop("include", [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        if not Path(name).is_file():
+            raise Unreadable(f"{path} includes {name}, which is missing")
+        merge(merged, load_config(name), name)
+    merge(merged, table, path)
+    return merged
+
+
 # -- Check ---------------------------------------------------------------------
 
 def file_stem(net):
@@ -451,7 +478,7 @@ def main():
 
     try:
         config_path = Path("signoff") / f"{args.name}.toml"
-        config = tomllib.loads(config_path.read_text()) if config_path.is_file() else {}
+        config = load_config(config_path) if config_path.is_file() else {}
         if not args.def_file:
             args.def_file = config.get("files", {}).get("def")
             if not args.def_file:

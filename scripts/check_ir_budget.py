@@ -22,8 +22,11 @@ def drops(report_path, name):
     if not report_path.is_file():
         raise Unreadable(f"missing {report_path}")
     report = json.loads(report_path.read_text())
-    if report.get("name") != name:
-        raise Unreadable(f"{report_path} is the report of {report.get('name')!r}, not {name}")
+    # A configuration that includes the level's own (pna_slice_fast_power,
+    # say) is a run of that level.
+    found_name = report.get("name") or ""
+    if found_name != name and not found_name.startswith(name + "_"):
+        raise Unreadable(f"{report_path} is the report of {found_name!r}, not {name}")
     check = report.get("checks", {}).get("ir")
     if not check:
         raise Unreadable(f"{report_path} holds no ir check")
@@ -46,9 +49,12 @@ def drops(report_path, name):
 def main():
     parser = argparse.ArgumentParser(description="IR drop budget across the two levels")
     parser.add_argument("--reports", default="build/signoff", help="folder of NAME/report.json")
+    parser.add_argument("--core", help="run folder of pna_core (default: REPORTS/pna_core)")
+    parser.add_argument("--slice", help="run folder of pna_slice (default: REPORTS/pna_slice)")
     args = parser.parse_args()
 
-    read = [Path(args.reports) / name / "report.json" for name in SHARES]
+    folders = {"pna_core": args.core, "pna_slice": args.slice}
+    read = [Path(folders[name] or Path(args.reports) / name) / "report.json" for name in SHARES]
     try:
         levels = {name: drops(path, name) for name, path in zip(SHARES, read)}
         rails = sorted(set(levels["pna_core"]) | set(levels["pna_slice"]))

@@ -7,6 +7,34 @@ source flow/pna_core/top.tcl
 set ::clock_tree_built 1
 load_top_stage 14_fill $signoff_sdc {slow fast}
 
+# The router narrows the trunk to the default width where it leaves the clk
+# pin, up to a short way past the pin's end. The pin is drawn over that
+# stretch, so the port's metal has the trunk's width from the die edge on.
+set block      [ord::get_db_block]
+set clock_pin  [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box    [lindex [$clock_pin getBoxes] 0]
+set pin_layer  [$pin_box getTechLayer]
+lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px0 py0 px1 py1
+set reach_x $px1
+set shape   [odb::dbShape]
+set walker  [odb::dbWireShapeItr]
+$walker begin [[$block findNet clk] getWire]
+while {[$walker next $shape]} {
+  if {[$shape isVia] || [$shape getTechLayer] ne $pin_layer} continue
+  if {[$shape xMin] > $px1 || [$shape yMin] < $py0 || [$shape yMax] > $py1} continue
+  set reach_x [expr {max($reach_x, [$shape xMax])}]
+}
+if {$reach_x > $px1} {
+  odb::dbBox_destroy $pin_box
+  odb::dbBox_create $clock_pin $pin_layer $px0 $py0 $reach_x $py1
+  puts [format "clk pin drawn to %.3f um over the router's taper" [microns $reach_x]]
+}
+
+# The clock keep-out served routing only.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
 estimate_parasitics -placement
 save_stage final
 

@@ -35,6 +35,22 @@ proc place_fixed {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# Of the rows next to y, takes the one that brings the given pin of the cell
+# nearest to y, so that the trunk reaches the pin without a long taper.
+proc place_near_pin {inst pin_name x y} {
+  set height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  set best {}
+  foreach shift [list [expr {-$height}] 0 $height] {
+    $inst setPlacementStatus PLACED
+    place_fixed $inst $x [expr {$y + $shift}]
+    lassign [box_microns [[$inst findITerm $pin_name] getBBox]] - py0 - py1
+    set distance [expr {$y < $py0 ? $py0 - $y : ($y > $py1 ? $y - $py1 : 0.0)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list [expr {$y + $shift}] $distance] }
+  }
+  $inst setPlacementStatus PLACED
+  place_fixed $inst $x [lindex $best 0]
+}
+
 proc add_buffer {name master x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   place_fixed $inst $x $y
@@ -85,6 +101,23 @@ for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
   lappend trunk $driven
 }
 
+# -- Keep-out beside the clock pin ---------------------------------------------
+
+# Two Metal5 bands close the clk pin's track, from the die edge to just short
+# of the first trunk buffer, to every other net. No other wire can then run
+# beside the pin or the trunk's first segment, where the router keeps only
+# the layer's own spacing to a pin.
+set keepout_layer [[ord::get_db_tech] findLayer $trunk_layer]
+lassign [box_microns $pin_box] - pin_y0 - pin_y1
+lassign [box_microns [[$block findInst clock_trunk_1] getBBox]] first_x0
+set keepout_end [expr {$first_x0 - 3.0}]
+foreach {low high} [list [expr {$pin_y1 + $trunk_keepout_gap}] [expr {$pin_y1 + $trunk_keepout_gap + $trunk_keepout}] \
+                         [expr {$pin_y0 - $trunk_keepout_gap - $trunk_keepout}] [expr {$pin_y0 - $trunk_keepout_gap}]] {
+  odb::dbObstruction_create $block $keepout_layer 0 [dbu $low] [dbu $keepout_end] [dbu $high]
+}
+puts [format "clock keep-out: %s bands from 0 to %.2f um beside the pin at %.2f to %.2f" \
+  $trunk_layer $keepout_end $pin_y0 $pin_y1]
+
 set root [add_buffer clock_root $trunk_buffer $centre_x $centre_y]
 [$root findITerm A] connect $driven
 set root_net [add_net clk_root]
@@ -96,6 +129,7 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getNam
   lassign [pin_centre $iterm] x y
   set inward [expr {$x < $centre_x ? 20.0 : -40.0}]
   set branch [add_buffer clock_branch_$index $trunk_buffer [expr {$x + $inward}] $y]
+  place_near_pin $branch X [expr {$x + $inward}] $y
   [$branch findITerm A] connect $root_net
   set branch_net [add_net clk_branch_$index]
   [$branch findITerm X] connect $branch_net
@@ -111,7 +145,7 @@ set top_net [add_net clk_top]
 [$top_root findITerm X] connect $top_net
 foreach iterm $top_sinks { $iterm connect $top_net }
 
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *$trunk_factor -spacing *$trunk_factor
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

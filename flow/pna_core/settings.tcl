@@ -35,8 +35,10 @@ set sram_gap        30.0
 
 # -- Pins ----------------------------------------------------------------------
 
-set pin_layer       {Metal3 Metal5}
-set pin_reach       25.0
+set pin_layer        {Metal3 Metal5}
+set pin_reach        25.0
+set clock_pin_length 2.0
+set clock_clearance  3.0
 
 # -- Power grid ----------------------------------------------------------------
 
@@ -63,6 +65,13 @@ set array_strap     6.0
 
 set trunk_buffer     sg13g2_buf_16
 set trunk_stages     3
+set trunk_layer      Metal5
+set trunk_factor     2
+# The keep-out stands off the clk pin by twice the widest spacing that Metal5
+# keeps at the trunk's width (0.60 um in the technology LEF's table), so the
+# trunk fits between the bands with its own rule.
+set trunk_keepout_gap 1.2
+set trunk_keepout    0.5
 set clock_gate       sg13g2_slgcp_1
 set cts_cluster_size 8
 set cts_max_skew     0.15

@@ -344,7 +344,7 @@ BAD      := tests/cases
 
 check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
-                selftest-reset-xcheck
+                selftest-reset-xcheck selftest-cell-classes
 	@echo "check-selftest: every own check failed on its bad case"
 
 selftest-floorplan:
@@ -381,6 +381,8 @@ selftest-clock-trunk:
 	@! LAYOUT=$(BAD)/clock_trunk_bad/layout.def SLICE_LEF=$(BAD)/clock_trunk_bad/slice.lef SLICES=2 \
 	  $(ROUTER) scripts/check_clock_trunk.tcl > $(SELFTEST)/trunk.log 2>&1
 	@grep -q "narrowest 0.200 um on Metal3" $(SELFTEST)/trunk.log
+	@grep -q "narrowest 0.200 um on Metal4 at (149.50, 200.10)" $(SELFTEST)/trunk.log
+	@grep -q "^clk  *-  *2  *2  *0  *FAIL" $(SELFTEST)/trunk.log
 
 selftest-flat-timing:
 	@mkdir -p $(SELFTEST); echo "selftest flat_timing"

@@ -141,43 +141,65 @@ proc buckets {shape reach} {
 set tech [ord::get_db_tech]
 
 # The router narrows a wire to the pin's own width in its last stub into a
-# cell pin (a taper), and a port's pin is drawn at the pin width. A shape no
-# longer than the access reach that touches a pin of its net, or a port pin
-# itself, is counted as pin access and listed, never as trunk wire.
+# pin that is narrower than the trunk (a taper). A shape no longer than the
+# access reach that lies within that reach of such a pin of its net is
+# counted as pin access and listed with its place. Every other shape is held to the rule, port pins
+# too. A router segment that lies wholly inside a wider shape of its net on
+# the same layer adds no metal of its own, so it is listed and not judged.
 set access_reach [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 1.5}]
 
-proc pin_boxes {net} {
-  set boxes {}
+proc pin_shapes {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] port]
-      }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend pins [list $name [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     }
   }
-  return $boxes
+  return $pins
 }
 
-proc is_access {shape boxes} {
+proc narrowest_pin {pins name} {
+  set width ""
+  foreach pin $pins {
+    lassign $pin owner - x0 y0 x1 y1
+    if {$owner ne $name} continue
+    set side [expr {min($x1 - $x0, $y1 - $y0)}]
+    if {$width eq "" || $side < $width} { set width $side }
+  }
+  return $width
+}
+
+# Returns the pin that a short shape leads into, within the access reach,
+# when that pin is narrower than the shape's rule, else an empty list.
+proc access_pin {shape pins need} {
   global access_reach dbu
   lassign $shape layer x0 y0 x1 y1
   set reach [expr {round($access_reach * $dbu)}]
-  set length [expr {max($x1 - $x0, $y1 - $y0)}]
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1 kind
-    if {$kind eq "port" && $x0 == $bx0 && $y0 == $by0 && $x1 == $bx1 && $y1 == $by1} { return 1 }
-    if {$length > $reach} continue
-    if {$x1 >= $bx0 - $reach && $x0 <= $bx1 + $reach && $y1 >= $by0 - $reach && $y0 <= $by1 + $reach} { return 1 }
+  if {max($x1 - $x0, $y1 - $y0) > $reach} { return {} }
+  foreach pin $pins {
+    lassign $pin name - px0 py0 px1 py1
+    if {$x1 < $px0 - $reach || $x0 > $px1 + $reach || $y1 < $py0 - $reach || $y0 > $py1 + $reach} continue
+    set width [narrowest_pin $pins $name]
+    if {$width < $need} { return [list $name $width] }
+  }
+  return {}
+}
+
+proc inside_wider {shape shapes need} {
+  lassign $shape layer x0 y0 x1 y1
+  foreach other $shapes {
+    lassign $other olayer ox0 oy0 ox1 oy1
+    if {$olayer ne $layer || min($ox1 - $ox0, $oy1 - $oy0) < $need} continue
+    if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} { return 1 }
   }
   return 0
 }
 
 set rows {}
 set access_stubs {}
+set covered {}
 set misses 0
 set trunk_shapes {}
 set unrouted {}
@@ -189,16 +211,22 @@ dict for {name net} $trunk {
   }
   set narrow 0
   set narrowest ""
-  set boxes [pin_boxes $net]
+  set pins [pin_shapes $net]
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1
-    if {[is_access $shape $boxes]} {
-      lappend access_stubs [list $name $shape]
-      continue
-    }
     set need [expr {$factor * [[$tech findLayer $layer] getWidth]}]
     set width [expr {min($x1 - $x0, $y1 - $y0)}]
     if {$width < $need} {
+      set pin [access_pin $shape $pins $need]
+      if {$pin ne ""} {
+        lappend access_stubs [list $name $shape {*}$pin]
+        continue
+      }
+      if {[inside_wider $shape $shapes $need]} {
+        lappend covered [list $name $shape]
+        lappend trunk_shapes [list $name $shape]
+        continue
+      }
       incr narrow
       if {$narrowest eq "" || $width < [lindex $narrowest 0]} {
         set narrowest [list $width $layer [um $x0] [um $y0]]
@@ -272,12 +300,22 @@ dict for {name net} $trunk {
   }
 }
 puts [string repeat - 80]
-set longest 0
-foreach stub $access_stubs {
-  lassign [lindex $stub 1] - x0 y0 x1 y1
-  set longest [expr {max($longest, max($x1 - $x0, $y1 - $y0))}]
+foreach stub [lsort -index 0 $access_stubs] {
+  lassign $stub name shape pin pin_width
+  lassign $shape layer x0 y0 x1 y1
+  puts [format "pin access stub: %-14s %-9s at (%.2f, %.2f) %.3f x %.3f um into %s (%.3f um wide)" \
+    $name $layer [um $x0] [um $y0] [um [expr {max($x1 - $x0, $y1 - $y0)}]] [um [expr {min($x1 - $x0, $y1 - $y0)}]] \
+    $pin [um $pin_width]]
 }
-puts [format "pin access stubs, not judged: %d shapes, longest %.3f um (reach %.2f um)" [llength $access_stubs] [um $longest] $access_reach]
+foreach entry [lsort -index 0 $covered] {
+  lassign $entry name shape
+  lassign $shape layer x0 y0 x1 y1
+  puts [format "inside wider metal: %-14s %-9s at (%.2f, %.2f) %.3f x %.3f um" \
+    $name $layer [um $x0] [um $y0] [um [expr {max($x1 - $x0, $y1 - $y0)}]] [um [expr {min($x1 - $x0, $y1 - $y0)}]]]
+}
+puts [format "pin access stubs, not judged: %d shapes (reach %.2f um, into pins narrower than the rule)" \
+  [llength $access_stubs] $access_reach]
+puts "router segments inside wider metal of their net: [llength $covered]"
 set slices_reached [dict size $reached]
 puts "slice clock pins reached: $slices_reached of $slice_count ([join [lsort [dict keys $reached]] {, }])"
 if {$slices_reached != $slice_count} { incr misses }

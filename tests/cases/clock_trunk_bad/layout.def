@@ -22,7 +22,7 @@ END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
       + PORT
-        + LAYER Metal3 ( -200 -200 ) ( 200 200 )
+        + LAYER Metal3 ( -200 -100 ) ( 200 100 )
         + PLACED ( 200 150000 ) N ;
     - other + NET other + DIRECTION INPUT + USE SIGNAL
       + PORT
@@ -36,7 +36,8 @@ NETS 3 ;
       + ROUTED Metal4 ( 110000 150000 ) ( 110000 110200 )
       NEW Metal4 ( 110000 150000 ) ( 110000 200200 )
       NEW Metal3 ( 110000 110200 ) ( 150000 110200 )
-      NEW Metal3 ( 110000 200200 ) ( 150000 200200 ) ;
+      NEW Metal3 ( 110000 200200 ) ( 150000 200200 )
+      NEW Metal4 TAPER ( 149600 200200 ) ( 150200 200200 ) ;
     - other ( PIN other ) + USE SIGNAL
       + ROUTED Metal4 ( 110700 160000 ) ( 110700 190000 ) ;
 END NETS

@@ -479,19 +479,39 @@ edge.
 8. Clocks in the layout
 =======================
 
-The ``clk`` pin is on the west edge at the channel. Its trunk runs through
-the west channel to a root buffer at the die centre, and from there to each
-slice's clock pin and to the top's own tree. From the pin to each slice's
-clock pin the trunk is routed at twice the minimum width and twice the
-minimum spacing on every layer that it uses, because it carries the largest
-continuous clock current for fifteen years at 125 C. The router narrows a
-wire to the pin's own width in its last stub into a cell or port pin (a
-taper). Such stubs of at most 1.5 um are pin access, not trunk wire, and are
-listed by the trunk check. The four slice
-clock pins are placed symmetrically about the die centre, so the four
-branches are equal. The ``pclk`` tree serves only the APB-side registers near the east
-edge. SRAM clock pins are balanced against the flops that capture their
-outputs.
+The ``clk`` pin is a fixed Metal5 pin on the west edge, on the Metal5 track
+nearest the middle of the core. It is 0.4 um wide, the trunk's own width, so
+the trunk leaves it straight on Metal5. No other pin lies within 3 um of it,
+and two Metal5 keep-out bands 1.2 um above and below the pin close its track
+to every other net from the die edge to just short of the first trunk
+buffer. The trunk runs through the west channel and three buffers to a root
+buffer at the die centre, and from there to a branch buffer beside each
+slice's clock pin and to the top's own tree. The four slice clock pins are
+placed symmetrically about the die centre, so the four branches are equal.
+
+From the pin to each slice's clock pin the trunk is routed at twice the
+minimum width and twice the minimum spacing on every layer that it uses,
+because it carries the largest continuous clock current for fifteen years at
+125 C. The rule is judged on the drawn metal of each layer, the port pin
+included. A router segment that lies wholly inside a wider shape of its net
+adds no narrower metal, and is listed by the trunk check.
+
+The router narrows a wire to the default width where it enters a pin (a
+taper). A taper stub of at most 1.5 um is counted as pin access only where
+the pin's own shape is narrower than the rule: the pins of the trunk
+buffers (0.16 um to 0.33 um on Metal1) and the slice clock pin (0.2 um on
+Metal3). The trunk check lists each such stub with its place. The router
+also tapers the trunk for a short way past the end of the ``clk`` pin, so
+the final stage draws the pin over that stretch. Each branch buffer is
+placed in the row that brings its output pin nearest the track of the slice
+pin, which keeps its taper within the 1.5 um.
+
+The slice clock pin is kept at the layer's width. A pin widened to 0.4 um
+still received the router's taper, which then counted as trunk wire (run
+record *Clock trunk attempts*).
+
+The ``pclk`` tree serves only the APB-side registers near the east edge.
+SRAM clock pins are balanced against the flops that capture their outputs.
 
 9. Power grid, IR drop and electromigration
 ===========================================

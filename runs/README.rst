@@ -29,9 +29,15 @@ F3    pna_core   whole sign-off, stopped      +0.86  0.00  +0.06  n/a      0    
 F4    pna_core   whole sign-off, FAIL         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b
 F5    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     a7d6a3b
 F6    pna_core   whole sign-off, PASS         +0.86  0.00  +0.06  n/a      0     446,304 um2 cells     a7d6a3b
+T7    pna_core   GDS, trunk check FAIL        +0.93  0.00  -0.05  n/a      0     n/a                   11ab7cc-
+T8    pna_core   GDS, trunk check FAIL        +0.83  0.00  +0.07  n/a      0     n/a                   11ab7cc-
+T9    pna_core   GDS, trunk check PASS        +0.63  0.00  +0.09  2        0     n/a                   0aeebc5
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
-Rows S0 to T6 give the layout's own timing with the router's extraction.
+Rows S0 to T9 give the layout's own timing with the router's extraction. A
+commit with a trailing dash means uncommitted changes on top of it, which
+the run's record describes.
+
 Rows F1 to F6 give the sign-off command's figures, with its own extraction,
 at the slow corner for setup and the fast corner for hold. F6 and F5 are the
 signed-off runs whose figures stand in ``signoff.csv``.
@@ -49,4 +55,9 @@ The records of the decisive runs are:
 * ``r02_offset_frame_event.rst``: offset frame events moved by readouts;
 * ``r03_top_first_route.rst``: the top's first detailed route and its grid
   faults;
-* ``r04_first_signoff.rst``: the first whole sign-off runs of both levels.
+* ``r04_first_signoff.rst``: the first whole sign-off runs of both levels;
+* ``r06_sizes.rst``: what each quoted cell count counts, and the placed
+  cells of both levels by class with the nets that the repair and hold
+  buffers serve;
+* ``r07_clock_trunk.rst``: the three attempts at the clock trunk's width
+  and spacing, and the trunk check's rule for pin access.

@@ -456,9 +456,12 @@ def level_report(level, runs, other_runs, data, config, layers, pictures, commit
     rows.append(["total mW", *[f"{run['power_mw']:.2f}" for run in runs]])
     rows.append(["standard cells mW", *[f"{1e3 * classes[run['corner']]['standard cells']:.2f}" for run in runs]])
     rows.append(["SRAMs mW", *[f"{1e3 * classes[run['corner']]['SRAMs']:.2f}" for run in runs]])
+    per_copy = {}
     if counts:
         copies = sum(counts.values())
-        rows.append([f"{copies} hardened blocks mW", *[f"{run['power_mw'] - 1e3 * sum(classes[run['corner']].values()):.2f}" for run in runs]])
+        for run in runs:
+            per_copy[run["corner"]] = (run["power_mw"] - 1e3 * sum(classes[run["corner"]].values())) / copies
+        rows.append([f"{copies} hardened blocks mW", *[f"{copies * per_copy[run['corner']]:.2f}" for run in runs]])
     rows.append(["current a rail mA", *[f"{run['power_mw'] / run['supply']:.2f}" for run in runs]])
     lines += table(rows, [-22] + [16] * len(runs))
     lines.append("")
@@ -577,9 +580,12 @@ def level_report(level, runs, other_runs, data, config, layers, pictures, commit
         for note in run["ir_notes"]:
             lines.append(f"- {run['corner']}: {note}")
     left_out = [
-        "Power is the average over the whole workload run of the testbench, whose readout starts after the first "
-        "fill, with activity from a simulation without cell delays, so glitch power is not counted.",
+        "Power is the average over the whole workload run of the testbench. The transforms start only after "
+        "the first fill and the readout after the first offset frame, so the average lies below the power of the "
+        "steady peak workload.",
+        "Activity comes from a simulation without cell delays, so glitch power is not counted.",
         "Drop is static, from average currents. Dynamic drop, supply noise and decoupling are not analysed.",
+        "The grid has the same sheet resistances at every corner, so the higher resistance of hot metal is not modelled.",
         "Feeds are ideal sources at the taps or pins. The package, bond wires and anything outside the block are not modelled.",
         "The IR budget adds the two levels' worst drops as if they met at one place.",
         "Electromigration is judged on DC average currents against the LEF's single DCCURRENTDENSITY value, "
@@ -587,13 +593,15 @@ def level_report(level, runs, other_runs, data, config, layers, pictures, commit
         "Wires inside the standard cells and SRAM macros are not judged.",
     ]
     if level == "pna_core":
-        left_out += [
-            "Each slice copy counts with the power given in its note, and its current enters the top's grid as the "
-            "solver spreads an instance's power. The slice's own grid is judged only in its own run.",
-        ]
+        left_out.append("Each slice copy counts with the slice's power at the same corner (" +
+                        ", ".join(f"{value:.2f} mW at {corner}" for corner, value in per_copy.items()) +
+                        "), and its current enters the top's grid as the solver spreads an instance's power. "
+                        "The slice's own grid is judged only in its own run.")
     else:
         left_out += [
             "The slice's power is that of u_slice0 in the top's workload, and every copy is taken to draw as much.",
+            "The supply pins on TopMetal1 are the ideal feed, so their straps carry no current in the solver. "
+            "The current of each pin against the strap's width (section 5) bounds them.",
         ]
     lines += [f"- {entry}" for entry in left_out]
     lines.append("")

@@ -2,10 +2,132 @@
 # handoff.mk : hand-off views of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: views gds
+.PHONY: views gds check-views check-abstract check-sdc selftest-abstract selftest-sdc
 
-views: $(SLICE_HANDOFF) $(SLICE_NETLIST_VIEWS)
-	@printf '%s\n' $^
+VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func shift
+CORE_VIEWS_DIR := $(CORE)/views
+VIEW_HOOK      := tools/hooks/view_checks.tcl
+STA            := sta -no_init -no_splash
+
+# ============================================================================
+# Views
+# ============================================================================
+
+SLICE_VIEW_FILES := $(SLICE)/final.gds $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice.v \
+                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).lib) \
+                    $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(SLICE_VIEWS)/pna_slice_$(mode).sdc)
+
+CORE_VIEW_FILES  := $(CORE)/final.gds $(CORE_VIEWS_DIR)/pna_core.lef $(CORE_VIEWS_DIR)/pna_core.v \
+                    $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).lib) \
+                    $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(CORE_VIEWS_DIR)/pna_core_$(mode).sdc)
+
+# A view that a stage writes beside its target has no rule of its own, so
+# every file is looked at once more here.
+views: $(SLICE_VIEW_FILES) $(CORE_VIEW_FILES)
+	@missing=0; for file in $^; do \
+	  if [ -s $$file ]; then printf '%-56s %11s bytes\n' $$file $$(wc -c < $$file); \
+	  else echo "$$file: missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "views: $$missing files missing or empty"; exit 1; fi; \
+	echo "views: all $(words $^) files present"
 
 gds: $(SLICE)/final.gds $(CORE)/final.gds
 	@printf '%s\n' $^
+
+# -- Parasitics by corner ------------------------------------------------------
+
+# The final stage of each level writes the nominal extraction, from which
+# each corner's file is scaled.
+$(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef: $(CORE)/final.odb
+
+$(SLICE_VIEWS)/pna_slice_%.spef: $(SLICE_VIEWS)/pna_slice.spef flow/corner_spef.tcl
+	@tclsh flow/corner_spef.tcl $< $* $@
+
+$(CORE_VIEWS_DIR)/pna_core_%.spef: $(CORE_VIEWS_DIR)/pna_core.spef flow/corner_spef.tcl
+	@tclsh flow/corner_spef.tcl $< $* $@
+
+# -- Top timing views and abstract ---------------------------------------------
+
+# Each corner's session loads that corner alone, with the slices by their
+# own view of the same corner.
+$(CORE_VIEWS_DIR)/pna_core_%.lib: $(CORE)/final.odb $(CORE_VIEWS_DIR)/pna_core_%.spef \
+                                  $(SLICE_VIEWS)/pna_slice_%.lib flow/pna_core/views.tcl $(VIEW_HOOK)
+	@mkdir -p $(CORE)/logs; echo "top views, $* corner"
+	@$(CORE_ENV) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(CORE)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/views_$*.log; exit 1; }
+
+$(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib
+
+# -- Stand-alone constraints ---------------------------------------------------
+
+$(SLICE_VIEWS)/pna_slice_%.sdc: $(SLICE)/final.odb constraints/pna_slice_%.sdc constraints/pna_slice_common.sdc \
+                                $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).spef) flow/sdc.tcl
+	@mkdir -p $(SLICE)/logs; echo "slice $* constraints"
+	@$(SLICE_ENV) MODE=$* $(PNR) flow/sdc.tcl > $(SLICE)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/sdc_$*.log; exit 1; }
+
+$(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE)/final.odb constraints/pna_core_%.sdc constraints/pna_core_common.sdc \
+                                  $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).spef \
+                                  $(SLICE_VIEWS)/pna_slice_$(corner).lib) flow/sdc.tcl
+	@mkdir -p $(CORE)/logs; echo "top $* constraints"
+	@$(CORE_ENV) MODE=$* $(PNR) flow/sdc.tcl > $(CORE)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/sdc_$*.log; exit 1; }
+
+# ============================================================================
+# Checks of the views
+# ============================================================================
+
+check-views: check-abstract check-sdc
+
+check-abstract: $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice.v $(SLICE)/final.def \
+                $(CORE_VIEWS_DIR)/pna_core.lef $(CORE_VIEWS_DIR)/pna_core.v $(CORE)/final.def
+	$(call OWN_CHECK,abstract_slice,$(PYTHON) scripts/check_abstract.py pna_slice --lef $(SLICE_VIEWS)/pna_slice.lef \
+	  --netlist $(SLICE_VIEWS)/pna_slice.v --layout $(SLICE)/final.def)
+	$(call OWN_CHECK,abstract_core,$(PYTHON) scripts/check_abstract.py pna_core --lef $(CORE_VIEWS_DIR)/pna_core.lef \
+	  --netlist $(CORE_VIEWS_DIR)/pna_core.v --layout $(CORE)/final.def)
+
+# Fourteen timer sessions a level, two at a time on two threads each.
+SDC_CHECK := $(PYTHON) scripts/check_sdc.py --sta "$(STA)" --jobs 2 --threads 2 \
+             --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+
+check-sdc: $(filter %.sdc %.spef %.lib %.v,$(SLICE_VIEW_FILES) $(CORE_VIEW_FILES))
+	$(call OWN_CHECK,sdc_slice,$(SDC_CHECK) --top pna_slice --netlist $(SLICE_VIEWS)/pna_slice.v \
+	  --original 'constraints/pna_slice_%s.sdc' --standalone '$(SLICE_VIEWS)/pna_slice_%s.sdc' \
+	  --spef '$(SLICE_VIEWS)/pna_slice_%s.spef' --macros "$(SLICE_MACROS)" --work $(CHECKS)/sdc_slice)
+	$(call OWN_CHECK,sdc_core,$(SDC_CHECK) --top pna_core --netlist $(CORE_VIEWS_DIR)/pna_core.v \
+	  --original 'constraints/pna_core_%s.sdc' --standalone '$(CORE_VIEWS_DIR)/pna_core_%s.sdc' \
+	  --spef '$(CORE_VIEWS_DIR)/pna_core_%s.spef' --macros "$(CORE_MACROS)" \
+	  --blocks '$(SLICE_VIEWS)/pna_slice_%s.lib' --work $(CHECKS)/sdc_core)
+
+# -- Each check on its bad input, in CI ----------------------------------------
+
+check-selftest: selftest-abstract selftest-sdc
+
+selftest-abstract:
+	@mkdir -p $(SELFTEST); echo "selftest abstract"
+	@! $(PYTHON) scripts/check_abstract.py pna_core --lef $(BAD)/abstract_bad/pna_core.lef \
+	  --netlist $(BAD)/abstract_bad/pna_core.v --layout $(BAD)/abstract_bad/layout.def > $(SELFTEST)/abstract.log 2>&1
+	@grep -q "^signal pins .* FAIL$$" $(SELFTEST)/abstract.log
+	@grep -q "^west edge pins .* 1 off the edge .* FAIL$$" $(SELFTEST)/abstract.log
+	@grep -q "^signal pin layers .* FAIL$$" $(SELFTEST)/abstract.log
+	@grep -q "^VSS shapes .* 5 on TopMetal2.* FAIL$$" $(SELFTEST)/abstract.log
+	@grep -q "^OBS Metal4 .* not closed .* FAIL$$" $(SELFTEST)/abstract.log
+
+# One written file sources the original, one moves a budget, and one names
+# the slow library, which the fast corner cannot load.
+selftest-sdc:
+	@mkdir -p $(SELFTEST); echo "selftest sdc"
+	@! $(PYTHON) scripts/check_sdc.py --sta "$(STA)" --threads 1 --jobs 1 --top pna_slice \
+	  --netlist $(BAD)/sdc_bad/pna_slice.v --modes source budget --corners slow \
+	  --original $(BAD)/sdc_bad/original.sdc --standalone '$(BAD)/sdc_bad/%s.sdc' \
+	  --work $(SELFTEST)/sdc > $(SELFTEST)/sdc.log 2>&1
+	@grep -q "^source .* file .* sources nothing .* FAIL$$" $(SELFTEST)/sdc.log
+	@grep -q "^budget slow .* ports .* max gap .* 0.2000 .* FAIL$$" $(SELFTEST)/sdc.log
+	@! $(PYTHON) scripts/check_sdc.py --sta "$(STA)" --threads 1 --jobs 1 --top pna_slice \
+	  --netlist $(BAD)/sdc_bad/pna_slice.v --modes library --corners fast \
+	  --original $(BAD)/sdc_bad/original.sdc --standalone '$(BAD)/sdc_bad/%s.sdc' \
+	  --work $(SELFTEST)/sdc > $(SELFTEST)/sdc_library.log 2>&1
+	@grep -q "cannot decide: library_standalone_fast: the timer exited" $(SELFTEST)/sdc_library.log

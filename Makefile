@@ -258,9 +258,12 @@ signoff:
 	rm -rf $(SLICE) $(CORE)
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory core
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k signoff-runs
 
-signoff-runs: signoff-slice signoff-core project-checks
+# After the whole runs come the own checks, the views' checks, the EM and IR
+# reports at the typical and the fast corner, and the cell classes.
+signoff-runs: signoff-slice signoff-core project-checks check-views reports reports-fast cell-classes
 
 .NOTPARALLEL: signoff-runs project-checks
 
@@ -344,7 +347,7 @@ BAD      := tests/cases
 
 check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
-                selftest-reset-xcheck selftest-cell-classes
+                selftest-reset-xcheck selftest-cell-classes selftest-reports
 	@echo "check-selftest: every own check failed on its bad case"
 
 selftest-floorplan:

@@ -7,6 +7,45 @@ source flow/pna_core/top.tcl
 set ::clock_tree_built 1
 load_top_stage 13_antennas "" {slow fast}
 
+# -- Ties left without a load --------------------------------------------------
+
+# Repair on routed wires gives a tied slice input a tie cell of its own, and
+# leaves the first tie driving only the diode beside that input. Such a tie,
+# its diodes and its wire serve nothing, so they go before the fillers.
+set block [ord::get_db_block]
+set ties    {}
+foreach inst [$block getInsts] {
+  if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} { lappend ties $inst }
+}
+set removed 0
+foreach inst $ties {
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set diodes {}
+  set served 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {[[$load getMaster] getName] eq $antenna_cell} {
+      lappend diodes $load
+    } else {
+      set served 1
+    }
+  }
+  if {$served} continue
+  foreach diode $diodes { odb::dbInst_destroy $diode }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "removed $removed tie cells that drove only diodes"
+
+# -- Fillers -------------------------------------------------------------------
+
 # Plain fillers only, since the kit's decap cells break Metal1 spacing (M1.b)
 # beside some neighbours.
 filler_placement $fill_cells

@@ -150,5 +150,9 @@ reason = "registers are word addressed, so the byte address bits are ignored as 
 # The six TopMetal2 taps of each rail, three on the north edge and three on
 # the south, are the top's only supply pins. Each point is its tap's centre.
 [power]
+# Power is averaged from the first offset frame on (clk cycle 18,201 of slice
+# 0), when every slice transforms and the accumulators are read over APB, so
+# the figure is the peak workload's and not diluted by the first fill.
+from_ns = 160000
 sources.VDD = [["TopMetal2", 746.00, 3018.70], ["TopMetal2", 1502.00, 3018.70], ["TopMetal2", 2258.00, 3018.70], ["TopMetal2", 746.00, 5.30], ["TopMetal2", 1502.00, 5.30], ["TopMetal2", 2258.00, 5.30]]
 sources.VSS = [["TopMetal2", 776.00, 3016.20], ["TopMetal2", 1532.00, 3016.20], ["TopMetal2", 2288.00, 3016.20], ["TopMetal2", 776.00, 7.80], ["TopMetal2", 1532.00, 7.80], ["TopMetal2", 2288.00, 7.80]]

@@ -11,4 +11,4 @@ corner = "fast_1p32V_m40C"
 # A slice copy would otherwise count with its own whole run's power, which is
 # at the typical corner. This is the slice's power at the fast corner, from
 # signoff/pna_slice_fast_power.toml on the same slice layout.
-macro_mw.pna_slice = 18.872
+macro_mw.pna_slice = 20.733

@@ -69,3 +69,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice holds no reset synchronizer to bypass; the port keeps the slice's scan interface equal to the top's"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power is averaged from the first offset frame on (clk cycle 18,201 of slice
+# 0), when the slice transforms and its accumulators are read over APB, so the
+# figure is the peak workload's and not diluted by the first fill.
+[power]
+from_ns = 160000

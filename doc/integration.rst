@@ -13,36 +13,69 @@ logic, four SRAMs, a power ring and the clock trunk. It has one supply pair
 places ``pna_core`` alone. The slice's views are handed off beside it for
 timing and LVS through the hierarchy.
 
-The figures below come from the whole sign-off runs F5 (``pna_slice``) and
-F6 (``pna_core``) of the runs table (*Genesee-PNA runs*, section 1), both at
-commit a7d6a3b, and from the project's own checks on the same layouts, named
-by their make targets. The outline and pin places are those of the layout
-that F6 signed off. The ports and registers are specified in *Genesee-PNA
+The outline, pins, clock trunk and views described here are those of the
+release layout of both levels, built from a clean checkout in run R1 of the
+runs table (*Genesee-PNA runs*, section 1). The top's timing, clock and scan
+figures come from the top's whole sign-off run in R1 and from the project's
+own checks on the same layout, named by their make targets. The slice's
+layout in R1 is byte-identical to the one that run F5 signed off, so the
+slice's sign-off figures are those of F5. The power, IR drop,
+electromigration and tap current figures of section 3 are still those of
+run F6 (section 9). The ports and registers are specified in *Genesee-PNA
 interface*, and the function, floorplan and clocking in *Genesee-PNA
 multi-tone phase noise analyzer core* (the specification).
 
 1.1 Views
 ---------
 
-``make views`` writes the views of each level into ``build/pna_core/views/``
-and ``build/pna_slice/views/``, under the names below.
+``make views`` builds the hand-off views of both levels, lists the 22 files
+and fails on a missing or empty one. The GDS of each level is
+``build/NAME/final.gds``, and the other views stand in
+``build/NAME/views/`` under the names below, where NAME is ``pna_core`` or
+``pna_slice``.
 
-============ ====================== ======================= ==========================================
-View         pna_core               pna_slice               Content
-============ ====================== ======================= ==========================================
-Layout       ``pna_core.gds``       ``pna_slice.gds``       the top's GDS holds the slices and SRAMs
-Abstract     ``pna_core.lef``       ``pna_slice.lef``       outline, pins and blockages
-Timing       ``pna_core_slow.lib``  ``pna_slice_slow.lib``  one Liberty model a corner
-             ``pna_core_typ.lib``   ``pna_slice_typ.lib``
-             ``pna_core_fast.lib``  ``pna_slice_fast.lib``
-Netlist      ``pna_core.v``         ``pna_slice.v``         routed netlist without filler cells, with
-                                                            the slices as instances in the top
-Parasitics   ``pna_core_slow.spef`` ``pna_slice_slow.spef`` one extraction a corner
-             ``pna_core_typ.spef``  ``pna_slice_typ.spef``
-             ``pna_core_fast.spef`` ``pna_slice_fast.spef``
-Constraints  ``pna_core_func.sdc``  ``pna_slice_func.sdc``  one file a mode (section 5)
-             ``pna_core_shift.sdc`` ``pna_slice_shift.sdc``
-============ ====================== ======================= ==========================================
+============ ========================== ===================================================
+View         File                       Content
+============ ========================== ===================================================
+Layout       ``final.gds``              GDS of the level, the top's with the slices and
+                                        SRAMs in it
+Abstract     ``NAME.lef``               outline, pins and obstructions
+Timing       ``NAME_slow.lib``          one Liberty model a corner, the top's timed with
+             ``NAME_typ.lib``           the slices by their own model of the same corner
+             ``NAME_fast.lib``
+Netlist      ``NAME.v``                 final netlist without filler cells, with the
+                                        slices as instances in the top
+Parasitics   ``NAME_slow.spef``         the router's nominal extraction with the
+             ``NAME_typ.spef``          capacitance scaled to the corner (section 1.2)
+             ``NAME_fast.spef``         and the resistance nominal
+Constraints  ``NAME_func.sdc``          stand-alone constraints, one file a mode for all
+             ``NAME_shift.sdc``         three corners (section 5)
+============ ========================== ===================================================
+
+A stand-alone SDC file sources no other file. Each port budget in it is
+resolved into a fixed reference register, the one nearest the mean clock
+arrival at all three corners, so the file is valid only with the final
+netlist of its level (``NAME.v``). The views folder also holds the nominal
+extraction (``NAME.spef``) from which the corner files are scaled, and the
+constraints that the final stage writes (``NAME.sdc``). Neither of them is a
+hand-off view.
+
+``make check-views`` holds each abstract to its netlist and layout, and
+reads each stand-alone SDC file alone in fresh timer sessions, with the
+netlist and the corner SPEF. The results on the views of R1 are listed
+below.
+
+========================== ============================================ ==========================================
+Check                      pna_core                                     pna_slice
+========================== ============================================ ==========================================
+Abstract                   200 signal pins as in the netlist, 67 west   225 signal pins as in the netlist, all
+                           and 133 east, on Metal3 and Metal5, six      east on Metal3, ten TopMetal1 straps a
+                           TopMetal2 taps a rail, every used layer      rail, every used layer closed (13 items,
+                           closed (17 items, pass)                      pass)
+Stand-alone SDC            same setup and hold slack as the original    the same (24 items, pass)
+                           constraints in both modes at every corner,
+                           every port budget unchanged (24 items, pass)
+========================== ============================================ ==========================================
 
 1.2 Corners
 -----------
@@ -50,15 +83,18 @@ Constraints  ``pna_core_func.sdc``  ``pna_slice_func.sdc``  one file a mode (sec
 The timing views and parasitics are given at the three corners below. Setup
 is signed off at the slow corner and hold at the slow and fast corners, with
 5% on-chip variation on cells and wires. Power, IR drop and clock slew are
-judged at the typical corner.
+judged at the typical corner. Power, IR drop and electromigration are also
+run at the fast corner, where the supply current is highest. The
+capacitance column gives the factor on the nominal extraction's capacitance
+in each corner's SPEF.
 
-====== ================= ================= ==========================
-View   Cells             SRAMs             Judged there
-====== ================= ================= ==========================
-slow   slow_1p08V_125C   slow_1p08V_125C   setup and hold
-typ    typ_1p20V_25C     typ_1p20V_25C     power, IR drop, clock slew
-fast   fast_1p32V_m40C   fast_1p32V_m55C   hold
-====== ================= ================= ==========================
+====== ================= ================= ============ ===================================
+View   Cells             SRAMs             Capacitance  Judged there
+====== ================= ================= ============ ===================================
+slow   slow_1p08V_125C   slow_1p08V_125C   1.12         setup and hold
+typ    typ_1p20V_25C     typ_1p20V_25C     1.00         power, IR drop, clock slew
+fast   fast_1p32V_m40C   fast_1p32V_m55C   0.88         hold, power, IR drop, electromigration
+====== ================= ================= ============ ===================================
 
 The kit has no SRAM view at -40 C, so the fast corner uses its -55 C view.
 
@@ -71,45 +107,58 @@ The kit has no SRAM view at -40 C, so the fast corner uses its -55 C view.
 The outlines and layers of both levels are listed below. Coordinates are in
 um from the lower left corner of the die.
 
-===================== ============================ ==========================
+===================== ============================ ============================
 Item                  pna_core                     pna_slice
-===================== ============================ ==========================
+===================== ============================ ============================
 Die                   3,024.00 x 3,024.00 um       890.40 x 1,417.50 um
 Core                  2,873.28 x 2,872.80 um       880.80 x 1,409.94 um
 Core origin           (75.36, 75.60)               (4.80, 3.78)
 Signal routing        Metal2 to TopMetal1          Metal2 to Metal5
 Supply grid           Metal1, Metal5, TopMetal1    Metal1, Metal5, TopMetal1
                       and TopMetal2
-Signal pins           Metal3 and Metal5            Metal3, east edge
-Supply pins           TopMetal2 taps               TopMetal1 straps
-===================== ============================ ==========================
+Signal pins           200, Metal3 and Metal5,      225, Metal3, east edge
+                      west and east edges
+Supply pins           six TopMetal2 taps a rail    ten TopMetal1 straps a rail
+Obstructions          whole die, Metal1 to         whole die, Metal1 to
+                      TopMetal2                    TopMetal1
+===================== ============================ ============================
 
-The supply pins of the slice are eleven VDD and eleven VSS straps, 6 um
-wide on a 90 um pitch. The top places the slices as the specification gives
-(section 7.2), with their port edges facing the spine.
+The supply straps of the slice are 6 um wide and run the height of the
+core. The straps of each rail are on a 90 um pitch, and the VDD and VSS
+straps alternate 45 um apart. The top places the slices as the
+specification gives (section 7.2), with their port edges facing the spine.
 
 2.2 Signal pins
 ---------------
 
-Each signal pin of the top is a 0.72 um by 0.20 um rectangle at the die
-edge, on Metal3 or Metal5. All of them lie on the west and east edges,
-between y = 1,468.74 um and y = 1,555.26 um, at the mouth of the channel
-between the two slices of each column. The north and south edges carry only
-the supply taps. The pin groups are listed below from south to north.
+The top has 202 pins, the 200 signal pins and the two supply pins of
+section 3.1. Every signal pin except ``clk`` is a 0.72 um by 0.20 um
+rectangle at the die edge, 103 of them on Metal3 and 96 on Metal5. Pins of
+the two layers share tracks on a 0.84 um pitch. ``clk`` is a fixed Metal5
+pin 0.40 um wide, drawn from the die edge to x = 2.665 um and centred on
+y = 1,512.00 um (section 4.1).
+
+All signal pins lie on the west and east edges, between y = 1,468.74 um and
+y = 1,555.26 um, around the mouth of the channel between the two slices of
+each column. The north and south edges carry only the supply taps. The pin
+groups of R1 are listed below from south to north, with the centre of each
+pin.
 
 ====== =========================================== ======================== ===============
 Edge   Ports                                       y (um)                   Layers
 ====== =========================================== ======================== ===============
-west   ``smp_valid``, ``smp_data[31:0]``           1,493.10 to 1,510.74     Metal3, Metal5
-west   ``clk``                                     1,511.58                 Metal3
-west   ``rst_n``                                   1,513.26                 Metal3
-west   ``smp_data[63:32]``                         1,516.62 to 1,555.26     Metal3, Metal5
+west   ``smp_valid``, ``smp_data[31:0]``           1,493.10 to 1,508.22     Metal3, Metal5
+west   ``clk``                                     1,512.00                 Metal5
+west   ``rst_n``                                   1,515.78                 Metal3
+west   ``smp_data[63:32]``                         1,518.30 to 1,555.26     Metal3, Metal5
 east   ``scan_in``, ``scan_out``, ``scan_en``,     1,468.74 to 1,509.90     Metal3, Metal5
        ``test_mode``, ``status``, ``irq``
-east   ``presetn``                                 1,512.42                 Metal3
+east   ``presetn``                                 1,510.74                 Metal3
 east   ``pclk``                                    1,513.26                 Metal3
 east   ``apb_*``                                   1,514.10 to 1,555.26     Metal3, Metal5
 ====== =========================================== ======================== ===============
+
+The west edge holds 67 pins and the east edge 133.
 
 2.3 Routing over the block
 --------------------------
@@ -198,13 +247,25 @@ F6). The busiest wire of the slice uses 32.8% (Metal1, on F5).
 4.1 Clock pins and trunk
 ------------------------
 
-``clk`` enters on the west edge and ``pclk`` on the east edge, both at the
-middle of the die height (section 2.2). The ``clk`` trunk runs from the pin
-through the west channel to a root buffer at the die centre, and from there
-to each slice's clock pin and to the top's own tree. From the pin to each
-slice's clock pin it is routed at twice the minimum width and spacing
-(specification, section 8). The ``pclk`` tree clocks only the 88 APB-side
-registers near the east edge.
+``clk`` enters on the west edge through a fixed Metal5 pin at the trunk's
+own width of 0.4 um, on the Metal5 track nearest the middle of the core
+(section 2.2). No other pin lies within 3 um of it. The nearest pins,
+``smp_data[12]`` and ``smp_data[15]`` below and ``rst_n`` above, are
+3.48 um from its edges. ``pclk`` enters on the east edge, also at the
+middle of the die height.
+
+The ``clk`` trunk leaves the pin straight along its Metal5 track. It runs
+east through the west channel, at y = 1,512 um, and through three buffers
+(at x = 77, 436 and 796 um) to a root buffer at the die centre. The root
+drives a branch buffer beside each slice's clock pin and the buffer of the
+top's own tree. From the pin to each slice's clock pin the trunk is routed
+at twice the minimum width and spacing on every layer that it uses, the
+port pin included (specification, section 8). In R1 ``check-clock-trunk``
+passes on all nine trunk nets. It takes 47 router stubs of at most 1.5 um
+into buffer and slice pins narrower than the rule as pin access, the
+longest 1.335 um. The rule ends at the block's edge. A chip wire that
+continues it meets the pin on Metal5 along the same track. The ``pclk``
+tree clocks only the 88 APB-side registers near the east edge.
 
 The clocks are timed as listed below, with a 50% duty cycle. The
 uncertainties must cover the jitter of the chip's clock sources.
@@ -220,25 +281,28 @@ pclk   20 ns       40 ns      0.6 ns             0.05 ns
 -------------------
 
 The insertion delays from the clock pins are listed below in ns. The mean
-is taken over the registers on port paths, as F5 and F6 report it, and is
-the arrival from which the port budgets count (section 5). The ranges cover
-all registers of the top and of the four slices, as the latest arrival with
-the 5% late derate (``check-clock-tree`` on the layouts of F5 and F6, which
-reads the slow and fast corners only). The shift mode has the same figures.
+is taken over the registers on port paths, as the sign-off runs report it,
+and is the arrival from which the port budgets count (section 5). The ranges
+cover all registers of the top and of the four slices, as the latest
+arrival with the 5% late derate (``check-clock-tree``, which reads the slow
+and fast corners only). The shift mode has the same figures.
 
 ====================================== ================ ========== ================ ================
 Path                                   slow             typ        fast             Run
 ====================================== ================ ========== ================ ================
-``clk`` pin to top port registers      1.952            1.274      0.885            F6
-``pclk`` pin to port registers         1.126            0.709      0.472            F6
+``clk`` pin to top port registers      2.025            1.316      0.910            R1
+``pclk`` pin to port registers         1.098            0.689      0.456            R1
 slice ``clk`` pin to port registers    1.153            0.739      0.507            F5
-``clk`` pin to each register           2.010 to 2.307   not run    0.890 to 1.066   check-clock-tree
-``pclk`` pin to each register          1.176 to 1.220   not run    0.494 to 0.519   check-clock-tree
-``clk`` pin to the slice clock pins    0.886 to 0.896   not run    0.418 to 0.429   check-clock-tree
+``clk`` pin to each register           1.993 to 2.366   not run    0.892 to 1.087   R1, check-clock-tree
+``pclk`` pin to each register          1.149 to 1.193   not run    0.476 to 0.509   R1, check-clock-tree
+``clk`` pin to the slice clock pins    0.858 to 0.860   not run    0.394 to 0.395   R1, check-clock-tree
 ====================================== ================ ========== ================ ================
 
-The registers on port paths are clocked within 0.164 ns of their mean at the
-slow corner, and the worst clock slew is 64.6 ps at the typical corner (F6).
+In R1 the registers on port paths are clocked within 0.190 ns of their
+mean at the slow corner on ``clk`` and within 0.027 ns on ``pclk``. The four
+slice clock pins agree within 2 ps, where the check allows 0.05 ns. The
+worst slew at a register clock pin is 63.0 ps at the typical corner, and the
+worst at any of the 25,165 clock tree pins is 0.251 ns at the slow corner.
 
 4.3 Crossings between clk and pclk
 ----------------------------------
@@ -254,7 +318,7 @@ plain two-stage synchronizer and clears only that domain's end of the
 handshake (section 6).
 
 The constraints bound each crossing path to one period of its capturing
-clock, without clock latency and without a hold check. F6 found 88
+clock, without clock latency and without a hold check. R1 found 88
 crossings, all of these kinds and each listed with its reason.
 
 5. Port budgets
@@ -287,9 +351,10 @@ and each path from them is bounded by one ``clk`` period of the mode
 
 The analysis drives each input with an sg13g2_buf_4 and loads each output
 with 10 fF (20 fF on ``irq`` and ``status``). A long chip wire from an output
-therefore needs a buffer near the pin. In F6 the worst port path is the
-``status`` output, with +0.861 ns of setup slack at the slow corner, which is
-also the worst setup path of the top.
+therefore needs a buffer near the pin. In R1 the worst port path is the
+``status[3]`` output, with +0.998 ns of setup slack at the slow corner, and
+the worst input path starts at ``smp_data[28]`` with +1.716 ns. The worst
+setup path of the top, +0.827 ns, lies inside the channelizer.
 
 Inside the top, each slice port has 4.0 ns on either side in both modes,
 against ``clk``, and is driven and sampled by a register of the top.
@@ -307,7 +372,8 @@ Each reset must be held for at least 100 ns with both clocks running. That
 covers four ``pclk`` periods and eleven ``clk`` periods, so both
 synchronizers and every pipeline see the reset. The testbench applies resets
 of exactly this length, alone and together, at 3 ns steps through APB reads
-and writes (``test=reset_sweep``, passed in F6).
+and writes (``test=reset_sweep``, passed on the RTL and on the final
+netlists in R1).
 
 While the core reset is seen in the ``pclk`` domain, an APB transfer ends in
 its first access cycle with ``apb_pslverr`` high and has no effect. Software
@@ -327,8 +393,8 @@ the reset synchronizers, so each flop takes its reset straight from
 asserted. In functional mode ``scan_en`` and ``test_mode`` must be held at
 0, and ``scan_in`` is then ignored.
 
-The sequence below was simulated on the routed netlists of F5 and F6 without
-cell delays (``sim-scan-shift``).
+The sequence below was simulated on the final netlists of R1 without cell
+delays (``sim-scan-shift``).
 
 ===== ================================================================ ==========
 Step  Action                                                           Then wait
@@ -367,7 +433,7 @@ Chains     Clock  Top flops   Slice chains           Length
 ========== ====== =========== ====================== ========
 
 The chains hold 17,782 stages in all, one for each scan flop (3,702 in the
-top and 3,520 in each slice), as ``sim-scan-shift`` measured them.
+top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R1.
 
 8. Estimates
 ============
@@ -380,45 +446,64 @@ The figures below rest on estimates or on analyses that leave something out.
 * The top counts each slice with the power of its own run (15.29 mW, F5),
   not with activity from its place in the top, and each SRAM by its typical
   Liberty model.
+* The fast-corner power run of the top counts each slice at 20.733 mW, a
+  figure typed into its configuration from the slice's own fast-corner run.
+  It must be updated by hand when the slice's power changes.
 * IR drop and the tap and wire currents are static, with the taps as ideal
   supplies. Dynamic drop was not analysed, and the block holds no decoupling
   cells.
 * The drops of the two levels are added as if their worst points met
   (``check-ir-budget``).
-* The top's sign-off times each slice by its Liberty views, which were
-  written from one extraction at nominal RC, and gives +0.861 ns of setup
-  slack (F6). Flat timing, which reads each level's own extraction at each
-  corner, gives +0.581 ns of setup and +0.057 ns of hold slack
-  (``flat-timing`` on F5 and F6).
+* The corner SPEF files of the views are one nominal extraction by the
+  router, with the capacitance scaled by 1.12 (slow), 1.00 (typ) and 0.88
+  (fast) and the resistance left nominal. The kit's own maximum and minimum
+  rule sets were not used, because with this extractor they give 2.4 times
+  the nominal capacitance. The slice's Liberty views are written from the
+  nominal extraction at every corner.
+* The top's sign-off times each slice by those Liberty views and gives
+  +0.827 ns of setup slack (R1). Flat timing, which reads each level's own
+  extraction at each corner, gives +0.577 ns of setup and +0.075 ns of hold
+  slack (``flat-timing`` on R1).
+* Timed from the views alone, the top has +0.376 ns of setup slack at the
+  slow corner and +0.090 ns of hold slack at the fast corner, and the slice
+  +0.864 ns and +0.087 ns (``check-views`` on R1). The sign-off gives
+  +0.827 ns and +0.099 ns for the top (R1) and +1.113 ns and +0.100 ns for
+  the slice (F5) from its own extraction. A chip timing run on the views
+  will therefore see less setup slack than the sign-off.
 * At the fast corner the SRAMs are timed by the kit's view at -55 C, while
   the cells are timed at -40 C.
 
 9. Open items
 =============
 
-Both levels pass the sign-off command (F5, F6), but the design is not yet
-signed off as a whole. The open items and the limits of what was run are
-listed below.
+The slice passed the sign-off command in F5 and the top in F6. Every own
+check passes on the layouts of R1, the clock trunk check included, and
+``signoff/pending`` holds no row. The design is not yet signed off as a
+whole. The open items and the limits of what was run are listed below.
 
-* Two of the nine trunk nets miss twice the minimum width or spacing
-  outside the router's pin-access stubs (``check-clock-trunk``). The ``clk``
-  port wire runs a 2.1 um Metal4 stub 0.215 um from the ``rst_n`` pin, where
-  0.42 um is needed, and ``clk_root`` has a 70 nm Metal5 taper at a via. The
-  four slice branches pass. The item stands in ``signoff/pending``.
-* The top's DRC ran without the kit's extra rules, which the slice passed in
-  F5. Metal density was checked at neither level. The block holds filler
-  cells but no metal fill, so the chip's fill and density check must cover
-  it.
+* The power, IR drop, electromigration and tap current figures of section 3
+  come from F6 and F5. F6 was made on the top's layout before the trunk
+  change and the fill stage's removal of 65 tie cells, and both averaged
+  power over the whole workload run. They have not been repeated on the
+  release layout.
+* The whole sign-off runs leave out the kit's extra DRC rules. They ran on
+  the top GDS of F6 and on the slice in F5 without a marker (run record *The
+  top's DRC with the kit's extra rules*), but not on the top GDS of R1.
+  Metal density was checked at neither level. The block holds filler cells
+  but no metal fill, so the chip's fill and density check must cover it.
 * Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) is neither timed
   nor simulated.
-* The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS in
-  F6 check each slice at its edge only, since F5 checked its inside.
-* The sign-off runs judge the layouts, not the hand-off views. F6 read the
-  slice's LEF, GDS and Liberty views, and no other view was compared with
-  its layout.
-* Register skew and insertion delay are reported but have no limit in the
-  specification.
-* ``make signoff`` was not run in one piece. Its steps were run separately on
-  the same commit.
+* The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS
+  check each slice at its edge only, since the slice's own run checked its
+  inside.
+* The sign-off runs judge the layouts. Of the views, the top's run reads the
+  slice's LEF, GDS and Liberty views, and ``check-views`` compares both
+  abstracts with their netlists and layouts and times each stand-alone SDC
+  file. The top's Liberty views are compared with nothing.
+* Register skew and insertion delay have no limit in the specification.
+* ``make signoff`` was not run in one piece. For R1 the layouts, the views,
+  the top's whole sign-off run and the own checks were made as separate
+  steps from a clean checkout. The slice's whole run was not repeated,
+  since its layout is that of F5.
 * The block has not been placed in a chip, and no chip flow has read its
   views.

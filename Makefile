@@ -267,8 +267,15 @@ signoff-runs: signoff-slice signoff-core project-checks check-views reports repo
 
 .NOTPARALLEL: signoff-runs project-checks
 
-# SIGNOFF_FLAGS adds options to both whole runs (--record, say).
+# SIGNOFF_FLAGS adds options to both whole runs (--record, say). The sign-off
+# command refuses --record together with --release, so the release runs are
+# a target of their own, each with its own output folder.
 SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-release
+signoff-release:
+	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice_release,--release,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core_release,--release,$(WHOLE_VERDICTS))
 
 signoff-slice:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))

@@ -60,4 +60,7 @@ The records of the decisive runs are:
   cells of both levels by class with the nets that the repair and hold
   buffers serve;
 * ``r07_clock_trunk.rst``: the three attempts at the clock trunk's width
-  and spacing, and the trunk check's rule for pin access.
+  and spacing, and the trunk check's rule for pin access;
+* ``r08_em_ir.rst``: electromigration and IR drop of both levels at the
+  typical and fast corners;
+* ``r09_extra_drc.rst``: the top's DRC with the kit's extra rules.

@@ -31,8 +31,20 @@ work tree (its sha256 begins d37c866e). The deck ran 862 KLayout rules in
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-The markers of each part are listed in ``extra_drc_pna_core_excerpt.txt``
-(front end, back end, wells and the six extra parts, none with a marker).
+X2 ran on the top GDS of the release layout, built from nothing in a clean
+clone of commit bff753b (its sha256 begins 82a72fad). That layout is the one
+of run R1, whose flow and inputs are the same and whose GDS is byte for byte
+equal but for the time stamps of its library and cell records (24fc049b as
+written by R1). The deck ran in 2,090 s beside other runs and again left no
+marker:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2090 s
+
+The markers of each part of both runs are listed in
+``extra_drc_pna_core_excerpt.txt`` (front end, back end, wells and the six
+extra parts, none with a marker).
 
 3. Not checked
 ==============

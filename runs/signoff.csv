@@ -1,19 +1,19 @@
 name,figure,value
 pna_core,bench_channelizer_frame_cycles,128
 pna_core,bench_offset_frame_cycles,8192
-pna_core,cell_area_um2,446304
+pna_core,cell_area_um2,449019
 pna_core,core_area_um2,8.25436e+06
 pna_core,die_area_um2,9.14458e+06
 pna_core,excepted_endpoints,960
 pna_core,exceptions,7
-pna_core,hold_slack_ns,0.063637
+pna_core,hold_slack_ns,0.098524
 pna_core,max_delays_ns,68.51
 pna_core,period_ns,8.51
-pna_core,power_mw,101.575
-pna_core,setup_slack_ns,0.861317
+pna_core,power_mw,109.759
+pna_core,setup_slack_ns,0.826714
 pna_core,synth_cells,17634
 pna_core,timed_endpoints,17022
-pna_core,wire_length_um,2.14375e+06
+pna_core,wire_length_um,2.13643e+06
 pna_slice,bench_channelizer_frame_cycles,128
 pna_slice,bench_offset_frame_cycles,8192
 pna_slice,cell_area_um2,371263
@@ -23,7 +23,7 @@ pna_slice,excepted_endpoints,0
 pna_slice,exceptions,1
 pna_slice,hold_slack_ns,0.100493
 pna_slice,period_ns,8.51
-pna_slice,power_mw,15.2923
+pna_slice,power_mw,16.7983
 pna_slice,setup_slack_ns,1.11268
 pna_slice,synth_cells,14822
 pna_slice,timed_endpoints,16068

@@ -18,12 +18,14 @@ release layout of both levels, built from a clean checkout in run R1 of the
 runs table (*Genesee-PNA runs*, section 1). The top's timing, clock and scan
 figures come from the top's whole sign-off run in R1 and from the project's
 own checks on the same layout, named by their make targets. The slice's
-layout in R1 is byte-identical to the one that run F5 signed off, so the
-slice's sign-off figures are those of F5. The power, IR drop,
-electromigration and tap current figures of section 3 are still those of
-run F6 (section 9). The ports and registers are specified in *Genesee-PNA
-interface*, and the function, floorplan and clocking in *Genesee-PNA
-multi-tone phase noise analyzer core* (the specification).
+layout in R1 is byte-identical to the one that run F5 signed off, and the
+slice's timing figures quoted from F5 are also those of R1. The power, IR
+drop, electromigration and tap current figures of section 3 come from the
+whole sign-off runs of both levels in R1 at the typical corner and from the
+power and IR runs of R1 at the fast corner (``make reports-fast``), with the
+project's EM and IR checks on each. The ports and registers are specified in
+*Genesee-PNA interface*, and the function, floorplan and clocking in
+*Genesee-PNA multi-tone phase noise analyzer core* (the specification).
 
 1.1 Views
 ---------
@@ -82,19 +84,19 @@ Stand-alone SDC            same setup and hold slack as the original    the same
 
 The timing views and parasitics are given at the three corners below. Setup
 is signed off at the slow corner and hold at the slow and fast corners, with
-5% on-chip variation on cells and wires. Power, IR drop and clock slew are
-judged at the typical corner. Power, IR drop and electromigration are also
-run at the fast corner, where the supply current is highest. The
-capacitance column gives the factor on the nominal extraction's capacitance
-in each corner's SPEF.
+5% on-chip variation on cells and wires. Power, IR drop, electromigration
+and clock slew are judged at the typical corner. Power, IR drop and
+electromigration are also judged at the fast corner, where the supply
+current is highest. The capacitance column gives the factor on the nominal
+extraction's capacitance in each corner's SPEF.
 
-====== ================= ================= ============ ===================================
+====== ================= ================= ============ ==============================================
 View   Cells             SRAMs             Capacitance  Judged there
-====== ================= ================= ============ ===================================
+====== ================= ================= ============ ==============================================
 slow   slow_1p08V_125C   slow_1p08V_125C   1.12         setup and hold
-typ    typ_1p20V_25C     typ_1p20V_25C     1.00         power, IR drop, clock slew
+typ    typ_1p20V_25C     typ_1p20V_25C     1.00         power, IR drop, electromigration, clock slew
 fast   fast_1p32V_m40C   fast_1p32V_m55C   0.88         hold, power, IR drop, electromigration
-====== ================= ================= ============ ===================================
+====== ================= ================= ============ ==============================================
 
 The kit has no SRAM view at -40 C, so the fast corner uses its -55 C view.
 
@@ -188,58 +190,112 @@ the south, near a quarter, half and three quarters of the die width. They are
 the block's only supply pins, and all twelve must be connected. Each tap is
 20 um wide. A VDD tap reaches 10.6 um into the die and a VSS tap 15.6 um.
 
-The taps and their currents at the peak-workload power of F6 are listed
-below. The current of a tap is the sum of the branch currents at its feed
-point in the static analysis of F6, which holds the taps at the ideal supply.
-The six currents of each rail add up to 84.65 mA (101.6 mW at 1.2 V).
+The taps and their currents at the peak workload of R1 (section 3.2) are
+listed below at the typical corner and at the fast corner, where the current
+is highest. The current of a tap is the sum of the branch currents at its
+feed point in the static analysis, which holds the taps at the ideal supply.
+The column at 1.25 times takes the fast corner's current. The last column
+gives that current as a share of the derated limit of the narrowest wire in
+the block that carries the whole of it. For a VDD tap this is the 20 um
+TopMetal1 bridge that passes under the VSS ring (180 mA), and for a VSS tap
+its own 20 um TopMetal2 stub (192 mA).
 
-===== ====== ==================== ============ ============
-Rail  Edge   x (um)               Current      At 1.25 x
-===== ====== ==================== ============ ============
-VDD   north  736.00 to 756.00     11.2 mA      14.0 mA
-VDD   north  1,492.00 to 1,512.00 18.6 mA      23.2 mA
-VDD   north  2,248.00 to 2,268.00 11.9 mA      14.9 mA
-VDD   south  736.00 to 756.00     11.5 mA      14.4 mA
-VDD   south  1,492.00 to 1,512.00 19.3 mA      24.1 mA
-VDD   south  2,248.00 to 2,268.00 12.2 mA      15.2 mA
-VSS   north  766.00 to 786.00     10.0 mA      12.5 mA
-VSS   north  1,522.00 to 1,542.00 22.8 mA      28.5 mA
-VSS   north  2,278.00 to 2,298.00 9.6 mA       12.0 mA
-VSS   south  766.00 to 786.00     7.9 mA       9.9 mA
-VSS   south  1,522.00 to 1,542.00 24.2 mA      30.3 mA
-VSS   south  2,278.00 to 2,298.00 10.1 mA      12.7 mA
-===== ====== ==================== ============ ============
+===== ====== ==================== ========== ========== ========== ==========
+Rail  Edge   x (um)               typ (mA)   fast (mA)  At 1.25 x  Wire use
+===== ====== ==================== ========== ========== ========== ==========
+VDD   north  736.00 to 756.00     12.10      13.60      17.00 mA   9.4%
+VDD   north  1,492.00 to 1,512.00 20.04      22.54      28.17 mA   15.7%
+VDD   north  2,248.00 to 2,268.00 12.89      14.50      18.12 mA   10.1%
+VDD   south  736.00 to 756.00     12.43      13.97      17.46 mA   9.7%
+VDD   south  1,492.00 to 1,512.00 20.83      23.42      29.28 mA   16.3%
+VDD   south  2,248.00 to 2,268.00 13.17      14.81      18.51 mA   10.3%
+VSS   north  766.00 to 786.00     10.77      12.11      15.13 mA   7.9%
+VSS   north  1,522.00 to 1,542.00 24.64      27.71      34.64 mA   18.0%
+VSS   north  2,278.00 to 2,298.00 10.41      11.70      14.63 mA   7.6%
+VSS   south  766.00 to 786.00     8.54       9.60       12.00 mA   6.3%
+VSS   south  1,522.00 to 1,542.00 26.15      29.40      36.75 mA   19.1%
+VSS   south  2,278.00 to 2,298.00 10.95      12.32      15.40 mA   8.0%
+===== ====== ==================== ========== ========== ========== ==========
 
-The middle taps carry the most. The busiest, the middle VSS tap on the
-south edge, carries 30.25 mA at 1.25 times the peak current, which needs
-3.2 um of TopMetal2 at the derated limit of 9.6 mA/um (specification,
-section 9.3). A feed of the full 20 um tap width uses about a sixth of that
-limit. A chip grid that feeds the taps unequally will shift these shares.
+The six currents of each rail add up to 91.46 mA at the typical corner and
+102.84 mA at the fast corner. The middle taps carry the most. The busiest,
+the middle VSS tap on the south edge, carries 36.75 mA at 1.25 times the fast
+corner's current, which needs 3.8 um of TopMetal2 at the derated limit of
+9.6 mA/um (specification, section 9.3). The tap's own stub and a feed of
+the full 20 um tap width use about a fifth of that limit. A chip grid that
+feeds the taps unequally will shift these shares.
 
 3.2 Power, drop and electromigration
 ------------------------------------
 
-The peak-workload power of the block is 101.6 mW at the typical corner (F6),
-in which each slice counts 15.29 mW from its own run (F5). The static drops
-of each level and their sum are listed below, in percent of 1.2 V, against
-the shares of the 2% budget that the specification gives (section 9.2).
+The peak-workload power of R1 is listed below at both corners. It is
+averaged over the workload run (``test=workload``) from 160,000 ns to the
+run's end at 434,980 ns. By then the first offset frame has passed, so every
+slice transforms and the accumulators are read over APB, which is the peak
+workload of the specification (section 9.2). The top counts each slice with
+the power of the slice's own run at the same corner.
 
-===== =========== ========= ========== ============= ===============
-Rail  Level       Drop      At 1.25 x  Budget        Run
-===== =========== ========= ========== ============= ===============
-VDD   pna_core    0.489%    0.611%     1.25%         F6
-VDD   pna_slice   0.024%    0.030%     0.75%         F5
-VDD   both                  0.642%     2.0%          check-ir-budget
-VSS   pna_core    0.377%    0.471%     1.25%         F6
-VSS   pna_slice   0.043%    0.054%     0.75%         F5
-VSS   both                  0.524%     2.0%          check-ir-budget
-===== =========== ========= ========== ============= ===============
+======================== ============== ================
+Part                     typ_1p20V_25C  fast_1p32V_m40C
+======================== ============== ================
+Standard cells of top    30.17 mW       36.65 mW
+SRAMs of top             12.39 mW       16.16 mW
+Four slices              67.19 mW       82.93 mW
+Block                    109.76 mW      135.74 mW
+One slice, its own run   16.80 mW       20.73 mW
+======================== ============== ================
 
-The analysis holds the taps at 1.2 V, so the drop of the chip grid up to
-the taps comes on top of these figures. At 1.25 times the peak current the
-busiest supply wire of the top uses 43.3% of its derated limit (Metal1), and
-TopMetal2 and TopVia2 at the taps use at most 8.9% and 8.0% (``check-em`` on
-F6). The busiest wire of the slice uses 32.8% (Metal1, on F5).
+The static drops of each level and their sum are listed below, in percent of
+the corner's supply (1.2 V typical, 1.32 V fast), against the shares of the
+2% budget that the specification gives (section 9.2). The sums are those of
+``check-ir-budget`` and of its fast-corner run in ``make reports-fast``.
+
+===== =========== ========== ========== ============== ============== ========
+Rail  Level       typ        fast       typ at 1.25 x  fast at 1.25 x Budget
+===== =========== ========== ========== ============== ============== ========
+VDD   pna_core    0.537%     0.546%     0.672%         0.683%         1.25%
+VDD   pna_slice   0.025%     0.025%     0.031%         0.032%         0.75%
+VDD   both                              0.702%         0.714%         2.0%
+VSS   pna_core    0.464%     0.468%     0.580%         0.585%         1.25%
+VSS   pna_slice   0.043%     0.045%     0.054%         0.056%         0.75%
+VSS   both                              0.634%         0.641%         2.0%
+===== =========== ========== ========== ============== ============== ========
+
+The top's worst drop lies on the west edge at mid-height, among the input
+buffers of the west pins and the first ``clk`` trunk buffer, far from every
+tap. It is 6.45 mV at the typical corner and 7.21 mV at the fast corner. The
+sums above add the two levels' worst drops as if they met. Adding instead
+the top's drop at the worst slice instance (``u_slice2``) to the slice's own
+worst drop gives 0.641% (VDD) and 0.514% (VSS) at the typical corner and
+0.655% and 0.527% at the fast corner, at 1.25 times. The analysis holds the
+taps at the supply voltage, so the drop of the chip grid up to the taps
+comes on top of these figures.
+
+The worst electromigration items at 1.25 times the peak current are listed
+below, as shares of the LEF's DC limits derated to 60% (``check-em`` and its
+fast-corner run). No item of either level is over its limit, and every layer
+and via not listed stays below 4% at both corners.
+
+=========== ========== ============================================ ====== ======
+Level       Layer      Item                                         typ    fast
+=========== ========== ============================================ ====== ======
+pna_slice   Metal1     VSS at (845.0, 1152.6) um                    32.8%  37.7%
+pna_core    Metal1     VSS rail at (1539.8, 1504.4) um              30.1%  32.1%
+pna_core    TopMetal1  bridge of the middle VDD tap, south edge     14.5%  16.3%
+pna_core    TopMetal2  middle VSS tap, south edge, at the ring      9.6%   10.8%
+pna_core    TopVia2    middle VDD tap, south edge                   8.7%   9.8%
+=========== ========== ============================================ ====== ======
+
+In the analysis each VSS tap is fed at a node next to the ring, so the
+part of its stub toward the die edge carries no current, and ``check-em``
+judges the tap's TopMetal2 only where it joins the ring. A chip feed that
+enters the stub from the die edge passes the whole tap current through the
+stub's 20 um width, which section 3.1 counts.
+
+The slice's TopMetal1 straps are its ideal feed in its own run, so they
+carry no current there. Its busiest supply pin, the VDD strap at
+x = 339.8 um, carries 2.98 mA at 1.25 times the fast corner's current, 5.5%
+of the derated limit of the 6 um strap.
 
 4. Clocks
 =========
@@ -440,20 +496,28 @@ top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R1.
 
 The figures below rest on estimates or on analyses that leave something out.
 
-* Power is taken at the typical corner, with activity from the workload run
-  (``test=workload``) simulated without cell delays, so glitch power is left
-  out.
-* The top counts each slice with the power of its own run (15.29 mW, F5),
-  not with activity from its place in the top, and each SRAM by its typical
-  Liberty model.
+* Power takes its activity from the workload run (``test=workload``)
+  simulated without cell delays, so glitch power is left out.
+* The top counts each slice with the power of the slice's own run at the
+  same corner (16.80 mW typical and 20.73 mW fast, R1), not with activity
+  from its place in the top. The slice's run takes the activity of
+  ``u_slice0`` in the top's workload, and the other three copies are taken
+  to draw as much. Each SRAM is counted by the kit's Liberty model of the
+  corner (section 1.2).
 * The fast-corner power run of the top counts each slice at 20.733 mW, a
-  figure typed into its configuration from the slice's own fast-corner run.
-  It must be updated by hand when the slice's power changes.
+  figure typed into its configuration from the slice's own fast-corner run,
+  so the top's fast-corner power and drop are estimates. The figure must be
+  updated by hand when the slice's power changes.
 * IR drop and the tap and wire currents are static, with the taps as ideal
   supplies. Dynamic drop was not analysed, and the block holds no decoupling
   cells.
+* The grid has the same sheet resistance at every corner, so the higher
+  resistance of the metal at a 125 C junction is not modelled.
 * The drops of the two levels are added as if their worst points met
   (``check-ir-budget``).
+* Electromigration is judged on average currents against the LEF's DC
+  limits. RMS and peak limits were not applied, and wires inside the cells
+  and SRAMs were not judged.
 * The corner SPEF files of the views are one nominal extraction by the
   router, with the capacitance scaled by 1.12 (slow), 1.00 (typ) and 0.88
   (fast) and the resistance left nominal. The kit's own maximum and minimum
@@ -476,21 +540,18 @@ The figures below rest on estimates or on analyses that leave something out.
 9. Open items
 =============
 
-The slice passed the sign-off command in F5 and the top in F6. Every own
-check passes on the layouts of R1, the clock trunk check included, and
+Both levels passed the sign-off command in R1, as the slice did in F5 and
+the top in F6. Every own check passes on the layouts of R1, the clock trunk
+check included, as do the EM and IR checks at the fast corner.
 ``signoff/pending`` holds no row. The design is not yet signed off as a
 whole. The open items and the limits of what was run are listed below.
 
-* The power, IR drop, electromigration and tap current figures of section 3
-  come from F6 and F5. F6 was made on the top's layout before the trunk
-  change and the fill stage's removal of 65 tie cells, and both averaged
-  power over the whole workload run. They have not been repeated on the
-  release layout.
-* The whole sign-off runs leave out the kit's extra DRC rules. They ran on
-  the top GDS of F6 and on the slice in F5 without a marker (run record *The
-  top's DRC with the kit's extra rules*), but not on the top GDS of R1.
-  Metal density was checked at neither level. The block holds filler cells
-  but no metal fill, so the chip's fill and density check must cover it.
+* The top's whole sign-off run leaves out the kit's extra DRC rules, which
+  the slice's run includes. They ran on their own on the top GDS of the
+  release layout, which equals that of R1 but for its time stamps, and left
+  no marker (run record *The top's DRC with the kit's extra rules*). Metal
+  density was checked at neither level. The block holds filler cells but no
+  metal fill, so the chip's fill and density check must cover it.
 * Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) is neither timed
   nor simulated.
 * The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS
@@ -501,9 +562,10 @@ whole. The open items and the limits of what was run are listed below.
   abstracts with their netlists and layouts and times each stand-alone SDC
   file. The top's Liberty views are compared with nothing.
 * Register skew and insertion delay have no limit in the specification.
-* ``make signoff`` was not run in one piece. For R1 the layouts, the views,
-  the top's whole sign-off run and the own checks were made as separate
-  steps from a clean checkout. The slice's whole run was not repeated,
-  since its layout is that of F5.
+* ``make signoff`` did not run in one piece for R1. It built both levels
+  and their views from a clean checkout, but its whole sign-off runs ended
+  without a verdict, because they were asked to record a release run,
+  which the sign-off command refuses. The whole runs of both levels, the own checks and the EM and
+  IR reports were then made on the same build (``make signoff-runs``).
 * The block has not been placed in a chip, and no chip flow has read its
   views.

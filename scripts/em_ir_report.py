@@ -580,9 +580,9 @@ def level_report(level, runs, other_runs, data, config, layers, pictures, commit
         for note in run["ir_notes"]:
             lines.append(f"- {run['corner']}: {note}")
     left_out = [
-        "Power is the average over the whole workload run of the testbench. The transforms start only after "
-        "the first fill and the readout after the first offset frame, so the average lies below the power of the "
-        "steady peak workload.",
+        "Power is the average over the window of the workload run that the sign-off configuration gives "
+        "([power] from_ns, noted above); a run without a window averages from the start, where the transforms "
+        "and readout have not begun, and lies below the steady peak workload.",
         "Activity comes from a simulation without cell delays, so glitch power is not counted.",
         "Drop is static, from average currents. Dynamic drop, supply noise and decoupling are not analysed.",
         "The grid has the same sheet resistances at every corner, so the higher resistance of hot metal is not modelled.",

@@ -61,8 +61,10 @@ foreach box $boxes($unit) { lappend box_flags --blackbox $box }
 # runs in the resolved folder with its inputs one level below.
 set work_dir [file dirname [file normalize $work_dir/x]]
 file delete -force $work_dir
-file mkdir $work_dir/in
-file copy rtl $work_dir/rtl
+file mkdir $work_dir/in $work_dir/rtl
+foreach source [glob rtl/*.v] {
+  file copy $source $work_dir/rtl
+}
 if {[catch {exec patch -s -p1 -d $work_dir < $patch_file} message]} {
   puts stderr "patch [file tail $patch_file] does not apply: $message"
   exit 4

@@ -32,6 +32,12 @@ F6    pna_core   whole sign-off, PASS         +0.86  0.00  +0.06  n/a      0    
 T7    pna_core   GDS, trunk check FAIL        +0.93  0.00  -0.05  n/a      0     n/a                   11ab7cc-
 T8    pna_core   GDS, trunk check FAIL        +0.83  0.00  +0.07  n/a      0     n/a                   11ab7cc-
 T9    pna_core   GDS, trunk check PASS        +0.63  0.00  +0.09  2        0     n/a                   0aeebc5
+X1    pna_core   DRC, kit extra rules, PASS   n/a    n/a   n/a    n/a      0     n/a                   a7d6a3b
+R1    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     c86d355
+R1    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     c86d355
+X2    pna_core   DRC, kit extra rules, PASS   n/a    n/a   n/a    n/a      0     n/a                   bff753b
+P1    pna_slice  release run, PASS            +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     f3ba221
+P2    pna_core   release run, PASS            +0.83  0.00  +0.10  2        0     449,019 um2 cells     f3ba221
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -40,7 +46,10 @@ the run's record describes.
 
 Rows F1 to F6 give the sign-off command's figures, with its own extraction,
 at the slow corner for setup and the fast corner for hold. F6 and F5 are the
-signed-off runs whose figures stand in ``signoff.csv``.
+signed-off runs of a7d6a3b. R1 is the clean ``make signoff`` of the release
+layout, whose figures now stand in ``signoff.csv``, and P1 and P2 are the
+release runs (``make signoff-release``). X1 and X2 run only the DRC with the
+kit's extra rules.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.

@@ -354,7 +354,8 @@ BAD      := tests/cases
 
 check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
-                selftest-reset-xcheck selftest-cell-classes selftest-reports
+                selftest-reset-xcheck selftest-cell-classes selftest-reports \
+                selftest-mutant-proof
 	@echo "check-selftest: every own check failed on its bad case"
 
 selftest-floorplan:
@@ -532,3 +533,4 @@ core: $(CORE)/final.gds $(CORE)/pna_core.png
 include mk/handoff.mk
 include mk/reports.mk
 include mk/sizes.mk
+include mk/mutants.mk

@@ -38,6 +38,8 @@ R1    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0    
 X2    pna_core   DRC, kit extra rules, PASS   n/a    n/a   n/a    n/a      0     n/a                   bff753b
 P1    pna_slice  release run, PASS            +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     f3ba221
 P2    pna_core   release run, PASS            +0.83  0.00  +0.10  2        0     449,019 um2 cells     f3ba221
+M1    pna_slice  mutants check, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f3ba221
+M2    pna_core   mutants check, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f3ba221
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -65,6 +67,8 @@ The records of the decisive runs are:
 * ``r03_top_first_route.rst``: the top's first detailed route and its grid
   faults;
 * ``r04_first_signoff.rst``: the first whole sign-off runs of both levels;
+* ``r05_mutants.rst``: the five surviving mutants, their analysis, the
+  mutant proofs and the mutants checks M1 and M2;
 * ``r06_sizes.rst``: what each quoted cell count counts, and the placed
   cells of both levels by class with the nets that the repair and hold
   buffers serve;

@@ -543,8 +543,9 @@ The figures below rest on estimates or on analyses that leave something out.
 Both levels passed the sign-off command in R1, as the slice did in F5 and
 the top in F6. Every own check passes on the layouts of R1, the clock trunk
 check included, as do the EM and IR checks at the fast corner.
-``signoff/pending`` holds no row. The design is not yet signed off as a
-whole. The open items and the limits of what was run are listed below.
+``signoff/pending`` holds no row, and both levels passed the release runs
+P1 and P2, so release 1.0 is signed off. The open items and the limits of
+what was run are listed below.
 
 * The top's whole sign-off run leaves out the kit's extra DRC rules, which
   the slice's run includes. They ran on their own on the top GDS of the
@@ -562,10 +563,9 @@ whole. The open items and the limits of what was run are listed below.
   abstracts with their netlists and layouts and times each stand-alone SDC
   file. The top's Liberty views are compared with nothing.
 * Register skew and insertion delay have no limit in the specification.
-* ``make signoff`` did not run in one piece for R1. It built both levels
-  and their views from a clean checkout, but its whole sign-off runs ended
-  without a verdict, because they were asked to record a release run,
-  which the sign-off command refuses. The whole runs of both levels, the own checks and the EM and
-  IR reports were then made on the same build (``make signoff-runs``).
+* ``make signoff`` did not run in one piece for R1, whose whole runs were
+  started a second time on the same build (``make signoff-runs``). Run R2
+  ran it in one piece on a later commit with the same inputs and gave the
+  same layouts, figures and verdicts.
 * The block has not been placed in a chip, and no chip flow has read its
   views.

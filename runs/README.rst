@@ -40,6 +40,8 @@ P1    pna_slice  release run, PASS            +1.11  0.00  +0.10  n/a      0    
 P2    pna_core   release run, PASS            +0.83  0.00  +0.10  2        0     449,019 um2 cells     f3ba221
 M1    pna_slice  mutants check, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f3ba221
 M2    pna_core   mutants check, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f3ba221
+R2    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     5934572
+R2    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     5934572
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -50,7 +52,8 @@ Rows F1 to F6 give the sign-off command's figures, with its own extraction,
 at the slow corner for setup and the fast corner for hold. F6 and F5 are the
 signed-off runs of a7d6a3b. R1 is the clean ``make signoff`` of the release
 layout, whose figures now stand in ``signoff.csv``, and P1 and P2 are the
-release runs (``make signoff-release``). X1 and X2 run only the DRC with the
+release runs (``make signoff-release``). R2 repeats R1's ``make signoff``
+in one piece on a fresh clone. X1 and X2 run only the DRC with the
 kit's extra rules.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before

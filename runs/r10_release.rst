@@ -106,9 +106,43 @@ the fast corner. The whole ``make signoff-runs`` took 73 min.
 3. Release runs
 ===============
 
-@RELEASE
+The release runs P1 and P2 (``make signoff-release``, the sign-off
+command's ``--release`` bars, each into its own folder) ran on R1's build
+after the record of R1 was committed (f3ba221). Nothing was open, and the
+record check compared every main figure with R1's. Both passed:
 
-4. Not checked
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pna_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pna_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every line of both runs is in ``signoff_release_excerpt.txt``.
+
+4. Run R2
+=========
+
+Because R1's whole runs were started a second time, R2 ran ``make
+signoff SIGNOFF_FLAGS="--record"`` in one piece on a fresh clone of
+5934572, which adds to f3ba221 records, documents, the mutant proof cases
+and a corrected note in the EM and IR report, none of which the layout or
+the sign-off runs read. The top's
+final DEF is byte for byte R1's, the record it wrote equals R1's, both
+levels gave SIGNOFF PASS with the lock compared, and every own check and
+view check passed again. Its EM and IR reports at both corners equal R1's
+figure for figure (only the generator's corrected note on the power window
+differs). The make ran from 09:33:39 to 10:56:06 and ended with status 0:
+
+.. code-block:: text
+
+    views: all 22 files present
+    SIGNOFF PASS pna_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pna_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+    check_clock_trunk: PASS, 9 trunk nets at twice minimum width and spacing
+    cell_classes: PASS, 45438 placed cells in 2 levels, every one in exactly one class
+
+5. Not checked
 ==============
 
 Mutants: five survive at the two levels in R1 (two in the slice's run,

@@ -42,3 +42,64 @@ selftest-mutant-proof:
 	@mkdir -p $(SELFTEST); echo "selftest mutant proof"
 	@! $(MUTANT_PROOF) slice_phase $(MUTANT_CASES)/bad_frame.patch $(SELFTEST)/mutant > $(SELFTEST)/mutant.log 2>&1
 	@grep -q "^mutant bad_frame: differs$$" $(SELFTEST)/mutant.log
+
+# ============================================================================
+# Late-write probe
+# ============================================================================
+
+# Survivor 108 shows only when an offset frame's last accumulator write comes
+# more than 7,933 cycles after its fill. The probe drives the slice's own
+# ports with the fastest readouts that the one-outstanding rule allows, on the
+# RTL and on the mutated copy, and passes when no write is late and the event
+# times of both copies agree.
+.PHONY: probe-late-write selftest-probe-late-write
+
+PROBE_WORK    := $(BUILD)/probe
+PROBE_TRAFFIC := none after_reply with_reply
+PROBE_SOURCES  = tests/cases/mutants/pna_slice_readout_probe.sv tb/models/sg13g2_slgcp_1.v \
+                 $(patsubst %,$(1)/%,pna_slice.v pna_slice_accum.v pna_slice_beat_queue.v pna_slice_cmul.v \
+                 pna_slice_cordic.v pna_slice_fft.v pna_slice_fill.v pna_slice_result_queue.v pna_slice_twiddle.v \
+                 pna_slice_unwrap.v pna_sram_sp_512x32.v pna_sram_sp_512x64.v pna_clock_gate.v) \
+                 $(patsubst %,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/%.v,RM_IHPSG13_1P_512x32_c2_bm_bist \
+                 RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist)
+
+# usage: $(call PROBE_BUILD,NAME,RTL_DIR)
+PROBE_BUILD = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+              --top-module pna_slice_readout_probe --Mdir $(PROBE_WORK)/$(1) -o probe $(call PROBE_SOURCES,$(2)) \
+              > $(PROBE_WORK)/$(1).log 2>&1 || { tail -20 $(PROBE_WORK)/$(1).log; exit 1; }
+
+$(PROBE_WORK)/rtl108/.patched: $(MUTANT_CASES)/slice108_event_wait.patch
+	@rm -rf $(PROBE_WORK)/rtl108; mkdir -p $(PROBE_WORK)/rtl108
+	@cp rtl/*.v $(PROBE_WORK)/rtl108/
+	@patch -s -p2 -d $(PROBE_WORK)/rtl108 < $< && touch $@
+
+probe-late-write: $(PROBE_WORK)/rtl108/.patched
+	@echo "probe late write"
+	@$(call PROBE_BUILD,original,rtl)
+	@$(call PROBE_BUILD,mutated,$(PROBE_WORK)/rtl108)
+	@status=0; for traffic in $(PROBE_TRAFFIC); do \
+	  for copy in original mutated; do \
+	    $(PROBE_WORK)/$$copy/probe +traffic=$$traffic > $(PROBE_WORK)/$$copy.$$traffic.log 2>&1; \
+	    grep -q '^PROBE PASS' $(PROBE_WORK)/$$copy.$$traffic.log || status=1; \
+	  done; \
+	  printf '%-12s %s\n' $$traffic "$$(grep -E '^PROBE (PASS|FAIL)' $(PROBE_WORK)/original.$$traffic.log)"; \
+	  grep ' event ' $(PROBE_WORK)/original.$$traffic.log > $(PROBE_WORK)/original.$$traffic.events; \
+	  grep ' event ' $(PROBE_WORK)/mutated.$$traffic.log > $(PROBE_WORK)/mutated.$$traffic.events; \
+	  if [ -s $(PROBE_WORK)/original.$$traffic.events ] && \
+	     cmp -s $(PROBE_WORK)/original.$$traffic.events $(PROBE_WORK)/mutated.$$traffic.events; \
+	  then echo "             events of survivor 108 equal to the RTL's"; \
+	  else echo "             events of survivor 108 differ from the RTL's"; status=1; fi; \
+	done; exit $$status
+
+# Readouts in every cycle break the one-outstanding rule, delay the last
+# write past the limit and part the mutated copy's events from the RTL's.
+selftest-probe-late-write: $(PROBE_WORK)/rtl108/.patched
+	@echo "selftest probe late write"
+	@$(call PROBE_BUILD,original,rtl)
+	@$(call PROBE_BUILD,mutated,$(PROBE_WORK)/rtl108)
+	@$(PROBE_WORK)/original/probe +traffic=every_cycle > $(PROBE_WORK)/original.every_cycle.log 2>&1
+	@$(PROBE_WORK)/mutated/probe +traffic=every_cycle > $(PROBE_WORK)/mutated.every_cycle.log 2>&1
+	@grep -q '^PROBE FAIL last write' $(PROBE_WORK)/original.every_cycle.log
+	@grep ' event ' $(PROBE_WORK)/original.every_cycle.log > $(PROBE_WORK)/original.every_cycle.events
+	@grep ' event ' $(PROBE_WORK)/mutated.every_cycle.log > $(PROBE_WORK)/mutated.every_cycle.events
+	@! cmp -s $(PROBE_WORK)/original.every_cycle.events $(PROBE_WORK)/mutated.every_cycle.events

@@ -43,7 +43,7 @@ ci:
 	@$(MAKE) --no-print-directory -j 3 ci-bench-slice ci-bench-core ci-layout
 
 ci-layout: tools synth-slice synth-core ci-early-core place-global-slice check-floorplan \
-           ci-early-slice equiv-slice probe-late-write check-selftest
+           ci-early-slice equiv-slice probe-late-write probe-fill-window check-selftest
 
 .NOTPARALLEL: ci-layout
 
@@ -355,7 +355,7 @@ BAD      := tests/cases
 check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
                 selftest-reset-xcheck selftest-cell-classes selftest-reports \
-                selftest-mutant-proof selftest-probe-late-write
+                selftest-mutant-proof selftest-probe-late-write selftest-probe-fill-window
 	@echo "check-selftest: every own check failed on its bad case"
 
 selftest-floorplan:

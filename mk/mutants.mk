@@ -103,3 +103,48 @@ selftest-probe-late-write: $(PROBE_WORK)/rtl108/.patched
 	@grep ' event ' $(PROBE_WORK)/original.every_cycle.log > $(PROBE_WORK)/original.every_cycle.events
 	@grep ' event ' $(PROBE_WORK)/mutated.every_cycle.log > $(PROBE_WORK)/mutated.every_cycle.events
 	@! cmp -s $(PROBE_WORK)/original.every_cycle.events $(PROBE_WORK)/mutated.every_cycle.events
+
+# ============================================================================
+# Fill window probe
+# ============================================================================
+
+# Survivor 6 differs from the RTL only where a pending frame strobe is held
+# by the fill's start block alone. The probe is bound into every fill and
+# counts those cycles in each run of the top-level testbench. It passes when
+# every run passes, the slices in PROBE_QUIET never meet such a cycle and
+# some other slice does, so that the probe is seen to count.
+.PHONY: probe-fill-window selftest-probe-fill-window
+
+WINDOW_WORK  := $(BUILD)/probe_window
+WINDOW_TESTS := workload regs coef_reset apb_reset readout overflow clear reset_sweep
+PROBE_QUIET  ?= 0 1 2
+
+$(WINDOW_WORK)/obj/tb: tests/cases/mutants/pna_fill_window_probe.sv tb/pna_core_tb.sv $(wildcard rtl/*.v)
+	@mkdir -p $(WINDOW_WORK)
+	@BUILD=$(WINDOW_WORK) tb/run.sh files
+	@{ echo tests/cases/mutants/pna_fill_window_probe.sv; cat $(WINDOW_WORK)/files.f; } > $(WINDOW_WORK)/probe.f
+	@verilator --binary --timing -j 3 --output-split 4000 -Wno-fatal -Wno-lint -Wno-style --top-module pna_core_tb \
+	  -f $(WINDOW_WORK)/probe.f --Mdir $(WINDOW_WORK)/obj -o tb > $(WINDOW_WORK)/build.log 2>&1 \
+	  || { tail -20 $(WINDOW_WORK)/build.log; exit 1; }
+
+probe-fill-window: $(WINDOW_WORK)/obj/tb
+	@echo "probe fill window, quiet slices $(PROBE_QUIET)"
+	@status=0; seen=0; for test in $(WINDOW_TESTS); do \
+	  $(WINDOW_WORK)/obj/tb +test=$$test +period_ns=8.51 > $(WINDOW_WORK)/$$test.log 2>&1; \
+	  grep -q '^BENCH PASS' $(WINDOW_WORK)/$$test.log || { echo "$$test: bench did not pass"; status=1; }; \
+	  counts=$$(grep '^PROBE ' $(WINDOW_WORK)/$$test.log | sed -E 's/.*u_slice([0-9]).*held ([0-9]+) cycles.*/\1:\2/' | tr '\n' ' '); \
+	  [ $$(echo $$counts | wc -w) -eq 4 ] || { echo "$$test: probe lines missing"; status=1; }; \
+	  printf '%-12s held cycles by slice %s\n' $$test "$$counts"; \
+	  for entry in $$counts; do \
+	    slice=$${entry%%:*}; cycles=$${entry##*:}; \
+	    case " $(PROBE_QUIET) " in *" $$slice "*) [ $$cycles -eq 0 ] || status=1 ;; *) [ $$cycles -eq 0 ] || seen=1 ;; esac; \
+	  done; \
+	done; \
+	[ $$seen -eq 1 ] || { echo "no slice outside the quiet list met a held strobe"; status=1; }; exit $$status
+
+# Slice 3 closes its frames on the next strobe and meets the window at the
+# end of every fill, so listing it among the quiet slices must fail.
+selftest-probe-fill-window: $(WINDOW_WORK)/obj/tb
+	@echo "selftest probe fill window"
+	@! $(MAKE) --no-print-directory probe-fill-window PROBE_QUIET="0 1 2 3" > $(WINDOW_WORK)/selftest.log 2>&1
+	@grep -q '^workload .* 3:[1-9]' $(WINDOW_WORK)/selftest.log

@@ -77,7 +77,7 @@ foreach name $files($unit) {
   lappend mutated $work_dir/rtl/$name
 }
 
-# -- References and netlist ----------------------------------------------------
+# -- References and netlists --------------------------------------------------
 
 set ref_flags [list --top $top {*}$lib_flags {*}$box_flags --ignore-assertions]
 exec gatesyn ref {*}$ref_flags -o $work_dir/in/original.v \
@@ -85,35 +85,47 @@ exec gatesyn ref {*}$ref_flags -o $work_dir/in/original.v \
 exec gatesyn ref {*}$ref_flags -o $work_dir/in/mutated.v \
   --findings $work_dir/in/mutated_findings.txt $harness {*}$mutated >> $work_dir/ref.log 2>@1
 
-# The netlist keeps every register under its RTL name and polarity, so that
-# both proofs can start from pairs by name.
-exec gatesyn --top $top {*}$lib_flags {*}$box_flags --ignore-assertions \
-  --same-polarity --registers keep --effort 1 --provable --period 8510 --reset rst_n \
-  --dont-use sg13g2_lgcp_1 --tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI \
-  --threads $::env(EQUIV_THREADS) --stages $work_dir/in/stages -o $work_dir/in/net.v \
-  $harness {*}$mutated > $work_dir/synth.log 2>@1
+# Each copy is synthesized with every register kept under its RTL name and
+# polarity, so that the proofs can start from pairs by name.
+proc synthesize {name sources} {
+  global top lib_flags box_flags work_dir harness
+  exec gatesyn --top $top {*}$lib_flags {*}$box_flags --ignore-assertions \
+    --same-polarity --registers keep --effort 1 --provable --period 8510 --reset rst_n \
+    --dont-use sg13g2_lgcp_1 --tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI \
+    --threads $::env(EQUIV_THREADS) --stages $work_dir/in/${name}_stages -o $work_dir/in/${name}_net.v \
+    $harness {*}$sources > $work_dir/synth_$name.log 2>@1
+}
+
+synthesize mutated $mutated
+synthesize original $original
 
 # -- Proofs --------------------------------------------------------------------
 
-# A proves the netlist against the mutated RTL, B against the original RTL.
-# Both start from any power-up and hold the reset for the specification's
-# shortest reset, 11 clk periods.
-proc write_job {path golden} {
-  global top libraries work_dir
+# A proves the mutated netlist against the mutated RTL and O the original
+# netlist against the original RTL. M then compares the two netlists, whose
+# clears have the same form, which the relation search needs where a
+# register has lost its reset. All start from any power-up and hold the
+# reset for the specification's shortest reset, 11 clk periods.
+proc write_job {path golden golden_boxes candidate hints} {
+  global top libraries
   set job [open $path w]
   puts $job "input_paths:"
-  puts $job "  - \['in/$golden.v', 'in/$golden.v.boxes'\]"
-  puts $job "  - \['in/net.v', 'in/$golden.v.boxes'\]"
+  puts $job "  - \['in/$golden', 'in/$golden_boxes'\]"
+  puts $job "  - \['in/$candidate', 'in/$golden_boxes'\]"
   puts $job "verilog_design1_top: $top"
   puts $job "verilog_design2_top: $top"
   puts $job "liberty_files: \['[join $libraries {', '}]'\]"
   puts $job "mode: replace"
   puts $job "golden_x: free"
-  puts $job "coarse_cells: true"
+  if {![string match *_net.v $golden]} {
+    puts $job "coarse_cells: true"
+  }
   puts $job "clock: \[clk\]"
   puts $job "reset: {rst_n: 0}"
   puts $job "reset_cycles: 11"
-  puts $job "hints: \['in/stages'\]"
+  if {$hints ne ""} {
+    puts $job "hints: \['in/$hints'\]"
+  }
   puts $job "threads: $::env(EQUIV_THREADS)"
   puts $job "budget_wall_s: $::env(MUTANT_BUDGET)"
   puts $job "report_json: [file rootname [file tail $path]].json"
@@ -130,21 +142,28 @@ proc run_proof {name} {
 }
 
 array set outcome {0 equivalent 1 differs 2 {no answer} 3 refused 4 refused 5 {did not run}}
+set mutant [file rootname [file tail $patch_file]]
 
-write_job $work_dir/mutated.yaml mutated
-write_job $work_dir/original.yaml original
+write_job $work_dir/mutated.yaml mutated.v mutated.v.boxes mutated_net.v mutated_stages
+write_job $work_dir/original.yaml original.v original.v.boxes original_net.v original_stages
+write_job $work_dir/netlists.yaml original_net.v original.v.boxes mutated_net.v ""
 cd $work_dir
 
-set code_a [run_proof mutated]
-puts "proof A, netlist against the mutated RTL: $outcome($code_a) (exit $code_a)"
-puts "  [exec tail -1 mutated.log]"
-if {$code_a != 0} {
-  puts "mutant [file rootname [file tail $patch_file]]: no verdict, the netlist is not proved to be the mutant"
-  exit $code_a
+foreach {proof name text} {
+  A mutated  {mutated netlist against the mutated RTL}
+  O original {original netlist against the original RTL}
+} {
+  set code [run_proof $name]
+  puts "proof $proof, $text: $outcome($code) (exit $code)"
+  puts "  [exec tail -1 $name.log]"
+  if {$code != 0} {
+    puts "mutant $mutant: no verdict, a netlist is not proved to be its RTL"
+    exit $code
+  }
 }
 
-set code_b [run_proof original]
-puts "proof B, netlist against the original RTL: $outcome($code_b) (exit $code_b)"
-puts "  [exec tail -1 original.log]"
-puts "mutant [file rootname [file tail $patch_file]]: $outcome($code_b)"
-exit $code_b
+set code [run_proof netlists]
+puts "proof M, mutated netlist against the original netlist: $outcome($code) (exit $code)"
+puts "  [exec tail -1 netlists.log]"
+puts "mutant $mutant: $outcome($code)"
+exit $code

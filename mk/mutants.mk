@@ -24,7 +24,7 @@ MUTANT_UNIT_bad_frame           := slice_phase
 
 # Only the survivors that the proof has passed are listed here. The others
 # have their own mutant-proof-NAME rule and a record in runs/.
-MUTANTS_PROVED := core93_out_bin
+MUTANTS_PROVED := core93_out_bin core14_acc_req
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED))
 

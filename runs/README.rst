@@ -42,6 +42,10 @@ M1    pna_slice  mutants check, PASS          n/a    n/a   n/a    n/a      n/a  
 M2    pna_core   mutants check, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f3ba221
 R2    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     5934572
 R2    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     5934572
+Q1    pna_slice  late-write probe, PASS       n/a    n/a   n/a    n/a      n/a   n/a                   d2ac780
+Q2    pna_core   fill window probe, PASS      n/a    n/a   n/a    n/a      n/a   n/a                   c5be1a9
+E1    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   781ca25
+E2    both       mutant proofs, no proof      n/a    n/a   n/a    n/a      n/a   n/a                   781ca25
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -54,7 +58,9 @@ signed-off runs of a7d6a3b. R1 is the clean ``make signoff`` of the release
 layout, whose figures now stand in ``signoff.csv``, and P1 and P2 are the
 release runs (``make signoff-release``). R2 repeats R1's ``make signoff``
 in one piece on a fresh clone. X1 and X2 run only the DRC with the
-kit's extra rules.
+kit's extra rules. Q1 and Q2 are the probes of two surviving mutants, E1
+the proofs of survivors 93 and 14 (``make mutant-proofs``), and E2 the
+proofs of survivors 91, 108 and 6, which found no equality.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -79,4 +85,8 @@ The records of the decisive runs are:
   and spacing, and the trunk check's rule for pin access;
 * ``r08_em_ir.rst``: electromigration and IR drop of both levels at the
   typical and fast corners;
-* ``r09_extra_drc.rst``: the top's DRC with the kit's extra rules.
+* ``r09_extra_drc.rst``: the top's DRC with the kit's extra rules;
+* ``r10_release.rst``: release 1.0, runs R1, P1, P2 and R2;
+* ``r11_mutant_survivors.rst``: the surviving mutants' second round, with
+  the netlist comparison that proves survivor 14 and the probes of
+  survivors 108 and 6.

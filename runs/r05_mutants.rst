@@ -220,3 +220,7 @@ same. Both levels stay above the bars of 26 of 30 and 14 of 20.
   that an event comes 7,936 cycles after its fill, since the fill's
   completion is not seen at the ports. A delay constant that moved all
   events alike would survive.
+
+Run record 11 takes the four open survivors further: survivor 14 is proved
+there by comparing two netlists, and two probes show why no test at the
+ports reaches survivors 108 and 6.

@@ -82,7 +82,9 @@ Two longer runs of the same comparison, with the search's share raised to
 ``unset_registers: chosen_after_reset``, ended the same way after 3,140 s.
 With ``clears: at_edge`` the search ran out at 712 s as well, because the
 registers that the reset clears only at the edge let the mutated fill
-issue a beat in the first tick of the reset.
+issue a beat in the first tick of the reset. In mode reset, ``unset_registers:
+unseen`` fails because the original netlist alone shows its power-up at
+the ports, and ``unset_registers: coupled`` ran out at 640 s.
 
 3. Survivor 108
 ===============

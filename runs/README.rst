@@ -46,6 +46,8 @@ Q1    pna_slice  late-write probe, PASS       n/a    n/a   n/a    n/a      n/a  
 Q2    pna_core   fill window probe, PASS      n/a    n/a   n/a    n/a      n/a   n/a                   c5be1a9
 E1    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   781ca25
 E2    both       mutant proofs, no proof      n/a    n/a   n/a    n/a      n/a   n/a                   781ca25
+R3    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     fc6d6e9
+R3    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     fc6d6e9
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -56,8 +58,8 @@ Rows F1 to F6 give the sign-off command's figures, with its own extraction,
 at the slow corner for setup and the fast corner for hold. F6 and F5 are the
 signed-off runs of a7d6a3b. R1 is the clean ``make signoff`` of the release
 layout, whose figures now stand in ``signoff.csv``, and P1 and P2 are the
-release runs (``make signoff-release``). R2 repeats R1's ``make signoff``
-in one piece on a fresh clone. X1 and X2 run only the DRC with the
+release runs (``make signoff-release``). R2 and R3 repeat R1's ``make
+signoff`` in one piece on fresh clones. X1 and X2 run only the DRC with the
 kit's extra rules. Q1 and Q2 are the probes of two surviving mutants, E1
 the proofs of survivors 93 and 14 (``make mutant-proofs``), and E2 the
 proofs of survivors 91, 108 and 6, which found no equality.
@@ -86,7 +88,7 @@ The records of the decisive runs are:
 * ``r08_em_ir.rst``: electromigration and IR drop of both levels at the
   typical and fast corners;
 * ``r09_extra_drc.rst``: the top's DRC with the kit's extra rules;
-* ``r10_release.rst``: release 1.0, runs R1, P1, P2 and R2;
+* ``r10_release.rst``: release 1.0, runs R1, P1, P2, R2 and R3;
 * ``r11_mutant_survivors.rst``: the surviving mutants' second round, with
   the netlist comparison that proves survivor 14 and the probes of
   survivors 108 and 6.

@@ -142,10 +142,32 @@ differs). The make ran from 09:33:39 to 10:56:06 and ended with status 0:
     check_clock_trunk: PASS, 9 trunk nets at twice minimum width and spacing
     cell_classes: PASS, 45438 placed cells in 2 levels, every one in exactly one class
 
-5. Not checked
+5. Run R3
+=========
+
+R3 ran ``make signoff`` in one piece on a fresh clone of fc6d6e9, which
+adds to 5934572 the mutant proofs of run record 11, the two mutant probes
+and the make rules that run them after the whole runs. No input of the
+layout changed. Both final DEFs are byte for byte R2's, both levels gave
+SIGNOFF PASS with the lock compared and the record within its bounds, and
+every own check, view check, mutant proof and probe passed. The make ran
+from 13:09:06 to 14:16:34 and ended with status 0:
+
+.. code-block:: text
+
+    views: all 22 files present
+    SIGNOFF PASS pna_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_core: 31 passed; not applicable: frozen, rebuilt, faults
+    check_clock_trunk: PASS, 9 trunk nets at twice minimum width and spacing
+    cell_classes: PASS, 45438 placed cells in 2 levels, every one in exactly one class
+    mutant core93_out_bin: equivalent
+    mutant core14_acc_req: equivalent
+    after_reply  PROBE PASS last write at most +7362 cycles after the fill, limit 7933
+
+6. Not checked
 ==============
 
 Mutants: five survive at the two levels in R1 (two in the slice's run,
-three in the top's), as in F5 and F6; see record 5. The top's DRC in R1
+three in the top's), as in F5 and F6; see records 5 and 11. The top's DRC in R1
 leaves out the kit's extra rules, which record 9 ran on the same layout.
 Density was not checked.

@@ -79,7 +79,8 @@ never written. A relation that shows it has to allow different words in
 every stage whose valid bit is low, and the search did not find one.
 Two longer runs of the same comparison, with the search's share raised to
 3,300 s by the checker's own setting and with and without
-``unset_registers: chosen_after_reset``, ended the same way after 3,140 s.
+``unset_registers: chosen_after_reset``, ended the same way after 3,140 s,
+and a third with the share raised to 7,000 s ran out after 5,434 s.
 With ``clears: at_edge`` the search ran out at 712 s as well, because the
 registers that the reset clears only at the edge let the mutated fill
 issue a beat in the first tick of the reset. In mode reset, ``unset_registers:

@@ -26,7 +26,7 @@ MUTANT_UNIT_bad_frame           := slice_phase
 # have their own mutant-proof-NAME rule and a record in runs/.
 MUTANTS_PROVED := core93_out_bin core14_acc_req
 
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED)) mutant-induction
 
 mutant-proof-%: $(MUTANT_CASES)/%.patch tools/mutant_equiv.tcl FORCE
 	@mkdir -p $(MUTANT_WORK); echo "mutant proof $*"
@@ -42,6 +42,36 @@ selftest-mutant-proof:
 	@mkdir -p $(SELFTEST); echo "selftest mutant proof"
 	@! $(MUTANT_PROOF) slice_phase $(MUTANT_CASES)/bad_frame.patch $(SELFTEST)/mutant > $(SELFTEST)/mutant.log 2>&1
 	@grep -q "^mutant bad_frame: differs$$" $(SELFTEST)/mutant.log
+
+# ============================================================================
+# Induction proofs
+# ============================================================================
+
+# The equivalence checker ended without an answer on survivor 91 (run record
+# 11). scripts/mutant_miter.sh builds a miter of the RTL and the mutated
+# copy, each as the top drives the slice, and proves by k-induction with
+# SymbiYosys the register relation that tests/cases/mutants/NAME.rules
+# gives, which includes the pins of the boxes and the ports.
+.PHONY: mutant-induction selftest-mutant-induction
+
+INDUCTION_WORK    := $(BUILD)/mutant_induction
+MUTANTS_INDUCTION := slice91_second_half
+
+mutant-induction: $(addprefix mutant-induction-,$(MUTANTS_INDUCTION))
+
+mutant-induction-%: $(MUTANT_CASES)/%.patch $(MUTANT_CASES)/%.rules FORCE
+	@mkdir -p $(INDUCTION_WORK); echo "mutant induction $*"
+	@scripts/mutant_miter.sh $< $(MUTANT_CASES)/$*.rules $(INDUCTION_WORK)/$* > $(INDUCTION_WORK)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(mutant_relation|induction) |^  (summary|DONE)' $(INDUCTION_WORK)/$*.log; exit $$status
+
+# The frame parity without a reset, under survivor 91's relation, must not
+# pass: the parities part in the reset.
+selftest-mutant-induction:
+	@mkdir -p $(SELFTEST); echo "selftest mutant induction"
+	@! scripts/mutant_miter.sh $(MUTANT_CASES)/bad_frame.patch $(MUTANT_CASES)/slice91_second_half.rules \
+	  $(SELFTEST)/induction > $(SELFTEST)/induction.log 2>&1
+	@grep -q "^induction bad_frame: not proved" $(SELFTEST)/induction.log
+	@grep -q "returned FAIL for basecase" $(SELFTEST)/induction.log
 
 # ============================================================================
 # Late-write probe

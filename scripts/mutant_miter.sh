@@ -1,0 +1,96 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# mutant_miter.sh : the slice's RTL against a mutated copy, by induction
+# ----------------------------------------------------------------------------
+# usage: scripts/mutant_miter.sh PATCH RULES WORK [bmc DEPTH]
+#
+# Builds the miter of tests/cases/mutants/pna_mutant_miter.sv, copy o from
+# rtl/ and copy m from rtl/ with PATCH applied (its modules renamed mut_*),
+# each inside the harness pna_slice_in_core. The transform engine, the
+# accumulator and the SRAM wrappers are boxes compared at their pins. The
+# relation that RULES gives is written by scripts/mutant_relation.py and
+# proved by k-induction (SymbiYosys with Yices), six steps of half a clock
+# period deep. With "bmc DEPTH" only the pins and ports are asserted and a
+# bounded search (ABC's bmc3) of DEPTH steps looks for a difference there.
+# Prints "induction NAME: proved" and exits 0 only when the proof passes.
+set -u
+
+patch_file=$(realpath "$1"); rules=$(realpath "$2"); work=$3; mode=${4:-prove}; depth=${5:-6}
+name=$(basename "$patch_file" .patch)
+root=$(pwd)
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+files="pna_slice.v pna_slice_fill.v pna_slice_beat_queue.v pna_slice_cordic.v pna_slice_unwrap.v
+       pna_slice_fft.v pna_slice_twiddle.v pna_slice_cmul.v pna_slice_result_queue.v pna_slice_accum.v
+       pna_sram_sp_512x32.v pna_sram_sp_512x64.v pna_clock_gate.v pna_reset_sync.v pna_sync.v"
+boxes="pna_slice_fft pna_slice_accum pna_sram_sp_512x32 pna_sram_sp_512x64"
+macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist"
+
+fail() { echo "induction $name: $1"; exit 1; }
+for tool in yosys sby yices-smt2 python3 patch; do
+    command -v $tool > /dev/null 2>&1 || fail "$tool is not installed"
+done
+
+rm -rf "$work"; mkdir -p "$work/orig" "$work/mut" "$work/src" "$work/kit" || fail "cannot make $work"
+for f in $files; do
+    cp "rtl/$f" "$work/orig/" && cp "rtl/$f" "$work/mut/" || fail "no rtl/$f"
+done
+for d in orig mut; do cp tests/cases/mutants/pna_slice_in_core.v "$work/$d/"; done
+cp tests/cases/mutants/pna_mutant_miter.sv tb/models/sg13g2_slgcp_1.v "$work/src/"
+for m in $macros; do cp "$sram/$m.v" "$work/kit/" || fail "no $m in the kit"; done
+patch -s -p2 -d "$work/mut" < "$patch_file" || fail "patch does not apply"
+
+# Copy m takes every module name with the prefix mut_
+names=$(sed -nE 's/^module ([a-z0-9_]+).*/\1/p' "$work"/mut/*.v | sort -u)
+rename=""; for n in $names; do rename="$rename -e s/\\b$n\\b/mut_$n/g"; done
+sed -i -E $rename "$work"/mut/*.v
+
+list="src/sg13g2_slgcp_1.v"
+for f in $files pna_slice_in_core.v; do list="$list orig/$f mut/$f"; done
+for m in $macros; do list="$list kit/$m.v"; done
+list="$list src/pna_mutant_miter.sv"
+blackbox=""; for b in $boxes; do blackbox="$blackbox --blackboxed-module $b --blackboxed-module mut_$b"; done
+read="read_slang -I src $list --top pna_mutant_miter $blackbox"
+# The fill's own checks state the traffic rules and are left out: the ports
+# are free here
+drop='chformal -remove t:$check a:src=*pna_slice_fill.v* %i'
+
+cd "$work"
+: > src/pna_mutant_relation.svh
+printf '%s\n' "$read" "$drop" "proc" "flatten" "write_json flat.json" > flat.ys
+yosys -q -s flat.ys > flat.log 2>&1 || { tail -5 flat.log; fail "the miter does not elaborate"; }
+pins=""; engine="smtbmc yices"
+[ "$mode" = bmc ] && { pins="--pins-only"; engine="abc bmc3"; }
+python3 "$root/scripts/mutant_relation.py" $pins flat.json "$rules" src/pna_mutant_relation.svh \
+    || fail "no relation written"
+
+cat > proof.sby <<EOT
+[options]
+mode $mode
+depth $depth
+multiclock on
+
+[engines]
+$engine
+
+[script]
+$read
+$drop
+cutpoint -blackbox
+prep -top pna_mutant_miter
+
+[files]
+src
+orig
+mut
+kit
+EOT
+timeout ${MUTANT_TIMEOUT:-3600} sby -f proof.sby > proof.log 2>&1
+status=$?
+grep -E "summary: (engine|counterexample|  failed)|DONE" proof.log | sed 's/^SBY [0-9:]* \[proof\] /  /'
+if [ $status -eq 0 ] && grep -q "DONE (PASS, rc=0)" proof.log; then
+    echo "induction $name: proved"
+    exit 0
+fi
+echo "induction $name: not proved (sby status $status)"
+exit 1

@@ -357,8 +357,8 @@ BAD      := tests/cases
 check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-spacing \
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
                 selftest-reset-xcheck selftest-cell-classes selftest-reports \
-                selftest-mutant-proof selftest-mutant-induction selftest-probe-late-write \
-                selftest-probe-fill-window
+                selftest-mutant-proof selftest-mutant-induction selftest-mutant-window \
+                selftest-probe-late-write selftest-probe-fill-window
 	@echo "check-selftest: every own check failed on its bad case"
 
 selftest-floorplan:

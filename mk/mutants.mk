@@ -26,7 +26,7 @@ MUTANT_UNIT_bad_frame           := slice_phase
 # have their own mutant-proof-NAME rule and a record in runs/.
 MUTANTS_PROVED := core93_out_bin core14_acc_req
 
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED)) mutant-induction
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED)) mutant-induction mutant-window
 
 mutant-proof-%: $(MUTANT_CASES)/%.patch tools/mutant_equiv.tcl FORCE
 	@mkdir -p $(MUTANT_WORK); echo "mutant proof $*"
@@ -72,6 +72,37 @@ selftest-mutant-induction:
 	  $(SELFTEST)/induction > $(SELFTEST)/induction.log 2>&1
 	@grep -q "^induction bad_frame: not proved" $(SELFTEST)/induction.log
 	@grep -q "returned FAIL for basecase" $(SELFTEST)/induction.log
+
+# ============================================================================
+# Fill window proof
+# ============================================================================
+
+# Survivor 6 changes the fill's start block, which strobe_open reads only in
+# the window that the fill window probe counts. The proof has two parts
+# (scripts/fill_window_proof.sh): at the top, slice 1's beat ports keep to
+# its schedule (pna_schedule_formal.sv); in the slice, under that schedule,
+# the mutated block equals the RTL's wherever it is read
+# (pna_fill_window_formal.sv). The slice part takes about 10 minutes.
+.PHONY: mutant-window selftest-mutant-window
+
+FORMAL_WINDOW_WORK := $(BUILD)/mutant_window
+
+mutant-window:
+	@mkdir -p $(FORMAL_WINDOW_WORK); echo "mutant window core6_start_blocked"
+	@for part in top slice; do \
+	  scripts/fill_window_proof.sh $$part $(FORMAL_WINDOW_WORK)/$$part > $(FORMAL_WINDOW_WORK)/$$part.log 2>&1; \
+	  status=$$?; grep -E '^window |^  summary: (engine|Elapsed)' $(FORMAL_WINDOW_WORK)/$$part.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Slice 0's schedule asserted at slice 1's ports, and a start block that
+# leaves out done_pending, must both fail with a trace.
+selftest-mutant-window:
+	@mkdir -p $(SELFTEST); echo "selftest mutant window"
+	@! scripts/fill_window_proof.sh top $(SELFTEST)/window_top bad > $(SELFTEST)/window_top.log 2>&1
+	@grep -q "returned FAIL" $(SELFTEST)/window_top.log
+	@! scripts/fill_window_proof.sh slice $(SELFTEST)/window_slice bad > $(SELFTEST)/window_slice.log 2>&1
+	@grep -q "returned FAIL for basecase" $(SELFTEST)/window_slice.log
 
 # ============================================================================
 # Late-write probe

@@ -82,7 +82,7 @@ selftest-mutant-induction:
 # (scripts/fill_window_proof.sh): at the top, slice 1's beat ports keep to
 # its schedule (pna_schedule_formal.sv); in the slice, under that schedule,
 # the mutated block equals the RTL's wherever it is read
-# (pna_fill_window_formal.sv). The slice part takes about 10 minutes.
+# (pna_fill_window_formal.sv). The slice part takes 8 to 12 minutes.
 .PHONY: mutant-window selftest-mutant-window
 
 FORMAL_WINDOW_WORK := $(BUILD)/mutant_window

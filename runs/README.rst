@@ -48,6 +48,9 @@ E1    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a  
 E2    both       mutant proofs, no proof      n/a    n/a   n/a    n/a      n/a   n/a                   781ca25
 R3    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     fc6d6e9
 R3    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     fc6d6e9
+E3    pna_slice  induction proof, PASS        n/a    n/a   n/a    n/a      n/a   n/a                   6b2ecb5
+E4    pna_core   fill window proofs, PASS     n/a    n/a   n/a    n/a      n/a   n/a                   8039fe7
+E5    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   8039fe7
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -62,7 +65,9 @@ release runs (``make signoff-release``). R2 and R3 repeat R1's ``make
 signoff`` in one piece on fresh clones. X1 and X2 run only the DRC with the
 kit's extra rules. Q1 and Q2 are the probes of two surviving mutants, E1
 the proofs of survivors 93 and 14 (``make mutant-proofs``), and E2 the
-proofs of survivors 91, 108 and 6, which found no equality.
+proofs of survivors 91, 108 and 6, which found no equality. E3 and E4
+prove survivors 91 and 6 with the open tools, and E5 runs all the mutant
+proofs on a fresh clone.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -91,4 +96,7 @@ The records of the decisive runs are:
 * ``r10_release.rst``: release 1.0, runs R1, P1, P2, R2 and R3;
 * ``r11_mutant_survivors.rst``: the surviving mutants' second round, with
   the netlist comparison that proves survivor 14 and the probes of
-  survivors 108 and 6.
+  survivors 108 and 6;
+* ``r12_mutant_induction.rst``: survivors 91 and 6 proved by induction
+  with the open tools, the attempts on the way, and why survivor 108 has
+  no proof.

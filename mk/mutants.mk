@@ -74,6 +74,31 @@ selftest-mutant-induction:
 	@grep -q "returned FAIL for basecase" $(SELFTEST)/induction.log
 
 # ============================================================================
+# Survivor 108 on a condition
+# ============================================================================
+
+# Survivor 108 is not proved. mutant-condition proves that the mutated
+# accumulator cannot be told from the RTL's while no write ends an offset
+# frame more than 7,933 cycles after its fill_done (the late-write
+# condition, assumed in pna_accum_miter.sv); that the slice keeps the
+# condition is shown only by the late-write probe.
+.PHONY: mutant-condition selftest-mutant-condition
+
+mutant-condition: $(MUTANT_CASES)/slice108_event_wait.patch $(MUTANT_CASES)/slice108_event_wait.rules
+	@mkdir -p $(INDUCTION_WORK); echo "mutant condition slice108_event_wait"
+	@scripts/mutant_miter.sh $< $(MUTANT_CASES)/slice108_event_wait.rules $(INDUCTION_WORK)/slice108_event_wait \
+	  > $(INDUCTION_WORK)/slice108_event_wait.log 2>&1; status=$$?; \
+	  grep -E '^(mutant_relation|induction) |^  (summary|DONE)' $(INDUCTION_WORK)/slice108_event_wait.log; \
+	  [ $$status -eq 0 ] && echo "survivor 108: equal to the RTL under the late-write condition only"; exit $$status
+
+# Without the condition a write soon after the reset parts the copies.
+selftest-mutant-condition:
+	@mkdir -p $(SELFTEST); echo "selftest mutant condition"
+	@! MITER_PARAMS="-G CONDITION=0" scripts/mutant_miter.sh $(MUTANT_CASES)/slice108_event_wait.patch \
+	  $(MUTANT_CASES)/slice108_event_wait.rules $(SELFTEST)/condition bmc 40 > $(SELFTEST)/condition.log 2>&1
+	@grep -q "returned FAIL" $(SELFTEST)/condition.log
+
+# ============================================================================
 # Fill window proof
 # ============================================================================
 

@@ -20,6 +20,8 @@ Run   Target                              Commit    Result
 E3    ``make mutant-induction``           6b2ecb5   survivor 91 proved, k-induction, 6 half cycles
 E4    ``make mutant-window``              8039fe7   survivor 6 proved in slice 1, two parts
 E5    ``make mutant-proofs``, fresh clone 8039fe7   93, 14, 91 and 6 proved, status 0
+E6    ``make mutant-condition``           see 7     survivor 108 equal under the late-write
+                                                    condition only; not a proof
 ===== =================================== ========= ==============================================
 
 Each proof also has a bad case in ``make check-selftest`` that must fail
@@ -140,13 +142,31 @@ the next, while the RTL's stays open until the next ``fill_done``. The
 event timer's open flag is read only by ``event_due`` and
 ``frame_written``, so the mutant is unseen exactly when no accumulator
 write ends an offset frame (``write_last``) while the RTL's timer has been
-open for a cycle or more. That is the late-write case of the
-specification's section 5.6. A proof of it needs bounds on the transform
-engine's schedule (about 6,150 cycles of transform and 900 of
-post-processing) and on the accumulator's stalls under readouts, as
-inductive lemmas over counters thousands of cycles long, with the fill's
-``fill_done`` spacing proved at the top as for survivor 6. That was not
-done. The late-write probe (run record 11, Q1) remains its only evidence.
+open for a cycle or more: the late-write condition, which is the
+specification's section 5.6 case.
+
+Run E6 (``make mutant-condition``) proves the second half of that
+sentence: a miter of the RTL's accumulator and the mutated one
+(``pna_accum_miter.sv``), behind the core's reset synchronizer, with free
+inputs and free SRAM read data, and the late-write condition assumed on
+the RTL copy, keeps every port equal. The relation
+(``slice108_event_wait.rules``) holds the mutated timer at the RTL's count
+with bit 12 inverted while that count is odd and equal while it is even,
+so both reach 0 together, and lets it go once the RTL's count has been 0
+for a cycle; every other register is equal. k-induction six cycles deep
+proves it in a few seconds. Without the condition, a write 19 cycles
+after the start, where the RTL's timer is open since the reset and the
+mutant's is not, parts the copies (its bad case).
+
+What stays unproved is the condition itself: that under legal traffic the
+slice never ends a frame's writes more than 7,933 cycles after its fill.
+A proof needs bounds on the transform engine's schedule (about 6,150
+cycles of transform and 900 of post-processing) and on the accumulator's
+stalls under readouts, as inductive lemmas over counters thousands of
+cycles long, with the spacing of ``fill_done`` proved at the top as for
+survivor 6. That was not done. The late-write probe (run record 11, Q1)
+shows the condition in simulation, with the last write at most 7,362
+cycles after its fill.
 
 5. Bad cases
 ============
@@ -154,6 +174,7 @@ done. The late-write probe (run record 11, Q1) remains its only evidence.
 ================================ =========================================== ====================================
 Self-test                        Bad input                                   Result
 ================================ =========================================== ====================================
+``selftest-mutant-condition``    survivor 108's miter without the condition  fails at step 19 (bounded search)
 ``selftest-mutant-induction``    frame parity without reset, under survivor  base case fails in the reset, where
                                  91's relation                               the parities part
 ``selftest-mutant-window`` top   slice 0's schedule asserted at slice 1's    fails at step 164, the first

@@ -4,14 +4,22 @@
 # ----------------------------------------------------------------------------
 # usage: scripts/mutant_miter.sh PATCH RULES WORK [bmc DEPTH]
 #
-# Builds the miter of tests/cases/mutants/pna_mutant_miter.sv, copy o from
-# rtl/ and copy m from rtl/ with PATCH applied (its modules renamed mut_*),
-# each inside the harness pna_slice_in_core. The transform engine, the
-# accumulator and the SRAM wrappers are boxes compared at their pins. The
-# relation that RULES gives is written by scripts/mutant_relation.py and
-# proved by k-induction (SymbiYosys with Yices), six steps of half a clock
-# period deep. With "bmc DEPTH" only the pins and ports are asserted and a
-# bounded search (ABC's bmc3) of DEPTH steps looks for a difference there.
+# Builds a miter of the RTL (copy o, from rtl/) and a mutated copy (copy m,
+# rtl/ with PATCH applied and its modules renamed mut_*), proves by
+# k-induction (SymbiYosys with Yices) the register relation that RULES
+# gives, written by scripts/mutant_relation.py, and asserts the ports and
+# the pins of the boxes equal. The line "unit NAME" of RULES picks the miter:
+#   slice (default): tests/cases/mutants/pna_mutant_miter.sv, each copy in
+#     the harness pna_slice_in_core; the transform engine, the accumulator
+#     and the SRAM wrappers are boxes; every step is half a clock period,
+#     six steps deep.
+#   accum: tests/cases/mutants/pna_accum_miter.sv, the accumulator alone
+#     behind the core's reset synchronizer, with its inputs and its SRAM's
+#     read data free; one step a clock cycle with the clock gates taken as
+#     enables (formalff -declockgate), six steps deep.
+# With "bmc DEPTH" only the pins and ports are asserted and a bounded search
+# (ABC's bmc3) of DEPTH steps looks for a difference there.
+# MITER_PARAMS adds parameters of the miter (-G NAME=VALUE).
 # Prints "induction NAME: proved" and exits 0 only when the proof passes.
 set -u
 
@@ -20,12 +28,34 @@ name=$(basename "$patch_file" .patch)
 root=$(pwd)
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-files="pna_slice.v pna_slice_fill.v pna_slice_beat_queue.v pna_slice_cordic.v pna_slice_unwrap.v
-       pna_slice_fft.v pna_slice_twiddle.v pna_slice_cmul.v pna_slice_result_queue.v pna_slice_accum.v
-       pna_sram_sp_512x32.v pna_sram_sp_512x64.v pna_clock_gate.v pna_reset_sync.v pna_sync.v"
-boxes="pna_slice_fft pna_slice_accum pna_sram_sp_512x32 pna_sram_sp_512x64"
-macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist"
-
+unit=$(awk '$1 == "unit" { print $2 }' "$rules")
+case ${unit:-slice} in
+slice)
+    files="pna_slice.v pna_slice_fill.v pna_slice_beat_queue.v pna_slice_cordic.v pna_slice_unwrap.v
+           pna_slice_fft.v pna_slice_twiddle.v pna_slice_cmul.v pna_slice_result_queue.v pna_slice_accum.v
+           pna_sram_sp_512x32.v pna_sram_sp_512x64.v pna_clock_gate.v pna_reset_sync.v pna_sync.v"
+    harness="pna_slice_in_core.v"
+    boxes="pna_slice_fft pna_slice_accum pna_sram_sp_512x32 pna_sram_sp_512x64"
+    macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist"
+    miter=pna_mutant_miter
+    # The fill's own checks state the traffic rules and are left out: the
+    # ports are free here
+    checked=pna_slice_fill.v
+    multiclock=on; declock=""
+    ;;
+accum)
+    files="pna_slice_accum.v pna_clock_gate.v pna_reset_sync.v pna_sync.v"
+    harness=""; boxes=""; macros=""
+    miter=pna_accum_miter
+    # The accumulator's own checks need its port schedule, which the free
+    # inputs here do not keep
+    checked=pna_slice_accum.v
+    multiclock=off; declock="formalff -declockgate"
+    ;;
+*)
+    echo "induction $name: unknown unit $unit"; exit 1
+    ;;
+esac
 fail() { echo "induction $name: $1"; exit 1; }
 for tool in yosys sby yices-smt2 python3 patch; do
     command -v $tool > /dev/null 2>&1 || fail "$tool is not installed"
@@ -35,8 +65,10 @@ rm -rf "$work"; mkdir -p "$work/orig" "$work/mut" "$work/src" "$work/kit" || fai
 for f in $files; do
     cp "rtl/$f" "$work/orig/" && cp "rtl/$f" "$work/mut/" || fail "no rtl/$f"
 done
-for d in orig mut; do cp tests/cases/mutants/pna_slice_in_core.v "$work/$d/"; done
-cp tests/cases/mutants/pna_mutant_miter.sv tb/models/sg13g2_slgcp_1.v "$work/src/"
+for f in $harness; do
+    for d in orig mut; do cp "tests/cases/mutants/$f" "$work/$d/" || fail "no $f"; done
+done
+cp "tests/cases/mutants/$miter.sv" tb/models/sg13g2_slgcp_1.v "$work/src/" || fail "no $miter.sv"
 for m in $macros; do cp "$sram/$m.v" "$work/kit/" || fail "no $m in the kit"; done
 patch -s -p2 -d "$work/mut" < "$patch_file" || fail "patch does not apply"
 
@@ -46,14 +78,12 @@ rename=""; for n in $names; do rename="$rename -e s/\\b$n\\b/mut_$n/g"; done
 sed -i -E $rename "$work"/mut/*.v
 
 list="src/sg13g2_slgcp_1.v"
-for f in $files pna_slice_in_core.v; do list="$list orig/$f mut/$f"; done
+for f in $files $harness; do list="$list orig/$f mut/$f"; done
 for m in $macros; do list="$list kit/$m.v"; done
-list="$list src/pna_mutant_miter.sv"
+list="$list src/$miter.sv"
 blackbox=""; for b in $boxes; do blackbox="$blackbox --blackboxed-module $b --blackboxed-module mut_$b"; done
-read="read_slang -I src $list --top pna_mutant_miter $blackbox"
-# The fill's own checks state the traffic rules and are left out: the ports
-# are free here
-drop='chformal -remove t:$check a:src=*pna_slice_fill.v* %i'
+read="read_slang -I src $list --top $miter ${MITER_PARAMS:-} $blackbox"
+drop="chformal -remove t:\$check a:src=*$checked* %i"
 
 cd "$work"
 : > src/pna_mutant_relation.svh
@@ -68,7 +98,7 @@ cat > proof.sby <<EOT
 [options]
 mode $mode
 depth $depth
-multiclock on
+multiclock $multiclock
 
 [engines]
 $engine
@@ -77,7 +107,8 @@ $engine
 $read
 $drop
 cutpoint -blackbox
-prep -top pna_mutant_miter
+prep -top $miter
+$declock
 
 [files]
 src

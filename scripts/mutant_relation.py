@@ -15,10 +15,12 @@
 #     the rules give for it holds in copy o (left out with --pins-only);
 #   * the outputs of each box are assumed equal in both copies and its inputs
 #     are asserted equal, so the box is compared at its pins.
-# Rules, one a line:  when REGEX CONDITION  |  box PATH MODULE
-# REGEX matches a register's path below the copy, and CONDITION may use its
-# groups (\1) and {c} for the copy. A register that no rule names must be
-# equal in every step. The script fails when a rule matches nothing, when a
+# Rules, one a line:  when REGEX CONDITION  |  relate REGEX RELATION  |
+# box PATH MODULE  |  unit NAME (read by scripts/mutant_miter.sh). REGEX
+# matches a register's path below the copy, and CONDITION may use its
+# groups (\1) and {c} for the copy; RELATION, which replaces the equality,
+# names the copies {o} and {m}. A register that no rule names must be equal
+# in every step. The script fails when a rule matches nothing, when a
 # register of o has no namesake in m, when the design holds no register, and
 # when a cell of an unelaborated module has no box rule.
 import json
@@ -43,10 +45,12 @@ def read_rules(path):
         if not line:
             continue
         words = line.split(None, 2)
-        if words[0] == "when" and len(words) == 3:
-            whens.append([re.compile(words[1]), words[2], 0, number])
+        if words[0] in ("when", "relate") and len(words) == 3:
+            whens.append([re.compile(words[1]), words[2], 0, number, words[0]])
         elif words[0] == "box" and len(words) == 3:
             boxes.append((words[1], words[2]))
+        elif words[0] == "unit" and len(words) == 2:
+            pass
         else:
             fail(f"{path}:{number}: cannot read '{line}'")
     return whens, boxes
@@ -118,17 +122,24 @@ def main():
     lines.append("always @* begin")
     conditional = 0
     for name in originals:
-        condition = None
+        condition, relation = None, None
         for rule in whens:
             match = rule[0].search(name)
             if match:
-                condition = match.expand(rule[1]).replace("{c}", "o")
+                text = match.expand(rule[1])
+                if rule[4] == "when":
+                    condition = text.replace("{c}", "o")
+                else:
+                    relation = text.replace("{o}", "o").replace("{m}", "m")
                 rule[2] += 1
                 break
         equal = f"{path('o', name)} == {path('m', name)}"
         if pins_only:
             continue
-        if condition:
+        if relation:
+            conditional += 1
+            lines.append(f"  assert ({relation});")
+        elif condition:
             conditional += 1
             lines.append(f"  assert (!({condition}) || {equal});")
         else:

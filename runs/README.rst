@@ -51,6 +51,9 @@ R3    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0    
 E3    pna_slice  induction proof, PASS        n/a    n/a   n/a    n/a      n/a   n/a                   6b2ecb5
 E4    pna_core   fill window proofs, PASS     n/a    n/a   n/a    n/a      n/a   n/a                   8039fe7
 E5    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   8039fe7
+E6    pna_slice  survivor 108 on a condition  n/a    n/a   n/a    n/a      n/a   n/a                   5c8ee4e
+R4    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     836f1bf
+R4    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     836f1bf
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -61,13 +64,14 @@ Rows F1 to F6 give the sign-off command's figures, with its own extraction,
 at the slow corner for setup and the fast corner for hold. F6 and F5 are the
 signed-off runs of a7d6a3b. R1 is the clean ``make signoff`` of the release
 layout, whose figures now stand in ``signoff.csv``, and P1 and P2 are the
-release runs (``make signoff-release``). R2 and R3 repeat R1's ``make
+release runs (``make signoff-release``). R2, R3 and R4 repeat R1's ``make
 signoff`` in one piece on fresh clones. X1 and X2 run only the DRC with the
 kit's extra rules. Q1 and Q2 are the probes of two surviving mutants, E1
 the proofs of survivors 93 and 14 (``make mutant-proofs``), and E2 the
 proofs of survivors 91, 108 and 6, which found no equality. E3 and E4
 prove survivors 91 and 6 with the open tools, and E5 runs all the mutant
-proofs on a fresh clone.
+proofs on a fresh clone. E6 shows survivor 108 equal to the RTL only under
+the late-write condition, which is not proved.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -93,7 +97,7 @@ The records of the decisive runs are:
 * ``r08_em_ir.rst``: electromigration and IR drop of both levels at the
   typical and fast corners;
 * ``r09_extra_drc.rst``: the top's DRC with the kit's extra rules;
-* ``r10_release.rst``: release 1.0, runs R1, P1, P2, R2 and R3;
+* ``r10_release.rst``: release 1.0, runs R1, P1, P2, R2, R3 and R4;
 * ``r11_mutant_survivors.rst``: the surviving mutants' second round, with
   the netlist comparison that proves survivor 14 and the probes of
   survivors 108 and 6;

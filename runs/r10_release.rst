@@ -164,10 +164,39 @@ from 13:09:06 to 14:16:34 and ended with status 0:
     mutant core14_acc_req: equivalent
     after_reply  PROBE PASS last write at most +7362 cycles after the fill, limit 7933
 
-6. Not checked
+6. Run R4
+=========
+
+R4 ran ``make signoff`` in one piece on a fresh clone of 836f1bf, which
+adds to fc6d6e9 the induction proofs of survivors 91 and 6 (run record 12)
+to ``make mutant-proofs`` and their self-tests. No input of the layout
+changed. Both final DEFs are byte for byte R3's, both levels gave SIGNOFF
+PASS with the lock compared, and every own check, view check, mutant proof
+and probe passed. The make ran from 17:03:45 to 18:28:23 and ended with
+status 0:
+
+.. code-block:: text
+
+    views: all 22 files present
+    SIGNOFF PASS pna_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_core: 31 passed; not applicable: frozen, rebuilt, faults
+    check_clock_trunk: PASS, 9 trunk nets at twice minimum width and spacing
+    cell_classes: PASS, 45438 placed cells in 2 levels, every one in exactly one class
+    mutant core93_out_bin: equivalent
+    mutant core14_acc_req: equivalent
+    induction slice91_second_half: proved
+    window top: proved
+    window slice: proved
+    with_reply   PROBE PASS last write at most +7362 cycles after the fill, limit 7933
+
+Survivor 108's conditional proof (``make mutant-condition``) came after
+836f1bf and ran on its own (run E6, run record 12).
+
+7. Not checked
 ==============
 
 Mutants: five survive at the two levels in R1 (two in the slice's run,
-three in the top's), as in F5 and F6; see records 5 and 11. The top's DRC in R1
+three in the top's), as in F5 and F6; see records 5, 11 and 12. Four are
+proved unseen; survivor 108 is not. The top's DRC in R1
 leaves out the kit's extra rules, which record 9 ran on the same layout.
 Density was not checked.

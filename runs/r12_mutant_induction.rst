@@ -20,12 +20,14 @@ Run   Target                              Commit    Result
 E3    ``make mutant-induction``           6b2ecb5   survivor 91 proved, k-induction, 6 half cycles
 E4    ``make mutant-window``              8039fe7   survivor 6 proved in slice 1, two parts
 E5    ``make mutant-proofs``, fresh clone 8039fe7   93, 14, 91 and 6 proved, status 0
-E6    ``make mutant-condition``           see 7     survivor 108 equal under the late-write
+E6    ``make mutant-condition``           5c8ee4e   survivor 108 equal under the late-write
                                                     condition only; not a proof
 ===== =================================== ========= ==============================================
 
 Each proof also has a bad case in ``make check-selftest`` that must fail
-with a trace; all three did (section 5). The wall times of E5 stand in
+with a trace; all four did (section 5). Every miter and harness holds
+``scan_en`` and ``test_mode`` at 0 and starts with the bench's reset, the
+port reset low for 11 cycles. The wall times of E5 stand in
 section 6.
 
 2. Survivor 91
@@ -164,7 +166,12 @@ A proof needs bounds on the transform engine's schedule (about 6,150
 cycles of transform and 900 of post-processing) and on the accumulator's
 stalls under readouts, as inductive lemmas over counters thousands of
 cycles long, with the spacing of ``fill_done`` proved at the top as for
-survivor 6. That was not done. The late-write probe (run record 11, Q1)
+survivor 6. One step towards it was tried: that in post-processing the
+accumulator moves to the next offset bin within B cycles (with 32 bins,
+B at most about 55 keeps the condition), on the slice with the fill side
+as boxes and at most one readout outstanding. ABC's pdr gave no answer
+for B = 48, 56, 64 and 96 after 20 to 25 minutes each, and the runs were
+stopped. The condition therefore stays unproved. The late-write probe (run record 11, Q1)
 shows the condition in simulation, with the last write at most 7,362
 cycles after its fill.
 
@@ -195,3 +202,11 @@ passed and the make ended with status 0 after 18 min 23 s:
     induction slice91_second_half: proved        (211 s)
     window top: proved                           (46 s)
     window slice: proved                         (709 s)
+
+E6 ran ``make mutant-condition`` on a fresh clone of 5c8ee4e; it passed in
+5.1 s:
+
+.. code-block:: text
+
+    induction slice108_event_wait: proved
+    survivor 108: equal to the RTL under the late-write condition only

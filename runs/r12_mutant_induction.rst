@@ -171,7 +171,13 @@ accumulator moves to the next offset bin within B cycles (with 32 bins,
 B at most about 55 keeps the condition), on the slice with the fill side
 as boxes and at most one readout outstanding. ABC's pdr gave no answer
 for B = 48, 56, 64 and 96 after 20 to 25 minutes each, and the runs were
-stopped. The condition therefore stays unproved. The late-write probe (run record 11, Q1)
+stopped. A bounded search (ABC's bmc3) of 1,700 cycles from the state in
+which post-processing begins (its counters, credits and result queue empty,
+at most one readout in flight) was to show that post-processing always ends
+within 1,700 cycles; the first frame at which the bound can fail, 1,700,
+was not solved after 50 minutes and the run was stopped. That search would
+also have needed a proof that post-processing always begins in that state.
+The condition therefore stays unproved. The late-write probe (run record 11, Q1)
 shows the condition in simulation, with the last write at most 7,362
 cycles after its fill.
 

@@ -265,7 +265,7 @@ signoff:
 # reports at the typical and the fast corner, the cell classes, and the
 # mutant proofs and probes.
 signoff-runs: signoff-slice signoff-core project-checks check-views reports reports-fast cell-classes \
-              mutant-proofs mutant-condition probe-late-write probe-fill-window
+              mutant-proofs probe-late-write probe-fill-window
 
 .NOTPARALLEL: signoff-runs project-checks
 
@@ -358,7 +358,7 @@ check-selftest: selftest-floorplan selftest-em selftest-ir-budget selftest-tm2-s
                 selftest-clock-trunk selftest-flat-timing selftest-clock-tree selftest-scan-shift \
                 selftest-reset-xcheck selftest-cell-classes selftest-reports \
                 selftest-mutant-proof selftest-mutant-induction selftest-mutant-window \
-                selftest-mutant-condition \
+                selftest-mutant-condition selftest-mutant-late-write \
                 selftest-probe-late-write selftest-probe-fill-window
 	@echo "check-selftest: every own check failed on its bad case"
 

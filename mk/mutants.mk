@@ -26,7 +26,8 @@ MUTANT_UNIT_bad_frame           := slice_phase
 # have their own mutant-proof-NAME rule and a record in runs/.
 MUTANTS_PROVED := core93_out_bin core14_acc_req
 
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED)) mutant-induction mutant-window
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED)) mutant-induction mutant-window mutant-condition \
+               mutant-late-write
 
 mutant-proof-%: $(MUTANT_CASES)/%.patch tools/mutant_equiv.tcl FORCE
 	@mkdir -p $(MUTANT_WORK); echo "mutant proof $*"
@@ -74,22 +75,43 @@ selftest-mutant-induction:
 	@grep -q "returned FAIL for basecase" $(SELFTEST)/induction.log
 
 # ============================================================================
-# Survivor 108 on a condition
+# Survivor 108
 # ============================================================================
 
-# Survivor 108 is not proved. mutant-condition proves that the mutated
-# accumulator cannot be told from the RTL's while no write ends an offset
-# frame more than 7,933 cycles after its fill_done (the late-write
-# condition, assumed in pna_accum_miter.sv); that the slice keeps the
-# condition is shown only by the late-write probe.
-.PHONY: mutant-condition selftest-mutant-condition
+# Survivor 108 is proved in two steps. mutant-condition proves that the
+# mutated accumulator cannot be told from the RTL's while no write ends an
+# offset frame more than 7,933 cycles after its fill_done (the late-write
+# condition, assumed in pna_accum_miter.sv). mutant-late-write proves that
+# the slice keeps that condition as the top drives it, in four parts
+# (scripts/late_write_proof.sh): the condition in the slice's offset frame
+# with one readout outstanding, and the engine idle again 7,937 cycles after
+# fill_done (engine, all reachable states by BDD, about 35 min), 63 strobes
+# between two fill_done pulses, which puts them 7,937 cycles apart (fill),
+# the same strobe at every slice of the top (strobe; its spacing of 128
+# cycles is proved at slice 1 by mutant-window's top part), and the control
+# unit's one outstanding readout (readout).
+
+.PHONY: mutant-condition selftest-mutant-condition mutant-late-write selftest-mutant-late-write \
+        selftest-mutant-late-write-margin
+
+LATE_WRITE_WORK  := $(BUILD)/mutant_late_write
+LATE_WRITE_PARTS := readout strobe fill engine
 
 mutant-condition: $(MUTANT_CASES)/slice108_event_wait.patch $(MUTANT_CASES)/slice108_event_wait.rules
 	@mkdir -p $(INDUCTION_WORK); echo "mutant condition slice108_event_wait"
 	@scripts/mutant_miter.sh $< $(MUTANT_CASES)/slice108_event_wait.rules $(INDUCTION_WORK)/slice108_event_wait \
 	  > $(INDUCTION_WORK)/slice108_event_wait.log 2>&1; status=$$?; \
 	  grep -E '^(mutant_relation|induction) |^  (summary|DONE)' $(INDUCTION_WORK)/slice108_event_wait.log; \
-	  [ $$status -eq 0 ] && echo "survivor 108: equal to the RTL under the late-write condition only"; exit $$status
+	  [ $$status -eq 0 ] && echo "survivor 108: equal to the RTL under the late-write condition"; exit $$status
+
+mutant-late-write:
+	@mkdir -p $(LATE_WRITE_WORK); echo "mutant late write slice108_event_wait"
+	@for part in $(LATE_WRITE_PARTS); do \
+	  scripts/late_write_proof.sh $$part $(LATE_WRITE_WORK)/$$part > $(LATE_WRITE_WORK)/$$part.log 2>&1; \
+	  status=$$?; grep -E '^late write |^  (summary: (engine|successful|Elapsed)|search|model|The miter)' \
+	    $(LATE_WRITE_WORK)/$$part.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Without the condition a write soon after the reset parts the copies.
 selftest-mutant-condition:
@@ -97,6 +119,28 @@ selftest-mutant-condition:
 	@! MITER_PARAMS="-G CONDITION=0" scripts/mutant_miter.sh $(MUTANT_CASES)/slice108_event_wait.patch \
 	  $(MUTANT_CASES)/slice108_event_wait.rules $(SELFTEST)/condition bmc 40 > $(SELFTEST)/condition.log 2>&1
 	@grep -q "returned FAIL" $(SELFTEST)/condition.log
+
+# Each part on its bad input must fail with a trace: slices that reply at
+# any time, strobes compared with those of the cycle before, 64 strobes
+# between fills, and requests while one is outstanding.
+selftest-mutant-late-write:
+	@mkdir -p $(SELFTEST); echo "selftest mutant late write"
+	@for part in $(LATE_WRITE_PARTS); do \
+	  ! scripts/late_write_proof.sh $$part $(SELFTEST)/late_write_$$part bad \
+	    > $(SELFTEST)/late_write_$$part.log 2>&1 || { echo "late write $$part: passed its bad case"; exit 1; }; \
+	done
+	@grep -q "returned FAIL" $(SELFTEST)/late_write_readout.log
+	@grep -q "returned FAIL" $(SELFTEST)/late_write_strobe.log
+	@grep -q "returned FAIL" $(SELFTEST)/late_write_fill.log
+	@grep -q "an assertion fails in a reachable state" $(SELFTEST)/late_write_engine.log
+
+# The engine part's own assertion on a bad input: a write barred from the
+# last 700 cycles before the event timer opens must be found. It takes about
+# half an hour, so CI leaves it out.
+selftest-mutant-late-write-margin:
+	@mkdir -p $(SELFTEST); echo "selftest mutant late write, margin"
+	@! scripts/late_write_proof.sh engine $(SELFTEST)/late_write_margin margin > $(SELFTEST)/late_write_margin.log 2>&1
+	@grep -q "an assertion fails in a reachable state" $(SELFTEST)/late_write_margin.log
 
 # ============================================================================
 # Fill window proof

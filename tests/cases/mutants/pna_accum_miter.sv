@@ -10,10 +10,10 @@
 // a cycle or more, that is, more than 7,933 cycles after the last fill_done
 // or since the reset with no fill_done. The proof shows that under that
 // condition the mutant cannot be told from the RTL at the accumulator's
-// ports; whether the slice keeps the condition under legal traffic is not
-// proved here. With CONDITION at 0 the assumption is left out, and a write
-// soon after the reset, where the RTL's timer is open and the mutant's is
-// not, must part the copies.
+// ports; pna_late_write_formal proves that the slice keeps the condition
+// as the top drives it. With CONDITION at 0 the assumption is left out, and
+// a write soon after the reset, where the RTL's timer is open and the
+// mutant's is not, must part the copies.
 module pna_accum_miter #(
   parameter CONDITION = 1
 ) (

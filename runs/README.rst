@@ -54,6 +54,9 @@ E5    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a  
 E6    pna_slice  survivor 108 on a condition  n/a    n/a   n/a    n/a      n/a   n/a                   5c8ee4e
 R4    pna_slice  whole sign-off, PASS         +1.11  0.00  +0.10  n/a      0     371,263 um2 cells     836f1bf
 R4    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0     449,019 um2 cells     836f1bf
+E7    pna_slice  late-write engine, PASS      n/a    n/a   n/a    n/a      n/a   n/a                   ab72913-
+E8    pna_slice  late-write bad case, FAIL    n/a    n/a   n/a    n/a      n/a   n/a                   f9e7aa3
+E9    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f9e7aa3
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -71,7 +74,9 @@ the proofs of survivors 93 and 14 (``make mutant-proofs``), and E2 the
 proofs of survivors 91, 108 and 6, which found no equality. E3 and E4
 prove survivors 91 and 6 with the open tools, and E5 runs all the mutant
 proofs on a fresh clone. E6 shows survivor 108 equal to the RTL only under
-the late-write condition, which is not proved.
+the late-write condition, which E7 proves the slice keeps; E8 is that
+proof's bad case, which must fail, and E9 runs all five survivors' proofs
+on a fresh clone.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -102,5 +107,7 @@ The records of the decisive runs are:
   the netlist comparison that proves survivor 14 and the probes of
   survivors 108 and 6;
 * ``r12_mutant_induction.rst``: survivors 91 and 6 proved by induction
-  with the open tools, the attempts on the way, and why survivor 108 has
-  no proof.
+  with the open tools, the attempts on the way, and survivor 108 under the
+  late-write condition;
+* ``r13_late_write.rst``: survivor 108 proved, the late-write condition
+  kept by the slice as the top drives it.

@@ -138,7 +138,8 @@ cannot reach, and the lemma added after it excludes that state.
 4. Survivor 108
 ===============
 
-Survivor 108 is not proved. Its mutated ``event_wait`` opens at the same
+Survivor 108 is not proved in this record; run record 13 completes its
+proof. Its mutated ``event_wait`` opens at the same
 cycle as the RTL's, 7,933 cycles after ``fill_done``, and closes again in
 the next, while the RTL's stays open until the next ``fill_done``. The
 event timer's open flag is read only by ``event_due`` and
@@ -177,7 +178,7 @@ at most one readout in flight) was to show that post-processing always ends
 within 1,700 cycles; the first frame at which the bound can fail, 1,700,
 was not solved after 50 minutes and the run was stopped. That search would
 also have needed a proof that post-processing always begins in that state.
-The condition therefore stays unproved. The late-write probe (run record 11, Q1)
+The condition therefore stayed unproved here. The late-write probe (run record 11, Q1)
 shows the condition in simulation, with the last write at most 7,362
 cycles after its fill.
 

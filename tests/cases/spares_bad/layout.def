@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# layout.def : spare islands and constant nets with faults
+# ----------------------------------------------------------------------------
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN spares_bad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 340000 200000 ) ;
+COMPONENTS 47 ;
+    - spare_1_nand2_0 sg13g2_nand2_1 + PLACED ( 30000 18900 ) N ;
+    - spare_1_nand2_1 sg13g2_nand2_1 + PLACED ( 31920 18900 ) N ;
+    - spare_1_nor2_0 sg13g2_nor2_1 + PLACED ( 33840 18900 ) N ;
+    - spare_1_nor2_1 sg13g2_nor2_1 + PLACED ( 35760 18900 ) N ;
+    - spare_1_inv_0 sg13g2_inv_1 + PLACED ( 37680 18900 ) N ;
+    - spare_1_inv_1 sg13g2_inv_1 + PLACED ( 39120 18900 ) N ;
+    - spare_1_mux2_0 sg13g2_mux2_1 + PLACED ( 40560 18900 ) N ;
+    - spare_1_xor2_0 sg13g2_xor2_1 + PLACED ( 45360 18900 ) N ;
+    - spare_1_a21oi_0 sg13g2_a21oi_1 + PLACED ( 30000 22680 ) FS ;
+    - spare_1_o21ai_0 sg13g2_o21ai_1 + PLACED ( 32400 22680 ) FS ;
+    - spare_1_buf_0 sg13g2_buf_1 + PLACED ( 34800 22680 ) FS ;
+    - spare_1_flop_0 sg13g2_sdfrbpq_1 + PLACED ( 36720 22680 ) FS ;
+    - spare_1_tielo sg13g2_tielo + PLACED ( 53520 22680 ) FS ;
+    - spare_1_tiehi sg13g2_tiehi + PLACED ( 55440 22680 ) FS ;
+    - spare_2_nand2_0 sg13g2_nand2_1 + PLACED ( 280000 18900 ) N ;
+    - spare_2_nand2_1 sg13g2_nand2_1 + PLACED ( 281920 18900 ) N ;
+    - spare_2_nor2_0 sg13g2_nor2_1 + PLACED ( 283840 18900 ) N ;
+    - spare_2_nor2_1 sg13g2_nor2_1 + PLACED ( 285760 18900 ) N ;
+    - spare_2_inv_0 sg13g2_inv_1 + PLACED ( 287680 18900 ) N ;
+    - spare_2_inv_1 sg13g2_inv_1 + PLACED ( 289120 18900 ) N ;
+    - spare_2_mux2_0 sg13g2_mux2_1 + PLACED ( 290560 18900 ) N ;
+    - spare_2_a21oi_0 sg13g2_a21oi_1 + PLACED ( 280000 22680 ) FS ;
+    - spare_2_o21ai_0 sg13g2_o21ai_1 + PLACED ( 282400 22680 ) FS ;
+    - spare_2_buf_0 sg13g2_buf_1 + PLACED ( 284800 22680 ) FS ;
+    - spare_2_flop_0 sg13g2_sdfrbpq_1 + PLACED ( 286720 22680 ) FS ;
+    - spare_2_tielo sg13g2_tielo + PLACED ( 303520 22680 ) FS ;
+    - spare_2_tiehi sg13g2_tiehi + PLACED ( 305440 22680 ) FS ;
+    - _10_ sg13g2_nand2_1 + PLACED ( 100320 18900 ) N ;
+    - _11_ sg13g2_sdfrbpq_1 + PLACED ( 102240 18900 ) N ;
+    - tie_0 sg13g2_tiehi + PLACED ( 119040 18900 ) N ;
+    - tie_1 sg13g2_tielo + PLACED ( 120960 18900 ) N ;
+    - clkbuf_0_clk sg13g2_buf_8 + SOURCE TIMING + PLACED ( 160320 18900 ) N ;
+    - ANTENNA_1 sg13g2_antennanp + SOURCE DIST + PLACED ( 122880 18900 ) N ;
+    - spare_3_inv_0 sg13g2_inv_1 + PLACED ( 100320 22680 ) FS ;
+    - far_logic sg13g2_inv_1 + PLACED ( 170400 151200 ) N ;
+    - tie_many sg13g2_tielo + PLACED ( 130080 26460 ) N ;
+    - load_0 sg13g2_nand2_1 + PLACED ( 132000 26460 ) N ;
+    - load_1 sg13g2_nand2_1 + PLACED ( 133920 26460 ) N ;
+    - load_2 sg13g2_nand2_1 + PLACED ( 135840 26460 ) N ;
+    - load_3 sg13g2_nand2_1 + PLACED ( 137760 26460 ) N ;
+    - load_4 sg13g2_nand2_1 + PLACED ( 139680 26460 ) N ;
+    - tie_buffer sg13g2_tiehi + PLACED ( 141600 26460 ) N ;
+    - buf_load sg13g2_buf_1 + PLACED ( 143520 26460 ) N ;
+    - tie_far sg13g2_tielo + PLACED ( 150240 30240 ) FS ;
+    - far_load sg13g2_nand2_1 + PLACED ( 210240 30240 ) FS ;
+    - FILLER_5_0 sg13g2_fill_2 + SOURCE DIST + PLACED ( 200160 18900 ) N ;
+    - DECAP_5_1 sg13g2_decap_4 + SOURCE DIST + PLACED ( 201120 18900 ) N ;
+END COMPONENTS
+PINS 4 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 -150 ) ( 150 150 )
+        + PLACED ( 0 100000 ) N ;
+    - a + NET a + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 -150 ) ( 150 150 )
+        + PLACED ( 0 80000 ) N ;
+    - b + NET b + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 -150 ) ( 150 150 )
+        + PLACED ( 0 60000 ) N ;
+    - q + NET q + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 -150 ) ( 150 150 )
+        + PLACED ( 340000 100000 ) N ;
+END PINS
+NETS 16 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
+    - clk_leaf ( clkbuf_0_clk X ) ( spare_1_flop_0 CLK ) ( spare_2_flop_0 CLK ) ( _11_ CLK ) + USE CLOCK ;
+    - a ( PIN a ) ( _10_ A ) + USE SIGNAL ;
+    - b ( PIN b ) ( _10_ B ) ( spare_1_nand2_1 B ) + USE SIGNAL ;
+    - n1 ( _10_ Y ) ( _11_ D ) + USE SIGNAL ;
+    - q ( _11_ Q ) ( PIN q ) + USE SIGNAL ;
+    - reset_high ( tie_0 L_HI ) ( _11_ RESET_B ) + USE SIGNAL ;
+    - scan_low ( tie_1 L_LO ) ( _11_ SCD ) ( ANTENNA_1 A ) + USE SIGNAL ;
+    - spare_1_low ( spare_1_tielo L_LO ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B )
+      ( spare_1_nand2_1 A ) ( spare_1_nor2_0 A ) ( spare_1_nor2_0 B )
+      ( spare_1_nor2_1 A ) ( spare_1_nor2_1 B ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A )
+      ( spare_1_mux2_0 A0 ) ( spare_1_mux2_0 A1 ) ( spare_1_mux2_0 S ) ( spare_1_xor2_0 A )
+      ( spare_1_xor2_0 B ) ( spare_1_a21oi_0 A1 ) ( spare_1_a21oi_0 A2 ) ( spare_1_a21oi_0 B1 )
+      ( spare_1_o21ai_0 A1 ) ( spare_1_o21ai_0 A2 ) ( spare_1_o21ai_0 B1 ) ( spare_1_buf_0 A )
+      ( spare_1_flop_0 D ) ( spare_1_flop_0 SCD ) ( spare_1_flop_0 SCE ) + USE SIGNAL
+      + ROUTED Metal1 ( 30500 20000 ) ( 54000 * ) ;
+    - spare_1_high ( spare_1_tiehi L_HI ) ( spare_1_flop_0 RESET_B ) + USE SIGNAL ;
+    - spare_2_low ( spare_2_tielo L_LO ) ( spare_2_nand2_0 A ) ( spare_2_nand2_0 B )
+      ( spare_2_nand2_1 A ) ( spare_2_nand2_1 B ) ( spare_2_nor2_0 A ) ( spare_2_nor2_0 B )
+      ( spare_2_nor2_1 A ) ( spare_2_nor2_1 B ) ( spare_2_inv_0 A ) ( spare_2_inv_1 A )
+      ( spare_2_mux2_0 A0 ) ( spare_2_mux2_0 A1 ) ( spare_2_mux2_0 S )
+      ( spare_2_a21oi_0 A1 ) ( spare_2_a21oi_0 A2 ) ( spare_2_a21oi_0 B1 )
+      ( spare_2_o21ai_0 A1 ) ( spare_2_o21ai_0 A2 ) ( spare_2_o21ai_0 B1 ) ( spare_2_buf_0 A )
+      ( spare_2_flop_0 D ) ( spare_2_flop_0 SCD ) ( spare_2_flop_0 SCE ) ( spare_2_flop_0 RESET_B ) + USE SIGNAL ;
+    - spare_2_high ( spare_2_tiehi L_HI ) + USE SIGNAL ;
+    - spare_out ( spare_1_inv_0 Y ) ( _11_ SCE ) + USE SIGNAL ;
+    - many_low ( tie_many L_LO ) ( load_0 A ) ( load_0 B ) ( load_1 A ) ( load_1 B ) ( load_2 A )
+      ( load_2 B ) ( load_3 A ) ( load_3 B ) ( load_4 A ) + USE SIGNAL ;
+    - buffered_high ( tie_buffer L_HI ) ( buf_load A ) + USE SIGNAL ;
+    - far_low ( tie_far L_LO ) ( far_load A ) + USE SIGNAL ;
+END NETS
+END DESIGN

@@ -3,6 +3,7 @@
 # cell_classes.py : placed cells by class, from final DEFs
 # ----------------------------------------------------------------------------
 import argparse
+import csv
 import re
 import sys
 from collections import Counter, defaultdict
@@ -13,6 +14,7 @@ from pathlib import Path
 FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+DECAP_MASTER = re.compile(r"^sg13g2_decap_")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 # -- Instance names ------------------------------------------------------------
@@ -23,6 +25,7 @@ CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|clock_(root|top|trunk_\d+|branch_\
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(input|output|max_length|wire|load_slew|max_cap|fanout|rebuffer|split)\d+$")
 REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
+SPARE_NAME = re.compile(r"^spare_")
 
 REPAIR_KINDS = [
     ("Port", ("input", "output")),
@@ -46,10 +49,14 @@ CLASSES = [
     "Repair buffers",
     "Hold buffers",
     "Tie cells",
+    "Spare cells",
     "Antenna diodes",
     "Tap cells",
 ]
 FILLER, DECAP, BLOCK = "Fillers", "Decaps", "Macros and slices"
+DECAP_AREA = "Decap area (um2)"
+ALL = "All instances"
+ROWS = CLASSES + ["Placed cells", FILLER, DECAP, DECAP_AREA, BLOCK]
 
 SERVED = [
     "Constant nets",
@@ -178,13 +185,16 @@ def classify(name, master, source, macro):
     if lef_class.startswith("BLOCK"):
         return [BLOCK]
     if lef_class == "CORE SPACER":
-        return [DECAP] if "decap" in master else [FILLER]
+        return [DECAP] if DECAP_MASTER.match(master) else [FILLER]
     if lef_class == "CORE ANTENNACELL":
         return ["Antenna diodes"]
     if lef_class == "CORE WELLTAP":
         return ["Tap cells"]
     if lef_class != "CORE":
         return []
+    # An island's own tie cells are counted with its spares.
+    if SPARE_NAME.match(name):
+        return ["Spare cells"]
     if TIE.match(master):
         return ["Tie cells"]
     if FLOP.match(master):
@@ -358,17 +368,71 @@ def region(x, y, blocks):
 
 # -- Tables --------------------------------------------------------------------
 
+def shown(value):
+    if isinstance(value, float):
+        return f"{value:,.1f}"
+    if isinstance(value, int):
+        return f"{value:,}"
+    return str(value)
+
+
 def table(header, rows):
-    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    widths = [max(len(shown(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
     for row in rows:
         cells = [str(row[0]).ljust(widths[0])]
-        cells += [f"{value:,}".rjust(width) if isinstance(value, int) else str(value).ljust(width)
+        cells += [shown(value).rjust(width) if isinstance(value, (int, float)) else str(value).ljust(width)
                   for value, width in zip(row[1:], widths[1:])]
         lines.append(" ".join(cells).rstrip())
     lines.append(rule)
     return "\n".join(lines)
+
+
+# -- Counts as CSV -------------------------------------------------------------
+
+def write_counts(path, release, columns, values):
+    with open(path, "w", newline="") as out:
+        out.write("# " + "-" * 76 + "\n")
+        out.write(f"# {Path(path).name} : placed cells by class, release {release}\n")
+        out.write("# " + "-" * 76 + "\n")
+        levels = " and ".join(column for column in columns if column != ALL)
+        out.write(f"# Written by scripts/cell_classes.py from the final layouts of {levels}.\n")
+        out.write("# Read by the same script (--before) to set these counts beside a later release's.\n")
+        writer = csv.writer(out, lineterminator="\n")
+        writer.writerow(["class"] + [f"{column} {release}" for column in columns])
+        for kind in ROWS:
+            writer.writerow([kind] + [values[kind].get(column, 0) for column in columns])
+
+
+def read_counts(path, columns):
+    """Counts by class and column, and the release that they belong to"""
+    if not Path(path).is_file():
+        fail(f"missing counts of the earlier release {path}")
+    lines = [line for line in open(path) if not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows:
+        fail(f"{path} holds no counts")
+    labels = [label.rsplit(" ", 1) for label in rows[0][1:]]
+    if rows[0][0] != "class" or any(len(label) != 2 for label in labels):
+        fail(f"{path}: header {','.join(rows[0])} does not give a column and release in each field")
+    release = labels[0][1]
+    named = [column for column, _ in labels]
+    if named != columns or any(label[1] != release for label in labels):
+        fail(f"{path} names levels {', '.join(named)}, not {', '.join(columns)}")
+    values = {}
+    for row in rows[1:]:
+        if len(row) != len(columns) + 1:
+            fail(f"{path}: row {','.join(row)} does not have {len(columns) + 1} fields")
+        try:
+            values[row[0]] = {column: (float(field) if "." in field else int(field))
+                              for column, field in zip(columns, row[1:])}
+        except ValueError:
+            fail(f"{path}: row {','.join(row)} is not a row of counts")
+    missing = [kind for kind in ROWS if kind not in values]
+    if missing:
+        fail(f"{path} has no row for {', '.join(missing)}")
+    return release, values
 
 
 def main():
@@ -377,7 +441,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", help="tab-separated list of the repair and hold buffers")
+    parser.add_argument("--release", default="", help="release of the layouts, shown beside their counts")
+    parser.add_argument("--counts", help="counts by class as CSV, for a later --before")
+    parser.add_argument("--before", help="counts of an earlier release, shown beside these")
     args = parser.parse_args()
+    if (args.counts or args.before) and not args.release:
+        fail("--counts and --before need --release")
 
     macros = read_lefs(args.lef)
     levels = [level.split("=", 1) for level in args.levels]
@@ -420,9 +489,12 @@ def main():
             fail(f"{name}: classes add up to {placed} placed cells, "
                  f"not {len(components)} components less fill and macros")
         count["Placed cells"] = placed
+        count[DECAP_AREA] = round(float(sum(
+            macros[master]["size"][0] * macros[master]["size"][1]
+            for instance, (master, _, _) in components.items() if classes[instance] == DECAP)), 1)
         counts[name] = count
         print(f"{name}: {len(components)} components, {placed} placed cells, "
-              f"{count[FILLER] + count[DECAP]} fill, {count[BLOCK]} macros and slices")
+              f"{count[FILLER]} fillers, {count[DECAP]} decaps, {count[BLOCK]} macros and slices")
 
         netlist = Netlist(components, nets, macros, classes)
         blocks = []
@@ -455,16 +527,29 @@ def main():
     # -- Report ---------------------------------------------------------------
 
     multiple = {name: max(1, copies[name]) for name in names}
-    header = ["Class"] + names
-    if any(copies.values()):
-        header.append("All instances")
-    rows = []
-    for kind in CLASSES + ["Placed cells", FILLER, DECAP, BLOCK]:
-        row = [kind] + [counts[name][kind] for name in names]
-        if len(header) > len(row):
-            row.append(sum(counts[name][kind] * multiple[name] for name in names))
-        rows.append(row)
+    columns = names + ([ALL] if any(copies.values()) else [])
+    values = {}
+    for kind in ROWS:
+        values[kind] = {name: counts[name][kind] for name in names}
+        if ALL in columns:
+            total = sum(counts[name][kind] * multiple[name] for name in names)
+            values[kind][ALL] = round(total, 1) if isinstance(total, float) else total
+    if args.counts:
+        write_counts(args.counts, args.release, columns, values)
+
+    if args.before:
+        before, earlier = read_counts(args.before, columns)
+        header = ["Class"] + [f"{column} {release}" for column in columns
+                              for release in (before, args.release)]
+        rows = [[kind] + [value for column in columns
+                          for value in (earlier[kind][column], values[kind][column])] for kind in ROWS]
+    else:
+        suffix = f" {args.release}" if args.release else ""
+        header = ["Class"] + [column + suffix for column in columns]
+        rows = [[kind] + [values[kind][column] for column in columns] for kind in ROWS]
     sources = ", ".join(f"{name} {path}" for name, path in levels)
+    if args.before:
+        sources += f", and {args.before}"
     out = [f".. Generated by scripts/cell_classes.py from {sources}", "",
            "Placed cells by class", "", table(header, rows), ""]
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# reports.mk : EM and IR reports of both levels
+# reports.mk : EM, IR and decoupling reports of both levels
 # ----------------------------------------------------------------------------
 
 REPORTS    := $(BUILD)/reports
@@ -28,12 +28,16 @@ REPORT_COMPLETE = @for level in pna_slice pna_core; do \
     echo "$$file"; \
   done
 
-.PHONY: reports reports-fast reports-corners signoff-fast-power check-em-fast check-ir-budget-fast \
-        selftest-reports
+.PHONY: reports report-em-ir report-decap reports-fast reports-corners signoff-fast-power check-em-fast \
+        check-ir-budget-fast selftest-reports selftest-decap selftest-fast-power
 
 # -- Whole sign-off runs -------------------------------------------------------
 
-reports:
+# The decoupling report also reads the fast-corner runs, so reports-fast
+# must come first.
+reports: report-em-ir report-decap
+
+report-em-ir:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(RESULTS)/pna_core --out $(REPORTS)
 	$(call REPORT_COMPLETE,$(REPORTS),2)
@@ -46,9 +50,13 @@ reports-fast:
 	$(MAKE) --no-print-directory signoff-fast-power
 	$(MAKE) --no-print-directory -k reports-corners
 
+# The top's configuration is written after the slice's run, with the power
+# that run gives for each slice copy.
 signoff-fast-power:
 	$(call SIGNOFF_RUN,signoff/pna_slice_fast_power.toml,$(FAST_SLICE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
-	$(call SIGNOFF_RUN,signoff/pna_core_fast_power.toml,$(FAST_CORE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
+	$(PYTHON) scripts/fast_power_config.py --slice-run $(FAST_SLICE) --slice-def $(SLICE)/final.def \
+	  --include signoff/pna_core_fast_power.toml --out $(FAST_CORE).toml
+	$(call SIGNOFF_RUN,$(FAST_CORE).toml,$(FAST_CORE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
 
 reports-corners: check-em-fast check-ir-budget-fast
 	@mkdir -p $(REPORTS)/corners
@@ -63,6 +71,37 @@ check-em-fast:
 check-ir-budget-fast:
 	$(call OWN_CHECK,ir_budget_fast,$(PYTHON) scripts/check_ir_budget.py --slice $(FAST_SLICE) --core $(FAST_CORE))
 
+# -- Decoupling ----------------------------------------------------------------
+
+KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_SPICE    := $(KIT_REF)/sg13g2_stdcell/spice/sg13g2_stdcell.spice
+CELL_LEF      := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_CDL      := $(KIT_REF)/sg13g2_sram/cdl
+DECAP_CELLS   := $(REPORTS)/decap_cells
+DECAP_MASTERS := sg13g2_decap_4 sg13g2_decap_8 RSC_IHPSG13_FILLCAP4 RSC_IHPSG13_FILLCAP8
+DECAP_FIGURES := $(foreach corner,typ fast,$(foreach master,$(DECAP_MASTERS),$(DECAP_CELLS)/$(master).$(corner).json))
+DECAP_KIT     := $(addprefix --cell ,$(DECAP_FIGURES)) --lef $(CELL_LEF) --sram-cdl $(SRAM_CDL)
+
+# usage: $(call DECAP_CELL,NETLIST)
+# The target is MASTER.CORNER.json, and each cell is simulated once.
+DECAP_CELL = @mkdir -p $(@D); $(PYTHON) scripts/decap_report.py cell --netlist $(1) \
+  --master $(basename $(notdir $(basename $@))) --corner $(subst .,,$(suffix $(basename $@))) \
+  --work $(basename $@) --out $@
+
+$(DECAP_CELLS)/sg13g2_%.json: scripts/decap_report.py
+	$(call DECAP_CELL,$(CELL_SPICE))
+
+# Every SRAM netlist of the kit holds the same fill-cap cells. The report
+# checks that against each SRAM that is placed.
+$(DECAP_CELLS)/RSC_IHPSG13_%.json: scripts/decap_report.py
+	$(call DECAP_CELL,$(SRAM_CDL)/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl)
+
+report-decap: $(DECAP_FIGURES)
+	@mkdir -p $(REPORTS); echo "decoupling report"
+	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(CORE)/final.def \
+	  --slice-run $(RESULTS)/pna_slice $(FAST_SLICE) --core-run $(RESULTS)/pna_core $(FAST_CORE) \
+	  $(DECAP_KIT) --pending signoff/pending --out $(REPORTS)
+
 # -- Bad inputs ----------------------------------------------------------------
 
 # The budget check must refuse a slice run given as the top's, and the report
@@ -75,3 +114,32 @@ selftest-reports:
 	@! $(PYTHON) scripts/em_ir_report.py --run $(BAD)/ir_budget_bad/pna_slice $(BAD)/ir_budget_bad/pna_core \
 	  --out $(SELFTEST)/reports > $(SELFTEST)/reports.log 2>&1
 	@grep -q "holds no power check" $(SELFTEST)/reports.log
+
+check-selftest: selftest-decap selftest-fast-power
+
+# The report must refuse a run folder without a power check, and fail where
+# the small layouts miss the bound with no row in the pending list.
+DECAP_BAD := $(BAD)/decap_bad
+
+selftest-decap: $(DECAP_FIGURES)
+	@mkdir -p $(SELFTEST); echo "selftest decap"
+	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
+	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_nopower --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
+	  $(DECAP_KIT) --out $(SELFTEST)/decap_power > $(SELFTEST)/decap_power.log 2>&1
+	@grep -q "slice_nopower/report.json holds no power check" $(SELFTEST)/decap_power.log
+	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
+	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
+	  $(DECAP_KIT) --out $(SELFTEST)/decap > $(SELFTEST)/decap.log 2>&1
+	@grep -q "FAIL pna_slice misses the bound" $(SELFTEST)/decap.log
+	@grep -q "^sg13g2_decap_8  *decap cells  *3 " $(SELFTEST)/decap/decap_pna_slice.txt
+
+# The top's configuration must not be written from a slice run without
+# power, nor from one on another layout.
+selftest-fast-power:
+	@mkdir -p $(SELFTEST); echo "selftest fast_power"
+	@! $(PYTHON) scripts/fast_power_config.py --slice-run $(DECAP_BAD)/slice_nopower --slice-def $(DECAP_BAD)/pna_slice.def \
+	  --include signoff/pna_core_fast_power.toml --out $(SELFTEST)/fast_power.toml > $(SELFTEST)/fast_power.log 2>&1
+	@grep -q "holds no power check" $(SELFTEST)/fast_power.log
+	@! $(PYTHON) scripts/fast_power_config.py --slice-run $(DECAP_BAD)/slice_fast --slice-def $(DECAP_BAD)/pna_core.def \
+	  --include signoff/pna_core_fast_power.toml --out $(SELFTEST)/fast_power.toml > $(SELFTEST)/fast_layout.log 2>&1
+	@grep -q "was not run on .*pna_core.def as it is now" $(SELFTEST)/fast_layout.log

@@ -8,7 +8,8 @@ include = "signoff/pna_core.toml"
 [power]
 corner = "fast_1p32V_m40C"
 
-# A slice copy would otherwise count with its own whole run's power, which is
-# at the typical corner. This is the slice's power at the fast corner, from
-# signoff/pna_slice_fast_power.toml on the same slice layout.
-macro_mw.pna_slice = 20.733
+# Each slice copy must count with the slice's own fast-corner power, not with
+# its whole run at the typical corner. The run is therefore started from a
+# configuration that make writes beside the run folder, which includes this
+# one and adds power.macro_mw.pna_slice from the slice's fast-corner run on
+# the same slice layout.

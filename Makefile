@@ -154,7 +154,10 @@ $(SLICE)/5_grid.odb: $(SLICE)/4_scan.odb flow/grid.tcl
 $(SLICE)/6_place_global.odb: $(SLICE)/5_grid.odb flow/place_global.tcl flow/scan_stitch.tcl
 	$(call SLICE_RUN,place_global)
 
-$(SLICE)/7_repair.odb: $(SLICE)/6_place_global.odb flow/repair.tcl
+$(SLICE)/6_spares.odb: $(SLICE)/6_place_global.odb flow/spares.tcl flow/spare_cells.tcl
+	$(call SLICE_RUN,spares)
+
+$(SLICE)/7_repair.odb: $(SLICE)/6_spares.odb flow/repair.tcl flow/constant_nets.tcl
 	$(call SLICE_RUN,repair)
 
 $(SLICE)/8_place_detail.odb: $(SLICE)/7_repair.odb flow/place_detail.tcl
@@ -162,7 +165,7 @@ $(SLICE)/8_place_detail.odb: $(SLICE)/7_repair.odb flow/place_detail.tcl
 
 # -- Clock tree and routing ----------------------------------------------------
 
-$(SLICE)/9_clock_tree.odb: $(SLICE)/8_place_detail.odb flow/clock_tree.tcl
+$(SLICE)/9_clock_tree.odb: $(SLICE)/8_place_detail.odb flow/clock_tree.tcl flow/spare_cells.tcl
 	$(call SLICE_RUN,clock_tree)
 	@cat $(SLICE)/reports/sram_clocks.txt
 
@@ -191,14 +194,14 @@ $(SLICE)/14_fill.odb: $(SLICE)/13_antennas.odb flow/fill.tcl
 SLICE_FINAL_FROM ?= 14_fill
 SLICE_VIEWS      := $(SLICE)/views
 
-$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb flow/final.tcl
+$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb flow/final.tcl flow/spare_cells.tcl
 	@mkdir -p $(SLICE)/logs; echo "slice stage final"
 	@$(SLICE_ENV) FINAL_FROM=$(SLICE_FINAL_FROM) $(PNR) flow/final.tcl > $(SLICE)/logs/final.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/final.log; exit 1; }
 	@cat $(SLICE)/reports/final_summary.txt
 
 # The final stage also writes the netlist, SDC and parasitics of the views.
-SLICE_NETLIST_VIEWS := $(addprefix $(SLICE_VIEWS)/pna_slice.,v sdc spef)
+SLICE_NETLIST_VIEWS := $(addprefix $(SLICE_VIEWS)/pna_slice.,v sdc spef) $(SLICE_VIEWS)/pna_slice_spares.csv
 
 $(SLICE)/final.def $(SLICE_NETLIST_VIEWS): $(SLICE)/final.odb
 
@@ -478,13 +481,16 @@ $(CORE)/5_grid.odb: $(CORE)/4_scan.odb flow/pna_core/power_grid.tcl
 $(CORE)/6_place_global.odb: $(CORE)/5_grid.odb flow/pna_core/place_global.tcl flow/pna_core/scan_chains.tcl
 	$(call CORE_RUN,flow/pna_core/place_global.tcl)
 
-$(CORE)/7_repair.odb: $(CORE)/6_place_global.odb flow/pna_core/repair.tcl
+$(CORE)/6_spares.odb: $(CORE)/6_place_global.odb flow/pna_core/spares.tcl flow/spare_cells.tcl
+	$(call CORE_RUN,flow/pna_core/spares.tcl)
+
+$(CORE)/7_repair.odb: $(CORE)/6_spares.odb flow/pna_core/repair.tcl flow/constant_nets.tcl
 	$(call CORE_RUN,flow/pna_core/repair.tcl)
 
 $(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/pna_core/place_detail.tcl
 	$(call CORE_RUN,flow/pna_core/place_detail.tcl)
 
-$(CORE)/9_clock_tree.odb: $(CORE)/8_place_detail.odb flow/pna_core/clock_tree.tcl
+$(CORE)/9_clock_tree.odb: $(CORE)/8_place_detail.odb flow/pna_core/clock_tree.tcl flow/spare_cells.tcl
 	$(call CORE_RUN,flow/pna_core/clock_tree.tcl)
 	@cat $(CORE)/reports/sram_clocks.txt $(CORE)/reports/clock_balance.txt
 
@@ -503,7 +509,7 @@ $(CORE)/13_antennas.odb: $(CORE)/12_route_detail.odb flow/pna_core/antennas.tcl
 $(CORE)/14_fill.odb: $(CORE)/13_antennas.odb flow/pna_core/fill.tcl
 	$(call CORE_RUN,flow/pna_core/fill.tcl)
 
-$(CORE)/final.odb: $(CORE)/14_fill.odb flow/pna_core/final.tcl
+$(CORE)/final.odb: $(CORE)/14_fill.odb flow/pna_core/final.tcl flow/spare_cells.tcl
 	$(call CORE_RUN,flow/pna_core/final.tcl)
 	@cat $(CORE)/reports/final_summary.txt
 
@@ -538,3 +544,4 @@ include mk/handoff.mk
 include mk/reports.mk
 include mk/sizes.mk
 include mk/mutants.mk
+include mk/spares.mk

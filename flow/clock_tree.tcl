@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/spare_cells.tcl
 load_stage 8_place_detail "" {slow fast}
 
 estimate_parasitics -placement
@@ -18,6 +19,7 @@ if {[llength [info procs clock_tree_options]]} {
   set tree_options [clock_tree_options $cts_max_skew]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
+hold_spare_flops
 
 # -- Port budgets behind the tree ----------------------------------------------
 

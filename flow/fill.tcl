@@ -6,8 +6,8 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 13_antennas "" {slow fast}
 
-# Plain fillers only. The kit's decap cells break Metal1 spacing (M1.b) next
-# to some neighbours.
+# The decap cells went in before detailed routing, so fillers take only the
+# gaps narrower than a decap cell.
 filler_placement $fill_cells
 global_connect
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/spare_cells.tcl
 set ::clock_tree_built 1
 # An ECO round on the routed design saves a stage of its own, which the
 # final stage then takes in place of the filled one.
@@ -19,7 +20,8 @@ save_stage final
 
 set views $stage_dir/views
 file mkdir $views
-write_verilog -remove_cells $fill_cells $views/$design.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
+write_spare_map $views/${design}_spares.csv
 write_sdc $views/$design.sdc
 
 # -- Extraction ----------------------------------------------------------------

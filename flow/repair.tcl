@@ -3,15 +3,15 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
-load_stage 6_place_global
+source flow/constant_nets.tcl
+load_stage 6_spares
 
 estimate_parasitics -placement
 
 # -- Ties and ports ------------------------------------------------------------
 
-# One tie cell per load keeps the SRAMs' tied BIST pins off long shared nets.
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+# Each tie cell drives a few loads close by, and repair leaves its net alone.
+regroup_ties $tie_bin $tie_fanout
 
 buffer_ports -inputs -outputs
 

@@ -41,7 +41,7 @@ gds: $(SLICE)/final.gds $(CORE)/final.gds
 
 # The final stage of each level writes the nominal extraction, from which
 # each corner's file is scaled.
-$(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef: $(CORE)/final.odb
+$(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef $(CORE_VIEWS_DIR)/pna_core_spares.csv: $(CORE)/final.odb
 
 $(SLICE_VIEWS)/pna_slice_%.spef: $(SLICE_VIEWS)/pna_slice.spef flow/corner_spef.tcl
 	@tclsh flow/corner_spef.tcl $< $* $@

@@ -47,13 +47,15 @@ def main():
 
     # -- Scan flops --------------------------------------------------------------
 
-    # Every scan flop of the top and of each slice copy must lie on a chain.
+    # Every scan flop of the top and of each slice copy must lie on a chain,
+    # but the spare flops, which stay out of the chains.
     top_text = netlists[0].read_text(errors="replace")
     block_text = netlists[1].read_text(errors="replace")
     block = re.search(r"^\s*module\s+(\w+)", block_text, re.M)
     copies = len(re.findall(rf"^\s*{block.group(1)}\s+\S+\s*\(", top_text, re.M)) if block else 0
-    top_flops = len(re.findall(r"^\s*sg13g2_sdf\w*\s", top_text, re.M))
-    block_flops = len(re.findall(r"^\s*sg13g2_sdf\w*\s", block_text, re.M))
+    flop = r"^\s*sg13g2_sdf\w*\s+(?!\\?spare_)\S"
+    top_flops = len(re.findall(flop, top_text, re.M))
+    block_flops = len(re.findall(flop, block_text, re.M))
     scan_flops = top_flops + copies * block_flops
 
     work = Path(args.work).resolve()

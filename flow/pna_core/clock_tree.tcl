@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/pna_core/top.tcl
+source flow/spare_cells.tcl
 load_top_stage 8_place_detail "" {slow fast}
 
 set block [ord::get_db_block]
@@ -27,6 +28,7 @@ if {[llength [info procs clock_tree_options]]} {
   set tree_options [clock_tree_options $cts_max_skew]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
+hold_spare_flops
 
 # -- Port budgets behind the tree ----------------------------------------------
 

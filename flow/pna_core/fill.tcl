@@ -46,8 +46,8 @@ puts "removed $removed tie cells that drove only diodes"
 
 # -- Fillers -------------------------------------------------------------------
 
-# Plain fillers only, since the kit's decap cells break Metal1 spacing (M1.b)
-# beside some neighbours.
+# The decap cells went in before detailed routing, so fillers take only the
+# gaps narrower than a decap cell.
 filler_placement $fill_cells
 global_connect
 

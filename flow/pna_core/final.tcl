@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/pna_core/top.tcl
+source flow/spare_cells.tcl
 set ::clock_tree_built 1
 load_top_stage 14_fill $signoff_sdc {slow fast}
 
@@ -42,7 +43,8 @@ save_stage final
 
 set views $stage_dir/views
 file mkdir $views
-write_verilog -remove_cells $fill_cells $views/$design.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
+write_spare_map $views/${design}_spares.csv
 write_sdc $views/$design.sdc
 
 # -- Extraction ----------------------------------------------------------------

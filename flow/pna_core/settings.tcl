@@ -82,6 +82,19 @@ set core_chains     16
 set apb_chain       16
 set sync_first      {*.stage1*}
 
+# -- Spare cells and ties ------------------------------------------------------
+
+# As in the slice. Two flops of the first island, which stands among the APB
+# registers, take pclk.
+set spare_reach     135.0
+set spare_pitch     230.0
+set spare_margin    12.0
+set spare_step      10.0
+set spare_clock     clk_top
+set spare_pclk      2
+set tie_bin         30.0
+set tie_fanout      8
+
 # -- Placement -----------------------------------------------------------------
 
 set signal_layers   Metal2-TopMetal1
@@ -103,6 +116,7 @@ set route_adjustments {Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  10
 set antenna_rounds  3
+set decap_cells     {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # -- Hand-off ------------------------------------------------------------------

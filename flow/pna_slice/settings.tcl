@@ -46,6 +46,18 @@ set scan_chains       4
 set scan_band         40.0
 set scan_exclude      {}
 
+# -- Spare cells and ties ------------------------------------------------------
+
+# Islands are planned 15 um inside the 150 um bound, which leaves room for
+# the legalizer and the island's own extent. A hexagonal lattice of 230 um
+# covers 133 um about each point.
+set spare_reach       135.0
+set spare_pitch       230.0
+set spare_margin      12.0
+set spare_step        10.0
+set tie_bin           30.0
+set tie_fanout        8
+
 # -- Placement and routing -----------------------------------------------------
 
 # Metal1 carries the rails and the cell pins, which the router reaches by vias
@@ -71,6 +83,7 @@ set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 set antenna_rounds    3
+set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # -- Hand-off ------------------------------------------------------------------

@@ -265,9 +265,9 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-runs
 
 # After the whole runs come the own checks, the views' checks, the EM and IR
-# reports at the typical and the fast corner, the cell classes, and the
-# mutant proofs and probes.
-signoff-runs: signoff-slice signoff-core project-checks check-views reports reports-fast cell-classes \
+# reports at the fast and the typical corner, the decoupling report, which
+# reads both, the cell classes, and the mutant proofs and probes.
+signoff-runs: signoff-slice signoff-core project-checks check-views reports-fast reports cell-classes \
               mutant-proofs probe-late-write probe-fill-window
 
 .NOTPARALLEL: signoff-runs project-checks

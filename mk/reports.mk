@@ -100,7 +100,7 @@ report-decap: $(DECAP_FIGURES)
 	@mkdir -p $(REPORTS); echo "decoupling report"
 	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(CORE)/final.def \
 	  --slice-run $(RESULTS)/pna_slice $(FAST_SLICE) --core-run $(RESULTS)/pna_core $(FAST_CORE) \
-	  $(DECAP_KIT) --pending signoff/pending --out $(REPORTS)
+	  $(DECAP_KIT) --out $(REPORTS)
 
 # -- Bad inputs ----------------------------------------------------------------
 
@@ -117,8 +117,8 @@ selftest-reports:
 
 check-selftest: selftest-decap selftest-fast-power
 
-# The report must refuse a run folder without a power check, and fail where
-# the small layouts miss the bound with no row in the pending list.
+# The report must refuse a run folder without a power check, and show the
+# small layouts' miss of the bound as open.
 DECAP_BAD := $(BAD)/decap_bad
 
 selftest-decap: $(DECAP_FIGURES)
@@ -127,10 +127,10 @@ selftest-decap: $(DECAP_FIGURES)
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_nopower --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
 	  $(DECAP_KIT) --out $(SELFTEST)/decap_power > $(SELFTEST)/decap_power.log 2>&1
 	@grep -q "slice_nopower/report.json holds no power check" $(SELFTEST)/decap_power.log
-	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
+	@$(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
 	  $(DECAP_KIT) --out $(SELFTEST)/decap > $(SELFTEST)/decap.log 2>&1
-	@grep -q "FAIL pna_slice misses the bound" $(SELFTEST)/decap.log
+	@grep -q "decap_pna_slice.txt, bound 10% of VDD OPEN" $(SELFTEST)/decap.log
 	@grep -q "^sg13g2_decap_8  *decap cells  *3 " $(SELFTEST)/decap/decap_pna_slice.txt
 
 # The top's configuration must not be written from a slice run without

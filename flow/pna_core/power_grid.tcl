@@ -24,6 +24,9 @@ set tech  [[ord::get_db] getTech]
 #             each half's 156 mA at 0.9 mA/um
 #   cross     TopMetal2 straps, 12 um on an 80 um pitch: a slice takes 62 mA
 #             at most over 17 straps a rail, 0.3 mA/um
+#   stacks    four cuts a level join each rail to a spine strap: 0.96 mA at
+#             0.24 mA a cut, where a 0.44 um Metal1 rail brings at most
+#             2 x 0.26 mA from its two sides
 #   IR        each half draws 125 mA over 1,357 um from its edge. The spine
 #             straps (168 um of TopMetal1 a rail) and the ring's sides (40 um
 #             of TopMetal2, 58 um as TopMetal1) drop 125 mA x 0.021 x 1,357 /
@@ -64,7 +67,9 @@ set offset [expr {fmod($centre_x + $spine_pitch / 2.0 - $core_x0 - $pair / 2.0, 
 add_pdn_stripe -grid core -layer TopMetal1 -width $spine_strap -pitch $spine_pitch \
   -offset $offset -spacing $tm2_spacing -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack as wide as the strap closes every Metal2 and Metal4 track under it,
+# and the global route overflowed where pins sat under a strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # -- SRAM grids ----------------------------------------------------------------

@@ -69,9 +69,12 @@ foreach corner {slow fast} {
 
 # -- Repair on routed wires ----------------------------------------------------
 
+# The status outputs cross 1.3 mm of spine to the east edge, where the
+# router's estimate read 0.33 ns more slack than the sign-off's extraction,
+# so setup repair here works to a margin.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

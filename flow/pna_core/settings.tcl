@@ -57,6 +57,7 @@ set spine_pitch     70.0
 set cross_strap     12.0
 set cross_pitch     80.0
 set tm2_spacing     5.0
+set rail_via_cuts   4
 set macro_strap     Metal5
 set band_strap      8.0
 set array_strap     6.0
@@ -106,6 +107,7 @@ set channel_target  0.10
 # -- Timing repair -------------------------------------------------------------
 
 set hold_margin     0.1
+set setup_margin    0.4
 
 # -- Routing -------------------------------------------------------------------
 

@@ -6,7 +6,7 @@
 
 lassign $argv nominal corner out
 
-# The router's extraction rules hold one model, so a corner scales the
+# The kit's extraction rules hold one model, so a corner scales the
 # nominal capacitance through the file's C_UNIT: 12% up for the max RC of
 # the slow corner and 12% down for the min RC of the fast one, as in the
 # sign-off timing. Resistance stays nominal. The kit's own max and min rule
@@ -42,6 +42,8 @@ while {[gets $input line] >= 0} {
     set line [format "*C_UNIT %.6g %s" [expr {$value * $scale}] $unit]
     incr found
   }
+  # The extraction's time stamp goes, so that a rebuilt view is equal.
+  regsub {^\*DATE\s.*$} $line {*DATE ""} line
   puts $output $line
 }
 if {$found != 1} { fail "$nominal has $found C_UNIT lines in its header, not one" }

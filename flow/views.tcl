@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/view_files.tcl
 set corner $::env(CORNER)
 set views  $stage_dir/views
 file mkdir $views
@@ -26,20 +27,28 @@ proc inline_sdc {path} {
   return $text
 }
 
-set view_sdc $stage_dir/${design}_view.sdc
+set view_sdc $stage_dir/${design}_view_$corner.sdc
 set file [open $view_sdc w]
 puts -nonewline $file [inline_sdc $signoff_sdc]
 close $file
 
 # -- Design of this corner alone -----------------------------------------------
 
+# The cells are timed by the sign-off's libraries and the wires by this
+# corner's parasitics.
+read_view_libraries $corner
+read_db $stage_dir/final.odb
+read_spef $views/${design}_$corner.spef
 set ::clock_tree_built 1
-load_stage final $view_sdc $corner
-read_spef $views/$design.spef
+read_constraints $view_sdc
 
 # -- Timing view ---------------------------------------------------------------
 
+# The setup and hold checks of the view carry the 5% on-chip variation of the
+# constraints, but its clock-to-output arcs carry none. The top's timing
+# derates those arcs itself, as it does every cell.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+stamp_view $views/${design}_$corner.lib flow/views.tcl "timing view of $design, $corner corner"
 
 # -- Abstract ------------------------------------------------------------------
 
@@ -48,4 +57,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # TopMetal1 straps of the grid.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  stamp_view $views/$design.lef flow/views.tcl "abstract of $design"
 }

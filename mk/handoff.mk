@@ -2,7 +2,8 @@
 # handoff.mk : hand-off views of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: views gds check-views check-abstract check-sdc selftest-abstract selftest-sdc
+.PHONY: views views-commit gds check-views check-abstract check-sdc selftest-abstract selftest-sdc \
+        selftest-lef-pins
 
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift
@@ -37,24 +38,63 @@ views: $(SLICE_VIEW_FILES) $(CORE_VIEW_FILES)
 gds: $(SLICE)/final.gds $(CORE)/final.gds
 	@printf '%s\n' $^
 
+# -- Committed views -----------------------------------------------------------
+
+# Integration reads the copies in views/, which are committed. Every file
+# must carry the header of its generator, and a whole sign-off run compares
+# the committed LEF and Liberty views with the ones just built.
+VIEWS_DIR       := views
+COMMITTED_VIEWS  = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+                   $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
+
+views-commit: $(addprefix $(SLICE_VIEWS)/,$(call COMMITTED_VIEWS,pna_slice)) \
+              $(addprefix $(CORE_VIEWS_DIR)/,$(call COMMITTED_VIEWS,pna_core))
+	@mkdir -p $(VIEWS_DIR)/pna_slice $(VIEWS_DIR)/pna_core
+	@for file in $^; do \
+	  head -5 $$file | grep -q -E '^(#|/\*| ) *(Generated|.*, written) by flow/' \
+	    || { echo "$$file: no header naming its generator"; exit 1; }; \
+	  level=$$(basename $$(dirname $$(dirname $$file))); \
+	  cp $$file $(VIEWS_DIR)/$$level/; \
+	  printf '%-40s %9s bytes\n' $(VIEWS_DIR)/$$level/$$(basename $$file) $$(wc -c < $$file); \
+	done
+
 # -- Parasitics by corner ------------------------------------------------------
 
-# The final stage of each level writes the nominal extraction, from which
-# each corner's file is scaled.
 $(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef $(CORE_VIEWS_DIR)/pna_core_spares.csv: $(CORE)/final.odb
 
-$(SLICE_VIEWS)/pna_slice_%.spef: $(SLICE_VIEWS)/pna_slice.spef flow/corner_spef.tcl
+# OpenROAD extracts each level once from its final DEF, as the sign-off does,
+# and each corner's file is scaled from that extraction.
+EXTRACT := openroad -exit -no_init -threads 4
+
+$(SLICE_VIEWS)/pna_slice_nominal.spef: $(SLICE)/final.def flow/extract.tcl
+	@mkdir -p $(SLICE)/logs; echo "slice extraction"
+	@$(SLICE_ENV) FLOW_HOOK= $(EXTRACT) flow/extract.tcl > $(SLICE)/logs/extract.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/extract.log; exit 1; }
+
+$(CORE_VIEWS_DIR)/pna_core_nominal.spef: $(CORE)/final.def $(SLICE_VIEWS)/pna_slice.lef flow/extract.tcl
+	@mkdir -p $(CORE)/logs; echo "top extraction"
+	@$(CORE_ENV) FLOW_HOOK= $(EXTRACT) flow/extract.tcl > $(CORE)/logs/extract.log 2>&1 \
+	  || { tail -20 $(CORE)/logs/extract.log; exit 1; }
+
+$(SLICE_VIEWS)/pna_slice_%.spef: $(SLICE_VIEWS)/pna_slice_nominal.spef flow/corner_spef.tcl
 	@tclsh flow/corner_spef.tcl $< $* $@
 
-$(CORE_VIEWS_DIR)/pna_core_%.spef: $(CORE_VIEWS_DIR)/pna_core.spef flow/corner_spef.tcl
+$(CORE_VIEWS_DIR)/pna_core_%.spef: $(CORE_VIEWS_DIR)/pna_core_nominal.spef flow/corner_spef.tcl
 	@tclsh flow/corner_spef.tcl $< $* $@
+
+# -- Slice timing views --------------------------------------------------------
+
+# The rule that writes them stands with the slice's layout. Each corner's view
+# also needs that corner's parasitics and the sign-off's libraries.
+$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).lib): \
+  $(SLICE_VIEWS)/pna_slice_%.lib: $(SLICE_VIEWS)/pna_slice_%.spef flow/view_files.tcl
 
 # -- Top timing views and abstract ---------------------------------------------
 
 # Each corner's session loads that corner alone, with the slices by their
 # own view of the same corner.
-$(CORE_VIEWS_DIR)/pna_core_%.lib: $(CORE)/final.odb $(CORE_VIEWS_DIR)/pna_core_%.spef \
-                                  $(SLICE_VIEWS)/pna_slice_%.lib flow/pna_core/views.tcl $(VIEW_HOOK)
+$(CORE_VIEWS_DIR)/pna_core_%.lib: $(CORE)/final.odb $(CORE_VIEWS_DIR)/pna_core_%.spef $(SLICE_VIEWS)/pna_slice_%.lib \
+                                  flow/pna_core/views.tcl flow/view_files.tcl $(VIEW_HOOK)
 	@mkdir -p $(CORE)/logs; echo "top views, $* corner"
 	@$(CORE_ENV) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(CORE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/views_$*.log; exit 1; }
@@ -63,17 +103,18 @@ $(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib
 
 # -- Stand-alone constraints ---------------------------------------------------
 
-$(SLICE_VIEWS)/pna_slice_%.sdc: $(SLICE)/final.odb constraints/pna_slice_%.sdc constraints/pna_slice_common.sdc \
-                                $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).spef) flow/sdc.tcl
+# OpenSTA writes them from the hand-off netlist, as check-views reads them.
+$(SLICE_VIEWS)/pna_slice_%.sdc: $(SLICE_VIEWS)/pna_slice.v constraints/pna_slice_%.sdc constraints/pna_slice_common.sdc \
+                                $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).spef) flow/sdc.tcl flow/view_files.tcl
 	@mkdir -p $(SLICE)/logs; echo "slice $* constraints"
-	@$(SLICE_ENV) MODE=$* $(PNR) flow/sdc.tcl > $(SLICE)/logs/sdc_$*.log 2>&1 \
+	@$(SLICE_ENV) FLOW_HOOK= MODE=$* $(STA) -threads 4 -exit flow/sdc.tcl > $(SLICE)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/sdc_$*.log; exit 1; }
 
-$(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE)/final.odb constraints/pna_core_%.sdc constraints/pna_core_common.sdc \
+$(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE_VIEWS_DIR)/pna_core.v constraints/pna_core_%.sdc constraints/pna_core_common.sdc \
                                   $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).spef \
-                                  $(SLICE_VIEWS)/pna_slice_$(corner).lib) flow/sdc.tcl
+                                  $(SLICE_VIEWS)/pna_slice_$(corner).lib) flow/sdc.tcl flow/view_files.tcl
 	@mkdir -p $(CORE)/logs; echo "top $* constraints"
-	@$(CORE_ENV) MODE=$* $(PNR) flow/sdc.tcl > $(CORE)/logs/sdc_$*.log 2>&1 \
+	@$(CORE_ENV) FLOW_HOOK= MODE=$* $(STA) -threads 4 -exit flow/sdc.tcl > $(CORE)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/sdc_$*.log; exit 1; }
 
 # ============================================================================
@@ -105,6 +146,7 @@ check-sdc: $(filter %.sdc %.spef %.lib %.v,$(SLICE_VIEW_FILES) $(CORE_VIEW_FILES
 # -- Each check on its bad input, in CI ----------------------------------------
 
 check-selftest: selftest-abstract selftest-sdc
+check-selftest: selftest-lef-pins
 
 selftest-abstract:
 	@mkdir -p $(SELFTEST); echo "selftest abstract"
@@ -131,3 +173,13 @@ selftest-sdc:
 	  --original $(BAD)/sdc_bad/original.sdc --standalone '$(BAD)/sdc_bad/%s.sdc' \
 	  --work $(SELFTEST)/sdc > $(SELFTEST)/sdc_library.log 2>&1
 	@grep -q "cannot decide: library_standalone_fast: the timer exited" $(SELFTEST)/sdc_library.log
+
+# One pin moved along the edge, one lost and one moved to another layer.
+selftest-lef-pins:
+	@mkdir -p $(SELFTEST); echo "selftest lef_pins"
+	@! $(PYTHON) scripts/compare_lef_pins.py pna_slice $(BAD)/lef_pins_bad/before.lef $(BAD)/lef_pins_bad/after.lef \
+	  > $(SELFTEST)/lef_pins.log 2>&1
+	@grep -q "^  pin acc_valid missing$$" $(SELFTEST)/lef_pins.log
+	@grep -q "^  pin acc_req changed: .* at (99.640, 70.860), now .* at (99.640, 71.700)$$" $(SELFTEST)/lef_pins.log
+	@grep -q "^  pin evt_frame changed: .* on Metal3 .* on Metal5 " $(SELFTEST)/lef_pins.log
+	@grep -q "^compare_lef_pins: FAIL, pna_slice: 3 differences$$" $(SELFTEST)/lef_pins.log

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/pna_core/top.tcl
+source flow/view_files.tcl
 set corner $::env(CORNER)
 set views  $stage_dir/views
 file mkdir $views
@@ -35,10 +36,11 @@ close $file
 
 # -- Design of this corner alone -----------------------------------------------
 
-# The slices stand in by their own view of this corner. The parasitics are
-# read ahead of the constraints, so that the port budgets count from the
-# mean clock arrival over the routed wires.
-read_libraries $corner
+# The cells are timed by the sign-off's libraries, and the slices stand in by
+# their own view of this corner. The parasitics are read ahead of the
+# constraints, so that the port budgets count from the mean clock arrival
+# over the routed wires.
+read_view_libraries $corner
 read_db $stage_dir/final.odb
 read_slice_views $corner
 read_spef $views/${design}_$corner.spef
@@ -67,7 +69,10 @@ foreach {launch capture} {clk pclk pclk clk} {
 
 # -- Timing view ---------------------------------------------------------------
 
+# As in the slice's view, the clock-to-output arcs carry no on-chip variation,
+# which the chip's timing adds.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+stamp_view $views/${design}_$corner.lib flow/pna_core/views.tcl "timing view of $design, $corner corner"
 
 # -- Abstract ------------------------------------------------------------------
 
@@ -76,4 +81,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # six TopMetal2 taps of each rail.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  stamp_view $views/$design.lef flow/pna_core/views.tcl "abstract of $design"
 }

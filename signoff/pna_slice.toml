@@ -78,3 +78,23 @@ reason = "the slice holds no reset synchronizer to bypass; the port keeps the sl
 # figure is the peak workload's and not diluted by the first fill.
 [power]
 from_ns = 160000
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make views-commit copies the views that integration reads into views/.
+[[rebuilt]]
+committed = "views/pna_slice/pna_slice.lef"
+built     = "build/pna_slice/views/pna_slice.lef"
+
+[[rebuilt]]
+committed = "views/pna_slice/pna_slice_slow.lib"
+built     = "build/pna_slice/views/pna_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/pna_slice/pna_slice_typ.lib"
+built     = "build/pna_slice/views/pna_slice_typ.lib"
+
+[[rebuilt]]
+committed = "views/pna_slice/pna_slice_fast.lib"
+built     = "build/pna_slice/views/pna_slice_fast.lib"

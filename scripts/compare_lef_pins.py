@@ -106,17 +106,17 @@ def main():
                       f"({xa:.3f}, {ya:.3f})")
 
     shapes = sum(len(shape_set) for shape_set in before.values())
-    print(f"{'item':<20} {'before':>14} {'after':>14}  result")
-    print("-" * 58)
+    print(f"{'item':<20} {'before':>16} {'after':>16}  result")
+    print("-" * 62)
     same_outline = outline_before == outline_after
     size_before = f"{outline_before[0]:g} x {outline_before[1]:g}"
     size_after = f"{outline_after[0]:g} x {outline_after[1]:g}"
-    print(f"{'outline (um)':<20} {size_before:>14} {size_after:>14}  {'pass' if same_outline else 'FAIL'}")
+    print(f"{'outline (um)':<20} {size_before:>16} {size_after:>16}  {'pass' if same_outline else 'FAIL'}")
     same_names = set(before) == set(after)
-    print(f"{'pins':<20} {len(before):>14} {len(after):>14}  {'pass' if same_names else 'FAIL'}")
-    print(f"{'pin shapes':<20} {shapes:>14} {sum(len(s) for s in after.values()):>14}  "
+    print(f"{'pins':<20} {len(before):>16} {len(after):>16}  {'pass' if same_names else 'FAIL'}")
+    print(f"{'pin shapes':<20} {shapes:>16} {sum(len(s) for s in after.values()):>16}  "
           f"{'pass' if not moved else 'FAIL'}")
-    print("-" * 58)
+    print("-" * 62)
     for fault in faults[:40]:
         print(f"  {fault}")
     if len(faults) > 40:

@@ -42,14 +42,14 @@ View         File                       Content
 Layout       ``final.gds``              GDS of the level, the top's with the slices and
                                         SRAMs in it
 Abstract     ``NAME.lef``               outline, pins and obstructions
-Timing       ``NAME_slow.lib``          one Liberty model a corner, the top's timed with
-             ``NAME_typ.lib``           the slices by their own model of the same corner
-             ``NAME_fast.lib``
-Netlist      ``NAME.v``                 final netlist without filler cells, with the
-                                        slices as instances in the top
-Parasitics   ``NAME_slow.spef``         the router's nominal extraction with the
-             ``NAME_typ.spef``          capacitance scaled to the corner (section 1.2)
-             ``NAME_fast.spef``         and the resistance nominal
+Timing       ``NAME_slow.lib``          one Liberty model a corner, timed with the
+             ``NAME_typ.lib``           sign-off's cell library, the top's with the slices
+             ``NAME_fast.lib``          by their own model of the same corner
+Netlist      ``NAME.v``                 final netlist without filler and decap cells, with
+                                        the slices as instances in the top
+Parasitics   ``NAME_slow.spef``         OpenROAD's extraction of the final DEF, made as
+             ``NAME_typ.spef``          the sign-off makes its own, with the capacitance
+             ``NAME_fast.spef``         scaled to the corner (section 1.2)
 Constraints  ``NAME_func.sdc``          stand-alone constraints, one file a mode for all
              ``NAME_shift.sdc``         three corners (section 5)
 ============ ========================== ===================================================
@@ -57,10 +57,83 @@ Constraints  ``NAME_func.sdc``          stand-alone constraints, one file a mode
 A stand-alone SDC file sources no other file. Each port budget in it is
 resolved into a fixed reference register, the one nearest the mean clock
 arrival at all three corners, so the file is valid only with the final
-netlist of its level (``NAME.v``). The views folder also holds the nominal
-extraction (``NAME.spef``) from which the corner files are scaled, and the
-constraints that the final stage writes (``NAME.sdc``). Neither of them is a
-hand-off view.
+netlist of its level (``NAME.v``). The views folder also holds the
+extraction from which the corner files are scaled (``NAME_nominal.spef``),
+and the netlist, constraints and extraction that the final stage writes for
+its own reports (``NAME.spef`` and ``NAME.sdc``). None of them is a hand-off
+view.
+
+The views that chip integration reads are committed in ``views/pna_slice/``
+and ``views/pna_core/``. They are listed below.
+
+=========================== ==================================================
+File                        Content
+=========================== ==================================================
+``NAME.lef``                abstract
+``NAME_slow.lib``,          timing views
+``NAME_typ.lib``,
+``NAME_fast.lib``
+``NAME_func.sdc``,          stand-alone constraints
+``NAME_shift.sdc``
+``NAME_spares.csv``         spare-cell map (instance, master, location and
+                            island)
+=========================== ==================================================
+
+Every file begins with a header that names the script that wrote it:
+``flow/views.tcl`` for the slice's abstract and timing views,
+``flow/pna_core/views.tcl`` for the top's, ``flow/sdc.tcl`` for the
+constraints and ``flow/spare_cells.tcl`` for the spare-cell maps. The build
+writes the header itself and leaves out every time stamp, so two builds of
+one layout give equal files. ``make views-commit`` copies the files from
+the build into ``views/`` and fails on a file without that header. Each
+whole sign-off run compares the committed abstract and timing views of its
+level with the ones it has just built, and fails where the LEF differs or a
+Liberty figure differs by more than 1% and 0.5 ps.
+
+The timing views must be read with propagated clocks. Each clock pin
+carries the block's insertion delay as a clock tree path, and with an ideal
+clock the timer takes that delay off the required time of every input
+(about 1 ns at the slice's slow corner). The setup and hold checks at the
+inputs include the 5% on-chip variation of the constraints. The
+clock-to-output arcs include none, so the chip's timing must derate them as
+it derates its own cells, as the top's sign-off does with the slice. Each
+pin presents the capacitance of its whole routed net as one load.
+
+Each timing view was placed alone in a harness with the constraints of its
+level (clocks, uncertainty, derates, driving cells and loads), with each
+port's external delay taken from the sign-off timing of that port, and
+timed at each corner in func mode. The sign-off timing was read in OpenSTA
+from the sign-off's own extraction and libraries, which gives the worst
+slack of its reports (R1: +1.113 ns in the slice, +0.827 ns in the top).
+For 1.1 the same timing was run on the dev build of 225ec11, whose
+sign-off has not yet run. The worst difference from the sign-off timing of
+the same paths is listed below for each port group, over the three corners,
+in ps. A positive difference means that the view gives more slack than the
+sign-off.
+
+=========== ============================ ========== ========== ========== ==========
+Level       Port group                   R1 setup   R1 hold    1.1 setup  1.1 hold
+=========== ============================ ========== ========== ========== ==========
+pna_slice   ``bin_*``                    -91        +49        +2         -2
+pna_slice   ``nxt_*``                    -92        +48        +2         -2
+pna_slice   ``ctl_*``                    -57        -41        +1         -2
+pna_slice   ``acc_req``, ``acc_addr``    -81        +43        +2         -2
+pna_slice   ``acc_valid``, ``acc_data``  +77        -111       -3         +2
+pna_slice   ``evt_*``                    +75        -105       -3         +2
+pna_slice   scan ports                   +133       -165       -2         -3
+pna_core    ``smp_*``                    -172       +135       +3         -3
+pna_core    APB requests                 -55        -38        +12        -13
+pna_core    APB replies                  +46        -63        -16        +12
+pna_core    ``irq``, ``status``          +153       -171       -8         +4
+pna_core    scan ports                   -237       -174       -16        -12
+=========== ============================ ========== ========== ========== ==========
+
+The differences of R1 came from the way its views were written (section 8).
+In 1.1 the slice's views agree with its sign-off within 3 ps. The APB
+groups and chain 16 of the top, which are clocked by ``pclk``, keep 12 to
+16 ps, because the view gives the ``pclk`` pin its routed net of 84 fF as
+one load, where the sign-off drives that net through its resistance. The
+chip's driver then reaches the ``pclk`` tree about 15 ps later in the view.
 
 ``make check-views`` holds each abstract to its netlist and layout, and
 reads each stand-alone SDC file alone in fresh timer sessions, with the
@@ -518,22 +591,56 @@ The figures below rest on estimates or on analyses that leave something out.
 * Electromigration is judged on average currents against the LEF's DC
   limits. RMS and peak limits were not applied, and wires inside the cells
   and SRAMs were not judged.
-* The corner SPEF files of the views are one nominal extraction by the
-  router, with the capacitance scaled by 1.12 (slow), 1.00 (typ) and 0.88
-  (fast) and the resistance left nominal. The kit's own maximum and minimum
-  rule sets were not used, because with this extractor they give 2.4 times
-  the nominal capacitance. The slice's Liberty views are written from the
-  nominal extraction at every corner.
-* The top's sign-off times each slice by those Liberty views and gives
-  +0.827 ns of setup slack (R1). Flat timing, which reads each level's own
-  extraction at each corner, gives +0.577 ns of setup and +0.075 ns of hold
-  slack (``flat-timing`` on R1).
-* Timed from the views alone, the top has +0.376 ns of setup slack at the
-  slow corner and +0.090 ns of hold slack at the fast corner, and the slice
-  +0.864 ns and +0.087 ns (``check-views`` on R1). The sign-off gives
-  +0.827 ns and +0.099 ns for the top (R1) and +1.113 ns and +0.100 ns for
-  the slice (F5) from its own extraction. A chip timing run on the views
-  will therefore see less setup slack than the sign-off.
+* The corner SPEF files of the views are one extraction of the final DEF by
+  OpenROAD, made as the sign-off makes its own, with the capacitance scaled
+  by 1.12 (slow), 1.00 (typ) and 0.88 (fast) and the resistance left
+  nominal. The kit's own maximum and minimum rule sets were not used,
+  because with the router's extractor they gave 2.4 times the nominal
+  capacitance.
+* The timing views of R1 differed from the sign-off timing of the same paths
+  by up to 237 ps of setup and 174 ps of hold in the top, and by up to
+  133 ps and 165 ps in the slice (section 1.1). Three causes lay in the flow
+  that wrote them, and were removed for 1.1:
+
+  * The views read the router's own extraction. It gives 3 to 5% more
+    capacitance than the sign-off's extraction of the same layout, and it
+    took 2 ohm for each via cut, which the flow's wire estimates had written
+    into the database in place of the technology LEF's 20 ohm. With the
+    next cause it moved the top's port groups by up to 150 ps, inputs and
+    outputs in opposite directions.
+  * The slice's views were written from the nominal extraction at every
+    corner, so the slow view missed the 12% of added capacitance and the
+    fast view the 12% less.
+  * The views were timed with the kit's cell Liberty of revision 0.1.4,
+    while the sign-off reads the platform's copy of revision 0.1.3. The
+    later revision is slower, which made the port groups of both levels up
+    to 49 ps more pessimistic at the slow corner.
+
+  The other suspected causes were checked and gave no difference. R1's views
+  were already written without the driving cell on the clock pin. The
+  insertion delay that a view assumes agrees with the sign-off when the
+  view is read with propagated clocks and the chip derates its
+  clock-to-output arcs (section 1.1). The slices' own views, through which
+  the top's scan outputs pass, agree with the slice's sign-off within 3 ps.
+* In the dev build of 225ec11 the slice's views agree with its sign-off
+  timing within 3 ps of setup and hold at every port group and corner. The
+  top's views agree within 3 ps on ``smp_*``, within 8 ps on ``irq`` and
+  ``status``, within 9 ps on the scan ports of chains 0 to 15, and within
+  16 ps of setup and 13 ps of hold on the APB groups and chain 16, because
+  the ``pclk`` pin is seen as one lumped load (section 1.1). Every difference lies below 170 ps of setup (2% of
+  8.51 ns) and 20 ps of hold, so none is open.
+* The sign-off and the views time the cells by revision 0.1.3 of the cell
+  library, while the layout flow, ``check-views`` and ``flat-timing`` read
+  the kit's revision 0.1.4. By 0.1.4 the top of R1 has +0.578 ns of setup
+  slack at the slow corner and +0.075 ns of hold slack at the fast corner
+  (``check-views`` on R1's layout, and ``flat-timing`` gave +0.577 ns and
+  +0.075 ns), against +0.827 ns and +0.099 ns by 0.1.3. The +0.376 ns that
+  ``check-views`` gave on R1 added the router's extraction to this. In the
+  dev build of 225ec11 the top has +0.598 ns and +0.014 ns by 0.1.4, against
+  +0.892 ns and +0.036 ns by 0.1.3. A chip that times its own cells by
+  revision 0.1.4 needs views written again from that revision, since by it
+  the block's paths are slower. This difference of library revisions is
+  open.
 * At the fast corner the SRAMs are timed by the kit's view at -55 C, while
   the cells are timed at -40 C.
 

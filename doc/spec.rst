@@ -477,6 +477,82 @@ over 56% utilized. The sample stream enters on the west edge and runs in the
 west channel to the spine. APB, status, interrupt and scan enter on the east
 edge.
 
+Release 1.0 placed the ports of each edge by groups from the netlist. From
+release 1.1 on, every top pin keeps the place and layer that release 1.0
+gave it (``flow/pna_core/pins.csv``), since a new netlist would reorder the
+pins under the chip's wires.
+
+7.3 Spare cells
+---------------
+
+Both levels hold islands of spare cells, from which a small fix can be built
+by changing metal and via masks alone. Each island holds the cells below,
+with its own tie cells beside them.
+
+==================== ======= ===========================================
+Cell                 Count   Inputs
+==================== ======= ===========================================
+``sg13g2_nand2_1``   2       tied low
+``sg13g2_nor2_1``    2       tied low
+``sg13g2_inv_1``     2       tied low
+``sg13g2_mux2_1``    1       tied low
+``sg13g2_xor2_1``    1       tied low
+``sg13g2_a21oi_1``   1       tied low
+``sg13g2_o21ai_1``   1       tied low
+``sg13g2_buf_1``     1       tied low
+``sg13g2_sdfrbpq_1`` 1       D, SCD and SCE tied low, RESET_B tied high,
+                             CLK on the ``clk`` tree
+``sg13g2_tielo``     4       drive at most 8 spare inputs each
+``sg13g2_tiehi``     1       drives the flop's RESET_B
+==================== ======= ===========================================
+
+An island covers 198 um2. Every spare output is left open. The island
+nearest the centre of the APB slave's registers in the top holds two more
+flops, clocked by ``pclk``. A fix connects a spare by metal, so a spare
+flop's clock never needs a change to a tree. The spare flops are not on a
+scan chain, so a fix that uses one adds a register that scan neither sets
+nor observes, and the chip's test coverage loses the faults of its logic
+cone unless the fix also reaches a chain.
+
+Every placed cell must lie within 150 um of an island's centre, the
+distance from cell centre to island centre, so that a fix needs at most
+about 150 um of new wire to each spare. The islands are centred on a
+hexagonal lattice of 230 um pitch, which covers 133 um about each point, and
+extra islands fill any gap. The lattice covers the whole standard-cell area,
+the core less its macros and slices, and not only the cells of the placed
+netlist, because repair places buffers in the top's empty channels and spine
+ends after the spares are placed. The spares' share of the
+standard-cell area follows from the bound and the area to cover, as listed
+below (release 1.1 layouts).
+
+=========== ======== =========== ==========================================
+Level       Islands  Spare cells Share of standard-cell area
+=========== ======== =========== ==========================================
+pna_slice   34       578         1.8%
+pna_core    106      1,804       4.7%
+=========== ======== =========== ==========================================
+
+The top's share is above the 1 to 2% usually given to spares, because its
+logic fills 19 to 42% of a spine of 3.1 mm2 and the channels, so the
+distance bound sets the count. Release 1.1 places the spares after global
+placement, names them ``spare_ISLAND_KIND_N`` and keeps them from removal
+and resizing. The final stage writes a map of each level (island, instance,
+master, place and orientation), which is part of the hand-off.
+``make check-spares`` holds each final layout to its map and to this
+section.
+
+7.4 Constant nets
+-----------------
+
+A constant net carries no buffer. Each tie cell drives at most 8 pins, each
+within 50 um of the tie cell's output pin (Manhattan distance, pin to pin).
+The flow takes out every tie cell with the buffers and inverters that
+placement put behind it, groups the loads by value in squares of 30 um, and
+gives each group of up to 8 loads a tie cell at the centre of their bounding
+box. Timing repair leaves these nets alone. Squares of 30 um leave up to
+30 um from the centre to a load, and a tie beside an SRAM's pins stands
+outside the macro's keep-out, which gave up to 37 um in release 1.1.
+
 8. Clocks in the layout
 =======================
 
@@ -538,6 +614,12 @@ straps, so that the Metal1 rails of the channel cells are fed locally. Lines
 on TopMetal2 wider than 5 um that run side by side for over 50 um are kept
 5 um apart, in straps and in the ring.
 
+In the top's spine each Metal1 rail joins a TopMetal1 strap by a via stack
+of four cuts a level. Four cuts carry 0.96 mA at the derated limit, where a
+rail brings at most 2 x 0.26 mA from its two sides. A stack as wide as the
+strap closed every Metal2 and Metal4 track under the strap and left the
+global route of release 1.0 with 2 tracks of overflow.
+
 9.2 IR drop
 -----------
 
@@ -575,6 +657,88 @@ Via1 to Via4        0.4 mA/cut     0.24 mA/cut
 TopVia1             1.4 mA/cut     0.84 mA/cut
 TopVia2             10 mA/cut      6.0 mA/cut
 =================== ============== ================
+
+9.4 Decoupling
+--------------
+
+Both levels contain the kit's decap cells, ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` (LEF class CORE SPACER), which are placed ahead of
+detailed routing wherever one fits, so that the router keeps clear of their
+Metal1. Placed after routing, they break the Metal1 spacing rule M1.b
+beside some wires. Filler cells take only the gaps that
+remain. Each SRAM also contains fill-cap cells of its own, which the kit's
+netlist of the SRAM lists.
+
+Each level is designed so that its own decoupling could supply the charge
+that the peak workload draws in one ``clk`` cycle with a drop of at most 10%
+of VDD. The bound holds at the typical and at the fast corner, for the
+slice, for the top's own logic and SRAMs, and for the block with its four
+slices. Charge and capacitance both add over the levels, so the block meets
+the bound when each level meets it. The figure is the customary sizing rule
+for on-die decoupling where no dynamic drop analysis is run. It sizes the
+decoupling and does not predict the droop.
+
+The charge of one cycle is Q = P / VDD x T, where P is the sign-off power of
+the peak workload at the corner and T is the ``clk`` period of 8.51 ns. The
+drop that is judged is Q / C, where C is the decoupling of the level. Each
+decap cell is simulated alone in ngspice from the kit's transistor netlist
+and device models, with VDD biased at the corner's supply, at the typical
+corner (1.20 V, 25 C, typical models) and the fast corner (1.32 V, -40 C,
+fast models). Its capacitance is read from an AC analysis at 117.5 MHz as
+C = Im(I) / (2 pi f V). The cells' capacitance is listed below.
+
+===================== ============ ========== ========== ============
+Cell                  Placed       typ        fast       Area
+===================== ============ ========== ========== ============
+sg13g2_decap_8        in the rows  35.47 fF   36.87 fF   12.70 um2
+sg13g2_decap_4        in the rows  17.92 fF   18.62 fF   7.26 um2
+RSC_IHPSG13_FILLCAP8  in SRAMs     39.19 fF   40.78 fF   inside SRAM
+RSC_IHPSG13_FILLCAP4  in SRAMs     19.92 fF   20.72 fF   inside SRAM
+===================== ============ ========== ========== ============
+
+The SRAMs' Liberty views and datasheets give no supply capacitance, so only
+their fill-cap cells are counted. These give 27.0 pF in a slice and 49.1 pF
+in the top at the typical corner. The kit gives no figure for the
+capacitance of idle cells, wells and supply wiring, which is left out.
+
+With the power of release 1.0, the bound asks for the decoupling below. The
+area is that of ``sg13g2_decap_8`` that gives the capacitance beyond the
+SRAMs' fill-cap cells.
+
+=========== ====== ========== ========== ========== ==============
+Part        Corner Power      Charge     C needed   Decap area
+=========== ====== ========== ========== ========== ==============
+pna_slice   typ    16.80 mW   119.1 pC   993 pF     345,800 um2
+pna_slice   fast   20.73 mW   133.7 pC   1,013 pF   339,100 um2
+Top's own   typ    42.57 mW   301.9 pC   2,516 pF   883,000 um2
+Top's own   fast   52.81 mW   340.5 pC   2,579 pF   870,800 um2
+Block       typ    109.76 mW  778.4 pC   6,486 pF   2,266,100 um2
+Block       fast   135.74 mW  875.1 pC   6,630 pF   2,227,300 um2
+=========== ====== ========== ========== ========== ==============
+
+The slice needs about 346,000 um2 of decap cells, 62% of the 561,000 um2
+that its cells and SRAMs leave free in its core. The top's own logic needs
+about 883,000 um2, 37% of the 2,418,000 um2 left free in its spine and
+channels. Both fit, provided that the fill stage uses ``sg13g2_decap_8``
+wherever seven sites are free.
+
+``make reports`` gives these figures for each level from its final layout
+and its sign-off runs at both corners. A miss of the bound is reported as
+open, with the capacitance and decap area that would close it, and the
+README lists it.
+
+The estimate leaves out the following:
+
+* the inductance of the package and bond wires, and the resistance and
+  inductance of the grid between the decoupling and the loads
+* when in the cycle the current flows, since most of it follows the ``clk``
+  edge and the supply network delivers part of it within the cycle
+* the position of the decap cells, each of which counts as if it sat beside
+  every load
+* each slice copy's own activity, since every copy counts with the power of
+  the slice's own run
+
+Dynamic drop is not analysed.
 
 10. Test
 ========

@@ -13,17 +13,18 @@ logic, four SRAMs, a power ring and the clock trunk. It has one supply pair
 places ``pna_core`` alone. The slice's views are handed off beside it for
 timing and LVS through the hierarchy.
 
-The outline, pins, clock trunk and views described here are those of the
-release layout of both levels, built from a clean checkout in run R1 of the
-runs table (*Genesee-PNA runs*, section 1). The top's timing, clock and scan
-figures come from the top's whole sign-off run in R1 and from the project's
-own checks on the same layout, named by their make targets. The slice's
-layout in R1 is byte-identical to the one that run F5 signed off, and the
-slice's timing figures quoted from F5 are also those of R1. The power, IR
-drop, electromigration and tap current figures of section 3 come from the
-whole sign-off runs of both levels in R1 at the typical corner and from the
-power and IR runs of R1 at the fast corner (``make reports-fast``), with the
-project's EM and IR checks on each. The ports and registers are specified in
+The outline, pins, clock trunk and views described here are those of
+release 1.1, whose layouts of both levels were built from a clean checkout
+in run R5 of the runs table (*Genesee-PNA runs*, section 1). Release 1.1
+keeps release 1.0's outlines, pins and port budgets, and adds spare cells,
+decap cells and local tie cells (section 1.3 and 3.3). The timing, clock
+and scan figures come from the whole sign-off runs of R5 and from the
+project's own checks on the same layouts, named by their make targets. The
+power, IR drop, electromigration and tap current figures of section 3 come
+from the whole sign-off runs of both levels in R5 at the typical corner and
+from the power and IR runs of R5 at the fast corner (``make
+reports-fast``), with the project's EM and IR checks on each. Figures of
+release 1.0 name run R1. The ports and registers are specified in
 *Genesee-PNA interface*, and the function, floorplan and clocking in
 *Genesee-PNA multi-tone phase noise analyzer core* (the specification).
 
@@ -173,6 +174,28 @@ fast   fast_1p32V_m40C   fast_1p32V_m55C   0.88         hold, power, IR drop, el
 
 The kit has no SRAM view at -40 C, so the fast corner uses its -55 C view.
 
+1.3 Spare cells and tie cells
+-----------------------------
+
+Both levels hold islands of spare cells for metal-only fixes
+(specification, section 7.3): 34 islands in the slice and 106 in the top.
+Each island holds two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
+AOI21, an OAI21, a buffer and a scan flop with reset, with every input tied
+by the island's own tie cells and every output open. The flop's clock pin
+hangs on the ``clk`` register tree, so a fix that uses it changes no tree.
+The island among the top's APB registers holds two more flops on ``pclk``.
+Every placed cell lies within 150 um of an island's centre. The spares are
+named ``spare_ISLAND_KIND_N`` and are listed with master, place and
+orientation in ``views/NAME/NAME_spares.csv``. The spare flops are on no
+scan chain, so a fix that uses one must accept the loss of test coverage of
+its cone or reach a chain as well.
+
+A fix is drawn by connecting the spare's inputs and output in metal and
+taking the inputs off their tie cells. A tie cell drives at most 8 pins of
+its island, so a fix can leave the other pins tied. Outside the islands
+each tie cell drives at most 8 pins within 50 um, with no buffer on the
+net, and these nets are kept from timing repair.
+
 2. Outline and pins
 ===================
 
@@ -216,8 +239,8 @@ y = 1,512.00 um (section 4.1).
 All signal pins lie on the west and east edges, between y = 1,468.74 um and
 y = 1,555.26 um, around the mouth of the channel between the two slices of
 each column. The north and south edges carry only the supply taps. The pin
-groups of R1 are listed below from south to north, with the centre of each
-pin.
+groups, unchanged since R1, are listed below from south to north, with the
+centre of each pin.
 
 ====== =========================================== ======================== ===============
 Edge   Ports                                       y (um)                   Layers
@@ -233,7 +256,9 @@ east   ``pclk``                                    1,513.26                 Meta
 east   ``apb_*``                                   1,514.10 to 1,555.26     Metal3, Metal5
 ====== =========================================== ======================== ===============
 
-The west edge holds 67 pins and the east edge 133.
+The west edge holds 67 pins and the east edge 133. Release 1.1 keeps every
+pin of release 1.0 in place, size and layer, and its abstracts of both
+levels equal release 1.0's in outline and pins (run record 14).
 
 2.3 Routing over the block
 --------------------------
@@ -263,7 +288,7 @@ the south, near a quarter, half and three quarters of the die width. They are
 the block's only supply pins, and all twelve must be connected. Each tap is
 20 um wide. A VDD tap reaches 10.6 um into the die and a VSS tap 15.6 um.
 
-The taps and their currents at the peak workload of R1 (section 3.2) are
+The taps and their currents at the peak workload of R5 (section 3.2) are
 listed below at the typical corner and at the fast corner, where the current
 is highest. The current of a tap is the sum of the branch currents at its
 feed point in the static analysis, which holds the taps at the ideal supply.
@@ -276,32 +301,32 @@ its own 20 um TopMetal2 stub (192 mA).
 ===== ====== ==================== ========== ========== ========== ==========
 Rail  Edge   x (um)               typ (mA)   fast (mA)  At 1.25 x  Wire use
 ===== ====== ==================== ========== ========== ========== ==========
-VDD   north  736.00 to 756.00     12.10      13.60      17.00 mA   9.4%
-VDD   north  1,492.00 to 1,512.00 20.04      22.54      28.17 mA   15.7%
-VDD   north  2,248.00 to 2,268.00 12.89      14.50      18.12 mA   10.1%
-VDD   south  736.00 to 756.00     12.43      13.97      17.46 mA   9.7%
-VDD   south  1,492.00 to 1,512.00 20.83      23.42      29.28 mA   16.3%
-VDD   south  2,248.00 to 2,268.00 13.17      14.81      18.51 mA   10.3%
-VSS   north  766.00 to 786.00     10.77      12.11      15.13 mA   7.9%
-VSS   north  1,522.00 to 1,542.00 24.64      27.71      34.64 mA   18.0%
-VSS   north  2,278.00 to 2,298.00 10.41      11.70      14.63 mA   7.6%
-VSS   south  766.00 to 786.00     8.54       9.60       12.00 mA   6.3%
-VSS   south  1,522.00 to 1,542.00 26.15      29.40      36.75 mA   19.1%
-VSS   south  2,278.00 to 2,298.00 10.95      12.32      15.40 mA   8.0%
+VDD   north  736.00 to 756.00     12.84      14.45      18.06 mA   10.0%
+VDD   north  1,492.00 to 1,512.00 22.57      25.40      31.75 mA   17.6%
+VDD   north  2,248.00 to 2,268.00 13.67      15.39      19.23 mA   10.7%
+VDD   south  736.00 to 756.00     11.71      13.18      16.48 mA   9.2%
+VDD   south  1,492.00 to 1,512.00 18.46      20.79      25.99 mA   14.4%
+VDD   south  2,248.00 to 2,268.00 12.39      13.95      17.44 mA   9.7%
+VSS   north  766.00 to 786.00     11.62      13.08      16.35 mA   8.5%
+VSS   north  1,522.00 to 1,542.00 30.44      34.28      42.85 mA   22.3%
+VSS   north  2,278.00 to 2,298.00 11.09      12.48      15.60 mA   8.1%
+VSS   south  766.00 to 786.00     7.18       8.08       10.10 mA   5.3%
+VSS   south  1,522.00 to 1,542.00 20.95      23.59      29.49 mA   15.4%
+VSS   south  2,278.00 to 2,298.00 10.35      11.65      14.56 mA   7.6%
 ===== ====== ==================== ========== ========== ========== ==========
 
-The six currents of each rail add up to 91.46 mA at the typical corner and
-102.84 mA at the fast corner. The middle taps carry the most. The busiest,
-the middle VSS tap on the south edge, carries 36.75 mA at 1.25 times the fast
-corner's current, which needs 3.8 um of TopMetal2 at the derated limit of
+The six currents of each rail add up to 91.63 mA at the typical corner and
+103.16 mA at the fast corner. The middle taps carry the most. The busiest,
+the middle VSS tap on the north edge, carries 42.85 mA at 1.25 times the fast
+corner's current, which needs 4.5 um of TopMetal2 at the derated limit of
 9.6 mA/um (specification, section 9.3). The tap's own stub and a feed of
-the full 20 um tap width use about a fifth of that limit. A chip grid that
+the full 20 um tap width use under a quarter of that limit. A chip grid that
 feeds the taps unequally will shift these shares.
 
 3.2 Power, drop and electromigration
 ------------------------------------
 
-The peak-workload power of R1 is listed below at both corners. It is
+The peak-workload power of R5 is listed below at both corners. It is
 averaged over the workload run (``test=workload``) from 160,000 ns to the
 run's end at 434,980 ns. By then the first offset frame has passed, so every
 slice transforms and the accumulators are read over APB, which is the peak
@@ -311,11 +336,11 @@ the power of the slice's own run at the same corner.
 ======================== ============== ================
 Part                     typ_1p20V_25C  fast_1p32V_m40C
 ======================== ============== ================
-Standard cells of top    30.17 mW       36.65 mW
+Standard cells of top    31.37 mW       38.47 mW
 SRAMs of top             12.39 mW       16.16 mW
-Four slices              67.19 mW       82.93 mW
-Block                    109.76 mW      135.74 mW
-One slice, its own run   16.80 mW       20.73 mW
+Four slices              66.33 mW       82.08 mW
+Block                    110.09 mW      136.71 mW
+One slice, its own run   16.58 mW       20.52 mW
 ======================== ============== ================
 
 The static drops of each level and their sum are listed below, in percent of
@@ -326,37 +351,41 @@ the corner's supply (1.2 V typical, 1.32 V fast), against the shares of the
 ===== =========== ========== ========== ============== ============== ========
 Rail  Level       typ        fast       typ at 1.25 x  fast at 1.25 x Budget
 ===== =========== ========== ========== ============== ============== ========
-VDD   pna_core    0.537%     0.546%     0.672%         0.683%         1.25%
-VDD   pna_slice   0.025%     0.025%     0.031%         0.032%         0.75%
-VDD   both                              0.702%         0.714%         2.0%
-VSS   pna_core    0.464%     0.468%     0.580%         0.585%         1.25%
-VSS   pna_slice   0.043%     0.045%     0.054%         0.056%         0.75%
-VSS   both                              0.634%         0.641%         2.0%
+VDD   pna_core    0.610%     0.617%     0.763%         0.771%         1.25%
+VDD   pna_slice   0.072%     0.072%     0.090%         0.090%         0.75%
+VDD   both                              0.853%         0.861%         2.0%
+VSS   pna_core    0.428%     0.434%     0.534%         0.542%         1.25%
+VSS   pna_slice   0.050%     0.049%     0.062%         0.061%         0.75%
+VSS   both                              0.596%         0.604%         2.0%
 ===== =========== ========== ========== ============== ============== ========
 
 The top's worst drop lies on the west edge at mid-height, among the input
 buffers of the west pins and the first ``clk`` trunk buffer, far from every
-tap. It is 6.45 mV at the typical corner and 7.21 mV at the fast corner. The
+tap. It is 7.33 mV at the typical corner and 8.15 mV at the fast corner. The
 sums above add the two levels' worst drops as if they met. Adding instead
 the top's drop at the worst slice instance (``u_slice2``) to the slice's own
-worst drop gives 0.641% (VDD) and 0.514% (VSS) at the typical corner and
-0.655% and 0.527% at the fast corner, at 1.25 times. The analysis holds the
+worst drop gives 0.690% (VDD) and 0.546% (VSS) at the typical corner and
+0.705% and 0.557% at the fast corner, at 1.25 times. The top's drop rose
+from release 1.0's 0.672% at 1.25 times, as the rail stacks in the spine
+now take four cuts (specification, section 9.1). The slice's worst drop,
+now at a decap cell on the west edge, rose from 0.031% to 0.090%, and its
+cause was not traced. The analysis holds the
 taps at the supply voltage, so the drop of the chip grid up to the taps
 comes on top of these figures.
 
 The worst electromigration items at 1.25 times the peak current are listed
 below, as shares of the LEF's DC limits derated to 60% (``check-em`` and its
 fast-corner run). No item of either level is over its limit, and every layer
-and via not listed stays below 4% at both corners.
+and via not listed stays below 6% at both corners.
 
 =========== ========== ============================================ ====== ======
 Level       Layer      Item                                         typ    fast
 =========== ========== ============================================ ====== ======
-pna_slice   Metal1     VSS at (845.0, 1152.6) um                    32.8%  37.7%
-pna_core    Metal1     VSS rail at (1539.8, 1504.4) um              30.1%  32.1%
-pna_core    TopMetal1  bridge of the middle VDD tap, south edge     14.5%  16.3%
-pna_core    TopMetal2  middle VSS tap, south edge, at the ring      9.6%   10.8%
-pna_core    TopVia2    middle VDD tap, south edge                   8.7%   9.8%
+pna_slice   Metal1     VSS at (213.8, 956.7) um                     34.5%  37.7%
+pna_core    Metal1     VDD rail at (1376.3, 910.4) um               37.5%  40.7%
+pna_core    TopMetal1  bridge of the middle VDD tap, north edge     15.7%  17.6%
+pna_core    TopMetal2  middle VSS tap, north edge, at the ring      10.1%  11.3%
+pna_core    TopVia2    middle VDD tap, north edge                   9.4%   10.6%
 =========== ========== ============================================ ====== ======
 
 In the analysis each VSS tap is fed at a node next to the ring, so the
@@ -367,8 +396,23 @@ stub's 20 um width, which section 3.1 counts.
 
 The slice's TopMetal1 straps are its ideal feed in its own run, so they
 carry no current there. Its busiest supply pin, the VDD strap at
-x = 339.8 um, carries 2.98 mA at 1.25 times the fast corner's current, 5.5%
+x = 339.8 um, carries 2.96 mA at 1.25 times the fast corner's current, 5.5%
 of the derated limit of the 6 um strap.
+
+3.3 Decoupling
+--------------
+
+Both levels hold the kit's decap cells, placed ahead of detailed routing
+wherever one fits: 40,744 in each slice and 182,281 in the top. With the
+fill-cap cells inside the SRAMs, the block holds 12.08 nF of on-die
+decoupling at the typical corner and 12.55 nF at the fast corner. At the
+peak workload the block draws 881 pC in one ``clk`` cycle at the fast
+corner, which would lower VDD by 5.3% if the decoupling alone supplied it,
+against the bound of 10% that the specification sets (section 9.4). Each
+level meets the bound on its own: the slice at 6.9% and the top's own logic
+at 4.0% (``make reports``, R5). This is a sizing figure, not a droop. The
+chip's package and board decoupling must cover the current steps that it
+leaves out, and dynamic drop across the block was not analysed.
 
 4. Clocks
 =========
@@ -389,12 +433,13 @@ east through the west channel, at y = 1,512 um, and through three buffers
 drives a branch buffer beside each slice's clock pin and the buffer of the
 top's own tree. From the pin to each slice's clock pin the trunk is routed
 at twice the minimum width and spacing on every layer that it uses, the
-port pin included (specification, section 8). In R1 ``check-clock-trunk``
-passes on all nine trunk nets. It takes 47 router stubs of at most 1.5 um
+port pin included (specification, section 8). In R5 ``check-clock-trunk``
+passes on all nine trunk nets. It takes 48 router stubs of at most 1.5 um
 into buffer and slice pins narrower than the rule as pin access, the
-longest 1.335 um. The rule ends at the block's edge. A chip wire that
+longest 1.225 um. The rule ends at the block's edge. A chip wire that
 continues it meets the pin on Metal5 along the same track. The ``pclk``
-tree clocks only the 88 APB-side registers near the east edge.
+tree clocks only the 88 APB-side registers near the east edge and the two
+spare flops beside them.
 
 The clocks are timed as listed below, with a 50% duty cycle. The
 uncertainties must cover the jitter of the chip's clock sources.
@@ -419,19 +464,22 @@ and fast corners only). The shift mode has the same figures.
 ====================================== ================ ========== ================ ================
 Path                                   slow             typ        fast             Run
 ====================================== ================ ========== ================ ================
-``clk`` pin to top port registers      2.025            1.316      0.910            R1
-``pclk`` pin to port registers         1.098            0.689      0.456            R1
-slice ``clk`` pin to port registers    1.153            0.739      0.507            F5
-``clk`` pin to each register           1.993 to 2.366   not run    0.892 to 1.087   R1, check-clock-tree
-``pclk`` pin to each register          1.149 to 1.193   not run    0.476 to 0.509   R1, check-clock-tree
-``clk`` pin to the slice clock pins    0.858 to 0.860   not run    0.394 to 0.395   R1, check-clock-tree
+``clk`` pin to top port registers      1.990            1.287      0.888            R5
+``pclk`` pin to port registers         1.424            0.886      0.578            R5
+slice ``clk`` pin to port registers    1.197            0.770      0.529            R5
+``clk`` pin to each register           1.936 to 2.294   not run    0.837 to 1.033   R5, check-clock-tree
+``pclk`` pin to each register          1.479 to 1.544   not run    0.606 to 0.627   R5, check-clock-tree
+``clk`` pin to the slice clock pins    0.862 to 0.876   not run    0.400 to 0.413   R5, check-clock-tree
 ====================================== ================ ========== ================ ================
 
-In R1 the registers on port paths are clocked within 0.190 ns of their
-mean at the slow corner on ``clk`` and within 0.027 ns on ``pclk``. The four
-slice clock pins agree within 2 ps, where the check allows 0.05 ns. The
-worst slew at a register clock pin is 63.0 ps at the typical corner, and the
-worst at any of the 25,165 clock tree pins is 0.251 ns at the slow corner.
+In R5 the registers on port paths are clocked within 0.160 ns of their
+mean at the slow corner on ``clk`` and within 0.036 ns on ``pclk``. The four
+slice clock pins agree within 14 ps, where the check allows 0.05 ns. The
+worst slew at a register clock pin is 62.1 ps at the typical corner, and the
+worst at any of the 25,558 clock tree pins is 0.266 ns at the slow corner.
+The ``pclk`` insertion delay is 0.33 ns longer than release 1.0's 1.098 ns
+at the slow corner, since the tree builder built a new ``pclk`` tree with
+the two spare flops among its sinks.
 
 4.3 Crossings between clk and pclk
 ----------------------------------
@@ -447,7 +495,7 @@ plain two-stage synchronizer and clears only that domain's end of the
 handshake (section 6).
 
 The constraints bound each crossing path to one period of its capturing
-clock, without clock latency and without a hold check. R1 found 88
+clock, without clock latency and without a hold check. R5 found 88
 crossings, all of these kinds and each listed with its reason.
 
 5. Port budgets
@@ -480,10 +528,11 @@ and each path from them is bounded by one ``clk`` period of the mode
 
 The analysis drives each input with an sg13g2_buf_4 and loads each output
 with 10 fF (20 fF on ``irq`` and ``status``). A long chip wire from an output
-therefore needs a buffer near the pin. In R1 the worst port path is the
-``status[3]`` output, with +0.998 ns of setup slack at the slow corner, and
-the worst input path starts at ``smp_data[28]`` with +1.716 ns. The worst
-setup path of the top, +0.827 ns, lies inside the channelizer.
+therefore needs a buffer near the pin. In R5 the worst path of the top is
+the ``status[0]`` output, with +1.122 ns of setup slack at the slow corner,
+and the worst path inside the top, +1.158 ns, runs from a read port of
+``u_delay_a`` into the filter bank. In R1 they were ``status[3]`` with
++0.998 ns and a path inside the channelizer with +0.827 ns.
 
 Inside the top, each slice port has 4.0 ns on either side in both modes,
 against ``clk``, and is driven and sampled by a register of the top.
@@ -501,8 +550,8 @@ Each reset must be held for at least 100 ns with both clocks running. That
 covers four ``pclk`` periods and eleven ``clk`` periods, so both
 synchronizers and every pipeline see the reset. The testbench applies resets
 of exactly this length, alone and together, at 3 ns steps through APB reads
-and writes (``test=reset_sweep``, passed on the RTL and on the final
-netlists in R1).
+and writes (``test=reset_sweep``, passed on the RTL and on the
+synthesized and final netlists in the sign-off runs of R5).
 
 While the core reset is seen in the ``pclk`` domain, an APB transfer ends in
 its first access cycle with ``apb_pslverr`` high and has no effect. Software
@@ -522,7 +571,7 @@ the reset synchronizers, so each flop takes its reset straight from
 asserted. In functional mode ``scan_en`` and ``test_mode`` must be held at
 0, and ``scan_in`` is then ignored.
 
-The sequence below was simulated on the final netlists of R1 without cell
+The sequence below was simulated on the final netlists of R5 without cell
 delays (``sim-scan-shift``).
 
 ===== ================================================================ ==========
@@ -562,7 +611,8 @@ Chains     Clock  Top flops   Slice chains           Length
 ========== ====== =========== ====================== ========
 
 The chains hold 17,782 stages in all, one for each scan flop (3,702 in the
-top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R1.
+top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R5.
+The spare flops of section 1.3 are on no chain.
 
 8. Estimates
 ============
@@ -572,18 +622,20 @@ The figures below rest on estimates or on analyses that leave something out.
 * Power takes its activity from the workload run (``test=workload``)
   simulated without cell delays, so glitch power is left out.
 * The top counts each slice with the power of the slice's own run at the
-  same corner (16.80 mW typical and 20.73 mW fast, R1), not with activity
+  same corner (16.58 mW typical and 20.52 mW fast, R5), not with activity
   from its place in the top. The slice's run takes the activity of
   ``u_slice0`` in the top's workload, and the other three copies are taken
   to draw as much. Each SRAM is counted by the kit's Liberty model of the
   corner (section 1.2).
-* The fast-corner power run of the top counts each slice at 20.733 mW, a
-  figure typed into its configuration from the slice's own fast-corner run,
-  so the top's fast-corner power and drop are estimates. The figure must be
-  updated by hand when the slice's power changes.
+* The fast-corner power run of the top takes each slice's power from the
+  slice's own fast-corner run on the same slice layout (``make
+  signoff-fast-power``), which refuses a slice run on another layout. The
+  top's fast-corner power and drop count the slices by that figure alone,
+  so they are estimates.
 * IR drop and the tap and wire currents are static, with the taps as ideal
-  supplies. Dynamic drop was not analysed, and the block holds no decoupling
-  cells.
+  supplies. Dynamic drop was not analysed. The decoupling of section 3.3 is
+  sized by the charge of one cycle (specification, section 9.4), not by a
+  dynamic analysis.
 * The grid has the same sheet resistance at every corner, so the higher
   resistance of the metal at a 125 C junction is not modelled.
 * The drops of the two levels are added as if their worst points met
@@ -622,22 +674,50 @@ The figures below rest on estimates or on analyses that leave something out.
   view is read with propagated clocks and the chip derates its
   clock-to-output arcs (section 1.1). The slices' own views, through which
   the top's scan outputs pass, agree with the slice's sign-off within 3 ps.
-* In the dev build of 225ec11 the slice's views agree with its sign-off
-  timing within 3 ps of setup and hold at every port group and corner. The
-  top's views agree within 3 ps on ``smp_*``, within 8 ps on ``irq`` and
-  ``status``, within 9 ps on the scan ports of chains 0 to 15, and within
-  16 ps of setup and 13 ps of hold on the APB groups and chain 16, because
-  the ``pclk`` pin is seen as one lumped load (section 1.1). Every difference lies below 170 ps of setup (2% of
-  8.51 ns) and 20 ps of hold, so none is open.
+* The views of R5 were timed in the same harness against the sign-off of
+  R5. The worst difference from the sign-off timing of the same paths over
+  the three corners is listed below for each port group, in ps, as view
+  minus sign-off. Every worst case lies at the slow corner.
+
+  =========== ============================ ========== ==========
+  Level       Port group                   R5 setup   R5 hold
+  =========== ============================ ========== ==========
+  pna_slice   ``bin_*``                    +2         -2
+  pna_slice   ``nxt_*``                    +2         -2
+  pna_slice   ``ctl_*``                    +1         -2
+  pna_slice   ``acc_req``, ``acc_addr``    +2         -2
+  pna_slice   ``acc_valid``, ``acc_data``  -3         +2
+  pna_slice   ``evt_*``                    -3         +2
+  pna_slice   scan ports                   -2         -3
+  pna_core    ``smp_*``                    +3         -4
+  pna_core    APB requests                 +10        -12
+  pna_core    APB replies                  -14        +11
+  pna_core    ``irq``, ``status``          -9         +4
+  pna_core    scan chains 0 to 15          -9         -5
+  pna_core    scan chain 16                -13        -10
+  =========== ============================ ========== ==========
+
+  The APB groups and chain 16, which ``pclk`` clocks, differ by 10 to
+  14 ps because the view gives the ``pclk`` pin its routed net (93 fF at
+  the slow corner) as one load (section 1.1). The ``clk`` groups differ by
+  up to 9 ps for two reasons. The ``clk`` pin is also one lumped load, and
+  the view's tables take a ramp at that pin, so the clock reaches the view's
+  registers about 3 ps later than the chip's driver on the routed net would
+  bring it. This costs the inputs hold and the outputs setup. Every output
+  of the top's view also carries two clock-to-output arcs, up to 12 ps apart
+  at the slow corner (``scan_out[3]``), and the timer takes the slower for
+  setup and the faster for hold. At ``status[6]``, the worst of ``irq`` and
+  ``status``, the second arc gives 4 ps of the 9 ps. Every difference lies
+  below 170 ps of setup (2% of 8.51 ns) and 20 ps of hold, so none is open.
 * The sign-off and the views time the cells by revision 0.1.3 of the cell
   library, while the layout flow, ``check-views`` and ``flat-timing`` read
   the kit's revision 0.1.4. By 0.1.4 the top of R1 has +0.578 ns of setup
   slack at the slow corner and +0.075 ns of hold slack at the fast corner
   (``check-views`` on R1's layout, and ``flat-timing`` gave +0.577 ns and
   +0.075 ns), against +0.827 ns and +0.099 ns by 0.1.3. The +0.376 ns that
-  ``check-views`` gave on R1 added the router's extraction to this. In the
-  dev build of 225ec11 the top has +0.598 ns and +0.014 ns by 0.1.4, against
-  +0.892 ns and +0.036 ns by 0.1.3. A chip that times its own cells by
+  ``check-views`` gave on R1 added the router's extraction to this. In R5
+  the top has +0.908 ns and +0.025 ns by 0.1.4, against +1.122 ns and
+  +0.034 ns by 0.1.3. A chip that times its own cells by
   revision 0.1.4 needs views written again from that revision, since by it
   the block's paths are slower. This difference of library revisions is
   open.
@@ -647,32 +727,34 @@ The figures below rest on estimates or on analyses that leave something out.
 9. Open items
 =============
 
-Both levels passed the sign-off command in R1, as the slice did in F5 and
-the top in F6. Every own check passes on the layouts of R1, the clock trunk
-check included, as do the EM and IR checks at the fast corner.
-``signoff/pending`` holds no row, and both levels passed the release runs
-P1 and P2, so release 1.0 is signed off. The open items and the limits of
-what was run are listed below.
+Both levels passed the sign-off command in R5 with the committed views
+compared (``[[rebuilt]]``), and every own check passes on the layouts of
+R5, the spare-cell and constant-net check, the EM and IR checks at both
+corners and the decoupling report included. ``signoff/pending`` holds no
+row. The open items and the limits of what was run are listed below.
 
 * The top's whole sign-off run leaves out the kit's extra DRC rules, which
-  the slice's run includes. They ran on their own on the top GDS of the
-  release layout, which equals that of R1 but for its time stamps, and left
-  no marker (run record *The top's DRC with the kit's extra rules*). Metal
-  density was checked at neither level. The block holds filler cells but no
+  the slice's run includes. They ran on their own on release 1.0's top GDS
+  and left no marker (run record *The top's DRC with the kit's extra
+  rules*), but were not run on release 1.1's top GDS. Metal density was
+  checked at neither level. The block holds filler and decap cells but no
   metal fill, so the chip's fill and density check must cover it.
 * Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) is neither timed
   nor simulated.
 * The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS
   check each slice at its edge only, since the slice's own run checked its
   inside.
-* The sign-off runs judge the layouts. Of the views, the top's run reads the
-  slice's LEF, GDS and Liberty views, and ``check-views`` compares both
-  abstracts with their netlists and layouts and times each stand-alone SDC
-  file. The top's Liberty views are compared with nothing.
+* The sign-off and the views time the cells by revision 0.1.3 of the cell
+  library, and the layout flow by the kit's revision 0.1.4 (section 8). By
+  0.1.3 the top has +0.034 ns of hold slack at the fast corner in R5,
+  against +0.099 ns in R1, and by 0.1.4 less.
+* The views' comparison with the sign-off timing of the same paths
+  (section 1.1) was run with a harness that is not a make target.
+* The spares take 4.7% of the top's standard-cell area, above the 1 to 2%
+  usually given, because the 150 um bound covers the whole spine and both
+  channels (specification, section 7.3).
+* The slice's worst static drop rose from 0.031% to 0.090% at 1.25 times
+  (section 3.2), and its cause was not traced.
 * Register skew and insertion delay have no limit in the specification.
-* ``make signoff`` did not run in one piece for R1, whose whole runs were
-  started a second time on the same build (``make signoff-runs``). Run R2
-  ran it in one piece on a later commit with the same inputs and gave the
-  same layouts, figures and verdicts.
 * The block has not been placed in a chip, and no chip flow has read its
   views.

@@ -106,8 +106,8 @@ port's external delay taken from the sign-off timing of that port, and
 timed at each corner in func mode. The sign-off timing was read in OpenSTA
 from the sign-off's own extraction and libraries, which gives the worst
 slack of its reports (R1: +1.113 ns in the slice, +0.827 ns in the top).
-For 1.1 the same timing was run on the dev build of 225ec11, whose
-sign-off has not yet run. The worst difference from the sign-off timing of
+For 1.1 the same timing was run on the layouts of R5 (+1.146 ns and
++1.122 ns). The worst difference from the sign-off timing of
 the same paths is listed below for each port group, over the three corners,
 in ps. A positive difference means that the view gives more slack than the
 sign-off.
@@ -122,23 +122,25 @@ pna_slice   ``acc_req``, ``acc_addr``    -81        +43        +2         -2
 pna_slice   ``acc_valid``, ``acc_data``  +77        -111       -3         +2
 pna_slice   ``evt_*``                    +75        -105       -3         +2
 pna_slice   scan ports                   +133       -165       -2         -3
-pna_core    ``smp_*``                    -172       +135       +3         -3
-pna_core    APB requests                 -55        -38        +12        -13
-pna_core    APB replies                  +46        -63        -16        +12
-pna_core    ``irq``, ``status``          +153       -171       -8         +4
-pna_core    scan ports                   -237       -174       -16        -12
+pna_core    ``smp_*``                    -172       +135       +3         -4
+pna_core    APB requests                 -55        -38        +10        -12
+pna_core    APB replies                  +46        -63        -14        +11
+pna_core    ``irq``, ``status``          +153       -171       -9         +4
+pna_core    scan ports                   -237       -174       -13        -10
 =========== ============================ ========== ========== ========== ==========
 
 The differences of R1 came from the way its views were written (section 8).
 In 1.1 the slice's views agree with its sign-off within 3 ps. The APB
-groups and chain 16 of the top, which are clocked by ``pclk``, keep 12 to
-16 ps, because the view gives the ``pclk`` pin its routed net of 84 fF as
+groups and chain 16 of the top, which are clocked by ``pclk``, keep 10 to
+14 ps, because the view gives the ``pclk`` pin its routed net of 93 fF as
 one load, where the sign-off drives that net through its resistance. The
-chip's driver then reaches the ``pclk`` tree about 15 ps later in the view.
+``clk`` groups keep up to 9 ps, from the same lumped load at the ``clk`` pin
+and from the second clock-to-output arc that each of the top view's
+outputs carries. The worst case of every group lies at the slow corner.
 
 ``make check-views`` holds each abstract to its netlist and layout, and
 reads each stand-alone SDC file alone in fresh timer sessions, with the
-netlist and the corner SPEF. The results on the views of R1 are listed
+netlist and the corner SPEF. The results on the views of R5 are listed
 below.
 
 ========================== ============================================ ==========================================

@@ -29,22 +29,23 @@ formats, the floorplan, clocking and power plan.
 
 The plan's estimate of 76,000 cells counted logic only, that is the gates,
 registers and clock gates that synthesis maps the RTL to. The layout adds
-clock tree, repair and hold buffers, tie cells and antenna diodes, and no
-function was added or removed. Each level's own cells are given below, and
-the total counts the top and four slices. Section 11 defines the counts and
-gives the placed cells by class. The placed counts are those of run R1
-(section 11.3).
+clock tree, repair and hold buffers, tie cells, antenna diodes and, from
+release 1.1, spare cells, and no function was added or removed. Each
+level's own cells are given below, and the total counts the top and four
+slices. Section 11 defines the counts and gives the placed cells by class.
+The placed counts are those of run R5, release 1.1 (section 11.3).
 
 ========== ============= ============ ======== ==================================== =========
 Level      Plan (logic)  Synthesized  Placed   SRAMs                                Instances
 ========== ============= ============ ======== ==================================== =========
-pna_slice  15,000        14,822       18,621   2 x 1P 512x32, 1 x 1P 512x64         4
-pna_core   16,000        17,634       26,817   3 x 2P 256x32, 1 x 1P 256x32         1
-Total      76,000        76,922       101,301  16
+pna_slice  15,000        14,822       18,724   2 x 1P 512x32, 1 x 1P 512x64         4
+pna_core   16,000        17,595       25,855   3 x 2P 256x32, 1 x 1P 256x32         1
+Total      76,000        76,883       100,751  16
 ========== ============= ============ ======== ==================================== =========
 
-The placed logic, registers and clock gates of the core number 74,761, within
-2% of the plan.
+The placed logic, registers and clock gates of the core number 75,159, within
+2% of the plan. The top synthesizes against the slice's timing view, so its
+netlist of release 1.1 differs from release 1.0's (17,634 cells).
 
 2. Clocks, resets and modes
 ===========================
@@ -807,8 +808,10 @@ Die outline                         890.40 x 1,417.50 um
 The outline is 4% wider and taller than the plan's estimate. The floorplan
 allows 385,223 um2 for placed cells (the synthesized area and both
 allowances), where the plan's 15,000 cells left about 329,000 um2. The
-final layout places 371,263 um2 of cells, and the cells and SRAMs fill
-54.8% of the core. The top grows by the same amount on each side.
+final layout of release 1.1 places 374,788 um2 of cells, spares included
+(371,263 um2 in release 1.0), and the cells and SRAMs fill 55.1% of the
+core, within the 56% that the outline allows. The decap cells fill most of
+the rest. The top grows by the same amount on each side.
 
 11.3 Placed cells by class
 --------------------------

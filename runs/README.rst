@@ -57,6 +57,12 @@ R4    pna_core   whole sign-off, PASS         +0.83  0.00  +0.10  2        0    
 E7    pna_slice  late-write engine, PASS      n/a    n/a   n/a    n/a      n/a   n/a                   ab72913-
 E8    pna_slice  late-write bad case, FAIL    n/a    n/a   n/a    n/a      n/a   n/a                   f9e7aa3
 E9    both       mutant proofs, PASS          n/a    n/a   n/a    n/a      n/a   n/a                   f9e7aa3
+D1    pna_slice  whole sign-off, PASS         +1.15  0.00  +0.11  0        0     374,788 um2 cells     225ec11-
+D2    pna_core   whole sign-off, FAIL record  +1.12  0.00  +0.03  0        0     449,857 um2 cells     3114833
+R5    pna_slice  whole sign-off, PASS         +1.15  0.00  +0.11  0        0     374,788 um2 cells     8e83024
+R5    pna_core   whole sign-off, PASS         +1.12  0.00  +0.03  0        0     449,857 um2 cells     8e83024
+P3    pna_slice  release run, PASS            +1.15  0.00  +0.11  0        0     374,788 um2 cells     baf8ae1
+P4    pna_core   release run, PASS            +1.12  0.00  +0.03  0        0     449,857 um2 cells     baf8ae1
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -77,6 +83,10 @@ proofs on a fresh clone. E6 shows survivor 108 equal to the RTL only under
 the late-write condition, which E7 proves the slice keeps; E8 is that
 proof's bad case, which must fail, and E9 runs all five survivors' proofs
 on a fresh clone.
+
+D1 and D2 are the whole runs of release 1.1's layouts in the working
+build, R5 the ``make signoff`` of release 1.1 on a fresh clone, and P3 and
+P4 its release runs (run record 14).
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -111,3 +121,5 @@ The records of the decisive runs are:
   late-write condition;
 * ``r13_late_write.rst``: survivor 108 proved, the late-write condition
   kept by the slice as the top drives it.
+* ``r14_release_1_1.rst``: release 1.1, with its spare cells, decap cells,
+  local tie cells, pins, rail stacks and views, runs D1, D2, R5, P3 and P4.

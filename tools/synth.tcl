@@ -36,11 +36,11 @@ foreach macro $macros($top) {
   read_liberty $sram_dir/lib/${macro}_$corner.lib
 }
 
-# The slice's own timing view, once its layout has written one, from the
-# build folder that holds OUT_DIR.
+# The slice's own timing view for the top's flow, once its layout has
+# written one, from the build folder that holds OUT_DIR.
 set viewed {}
 foreach box $boxes($top) {
-  set view [file dirname $out_dir]/$box/views/${box}_slow.lib
+  set view [file dirname $out_dir]/$box/views/top_flow/${box}_slow.lib
   if {[file exists $view]} {
     read_liberty $view
     lappend viewed $box

@@ -2,6 +2,10 @@
 Genesee-PNA interface
 ==========================
 
+This document describes release 1.2 of ``pna_core``, which is release 1.1
+with ECO 1 in the top's register file. The changes of ECO 1 are marked where
+they apply (sections 3 and 4).
+
 1. Top-level ports
 ==================
 
@@ -79,7 +83,7 @@ high, returns zero and has no effect.
 ============ ============= ====== ==============================================================
 Address      Name          Access Function
 ============ ============= ====== ==============================================================
-0x0000       ID            RO     0x504E4101
+0x0000       ID            RO     0x504E4102 (ECO 1), bits 7:0 the metal revision
 0x0004       CTRL          RW     bit 0 RUN; bit 1 CLEAR and bit 2 SWAP are write-one pulses and read 0
 0x0008       STATUS        RO     bits 8:0 as the ``status`` port
 0x000C       IRQ_STATUS    W1C    bits 3:0 slice offset frame done, bits 7:4 slice overflow raised
@@ -88,6 +92,11 @@ Address      Name          Access Function
 0x1000-10FC  COEF          WO     64 words of the inactive coefficient set; reads return 0
 0x8000-BFFC  ACC           RO     accumulator words, address 0x8000 + 0x1000 slice + 8 word + 4 half
 ============ ============= ====== ==============================================================
+
+ID reads 0x504E4102. Bits 31:8 (0x504E41, "PNA" in ASCII) name the core,
+and bits 7:0 hold the metal revision, which every metal-only change raises.
+ECO 1 (release 1.2) raised the metal revision from 1 to 2, so that software
+can tell the parts apart. Releases 1.0 and 1.1 read 0x504E4101.
 
 The STATUS bits are listed below.
 
@@ -102,12 +111,23 @@ Bit   Name             Meaning
 8     FRAME_TOGGLE     toggles at every valid channelizer frame sent to the slices
 ===== ================ ===============================================================
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An
-IRQ_STATUS bit is set in the cycle after its event and cleared by writing 1.
-An event in the same cycle as the clearing write leaves the bit set.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and
+changes in the same cycle as IRQ_STATUS. An IRQ_STATUS bit is set in the
+cycle after its event (an ``evt_frame`` pulse or a rise of ``evt_overflow``
+at a slice port). It is cleared by writing 1 or by a CLEAR. An event in the
+same cycle as the clearing write or the CLEAR leaves its bit set.
 
-CLEAR sends ``ctl_clear`` to every slice and zeroes FRAME_COUNT. RUN drives
-``ctl_run``.
+RUN drives ``ctl_run``. The register file acts on a write of CTRL in one
+cycle. For a CLEAR it zeroes FRAME_COUNT and every bit of IRQ_STATUS at the
+end of that cycle and sends ``ctl_clear`` to every slice in the next.
+IRQ_ENABLE is kept. The clearing of IRQ_STATUS is ECO 1 (release 1.2), added
+so that software sees no interrupt from results that the clear discarded. In
+release 1.1 a CLEAR left IRQ_STATUS as it was.
+
+A slice can still send an event in the cycle in which ``ctl_clear`` is high
+and in the two cycles after it, for work that it finished before the clear
+(specification 5.7). Such an event sets its bit, and an ``evt_frame`` of
+slice 0 is counted in FRAME_COUNT.
 
 4. Requests that meet
 =====================
@@ -115,9 +135,9 @@ CLEAR sends ``ctl_clear`` to every slice and zeroes FRAME_COUNT. RUN drives
 The outcome where two requests meet on one address or resource is given
 below.
 
-======================================= =========================================================
+======================================= =============================================================
 Case                                    Outcome
-======================================= =========================================================
+======================================= =============================================================
 Readout and accumulate of one word      the readout returns the value after that add
 Readout during write-instead-of-add     the previous sum or the new value
 Real half, then imaginary half          one consistent word, if no accumulator read is between
@@ -125,11 +145,17 @@ Coefficient write while swap pending    rejected with ``apb_pslverr``, no effect
 Coefficient write and filter read       no interaction, since writes reach only the inactive set
 SWAP and a filter frame start           the swap takes effect at the next frame start
 CLEAR during post-processing            the results in progress are discarded (specification 5.7)
+CLEAR and a slice event in one cycle    from ECO 1, the event's bit is set in the next cycle and the
+                                        others are cleared, and ``irq`` follows in that cycle. The
+                                        event is not counted in FRAME_COUNT.
+CLEAR and IRQ_STATUS write              never in one cycle, since each needs a transfer of its own.
+                                        From ECO 1, back-to-back ones act in transfer order, and a
+                                        write after a CLEAR can clear only bits set since then.
 Transfer during core reset              ends at once with ``apb_pslverr``, no effect, zero data
 Transfer at ``presetn`` assertion       completes entirely at the core end or has no effect
 Read outstanding at ``presetn``         its reply is discarded, no new request until it arrives
 Two beats to one slice in a cycle       only ``bin_valid`` with ``nxt_valid``; both are taken
-======================================= =========================================================
+======================================= =============================================================
 
 5. APB timing
 =============

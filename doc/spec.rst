@@ -24,6 +24,10 @@ The ports and registers are specified in the interface document
 (*Genesee-PNA interface*). This document specifies the function, the number
 formats, the floorplan, clocking and power plan.
 
+This document describes release 1.2, which is release 1.1 with ECO 1, a
+metal-only change in the top's register file (section 13). The figures of
+the layout in this document are those of release 1.1 (run R5).
+
 1.1 Size
 --------
 
@@ -359,6 +363,12 @@ until an offset frame from a fill that started after the clear has written
 all 448 words. Accumulator words are not erased; until that frame is done a
 readout returns the word's previous sum or its new value.
 
+The slice takes ``ctl_clear`` into its port register and acts on it in the
+next cycle. Its events leave through two registers, so ``evt_frame`` and
+``evt_overflow`` can still show work finished before the clear in the cycle
+in which ``ctl_clear`` is high and in the two cycles after it. The register
+file takes these events as any other (section 6.5).
+
 5.8 Readout
 -----------
 
@@ -402,6 +412,27 @@ The control unit has at most one slice read outstanding. The record of it is
 kept through an APB reset. Its reply is then discarded, and no new
 ``acc_req`` is sent until it has arrived. Only a core reset clears the
 record.
+
+6.5 Register file and interrupts
+--------------------------------
+
+The register file decodes each transfer in one ``clk`` cycle. The registers
+and the timing of IRQ_STATUS and ``irq`` are given in the interface
+document, section 3. A CLEAR zeroes FRAME_COUNT at the end of the cycle in
+which it is decoded and pulses ``ctl_clear`` to every slice in the next
+cycle.
+
+From ECO 1 (release 1.2) a CLEAR also zeroes every bit of IRQ_STATUS, in the
+same cycle as FRAME_COUNT, so that software sees no interrupt from results
+that the clear discarded. As with a clearing write of IRQ_STATUS, an event
+in the cycle of the CLEAR still sets its bit. IRQ_ENABLE is kept, so
+``irq`` rises again for the first enabled event after the clear. An event
+that a slice sends after the clear for work finished before it (section 5.7)
+is reported, since its results were written.
+
+The ID register names the core in bits 31:8 and holds the metal revision in
+bits 7:0. Every metal-only change raises the revision, so that software can
+tell the parts apart. ECO 1 raises it from 1 to 2.
 
 7. Floorplan
 ============
@@ -540,7 +571,7 @@ placement, names them ``spare_ISLAND_KIND_N`` and keeps them from removal
 and resizing. The final stage writes a map of each level (island, instance,
 master, place and orientation), which is part of the hand-off.
 ``make check-spares`` holds each final layout to its map and to this
-section.
+section. ECO 1 is built from the top's spares (section 13).
 
 7.4 Constant nets
 -----------------
@@ -639,6 +670,24 @@ Total                                 2.0%              1.6%
 
 The peak workload is all 28 tones running while APB reads accumulators. The
 power corner is the typical one.
+
+The slice's worst drop rose from 0.031% (run R1) to 0.090% (run R5) at 1.25
+times peak power because of the way the drop analysis models the rails, not
+because of the metal. The analysis merges each Metal1 rail with the supply
+pins on it and cuts the result into vertical slices. Where a decap cell's
+VDD finger and a finger of the cell in the next row overlap by a few
+nanometres, the rail becomes a slice 0.005 um wide and 3.3 um tall in the
+model. The worst case lies at x = 64.505 um on the VDD rail at y = 733.32
+um, between ``DECAP_193_124`` and ``u_fft.frame1_capture[3]``. It puts 38.3
+ohm in series with the west end of the rail, and its 16.92 uA drops 0.647
+mV of the 0.860 mV reported there. The drawn rail is continuous and the
+same as in release 1.0, and the slice's power fell from 16.80 to 16.58 mW.
+With the decap cells taken out of the analysis, the same solver gives 0.349
+mV on VDD (0.036% at 1.25 times) and 0.439 mV on VSS (0.046%), against
+0.860 and 0.595 mV with them. ``scripts/rail_slivers.py`` lists such slices
+with the analysis's current through each. It found 31,321 of 1 ohm or more
+on VDD in R5, against 4,341 in R1. The reported figure stays, since it is
+the sign-off's, and it lies far inside the slice's 0.75% share.
 
 9.3 Electromigration
 --------------------
@@ -779,11 +828,11 @@ buffers and tie cells. That count is not used here.
 11.1 CORDIC iterations
 ----------------------
 
-``CORDIC_ITERATIONS`` is 12. The first synthesis gave 81,794 cells at 16
-iterations (slice 16,043, top 17,622) and each iteration costs about 300
-cells a slice, so 12, the end of the accepted range, brings the total nearest
-the planned 76,000 cells (76,882 synthesized then, 76,922 at the RTL
-freeze). The phase error against an exact arctangent is then at most 5.9 LSB
+``CORDIC_ITERATIONS`` is 12. The first synthesis (run S0, run record 1)
+gave 81,794 cells at 16 iterations (slice 16,043, top 17,622) and each
+iteration costs about 300 cells a slice, so 12, the end of the accepted
+range, brings the total nearest the planned 76,000 cells (76,882
+synthesized in run S0, 76,922 at the RTL freeze in runs F5 and F6). The phase error against an exact arctangent is then at most 5.9 LSB
 of the 16-bit phase for bins above 8,192 in magnitude.
 
 11.2 Slice outline
@@ -809,7 +858,7 @@ The outline is 4% wider and taller than the plan's estimate. The floorplan
 allows 385,223 um2 for placed cells (the synthesized area and both
 allowances), where the plan's 15,000 cells left about 329,000 um2. The
 final layout of release 1.1 places 374,788 um2 of cells, spares included
-(371,263 um2 in release 1.0), and the cells and SRAMs fill 55.1% of the
+(371,263 um2 in release 1.0, run R1), and the cells and SRAMs fill 55.1% of the
 core, within the 56% that the outline allows. The decap cells fill most of
 the rest. The top grows by the same amount on each side.
 
@@ -885,8 +934,8 @@ Fillers                          every other cell of LEF class CORE SPACER, not 
 ================================ ==========================================================
 
 The kit's scan flop has an active-low reset, so every register without a
-reset has its reset pin tied high. In release 1.0 the router gave each such
-pin in the top a tie cell of its own (3,404 cells), and in the slice one tie
+reset has its reset pin tied high. In release 1.0 (run R1) the router gave
+each such pin in the top a tie cell of its own (3,404 cells), and in the slice one tie
 cell drove 2,781 pins through a tree of 509 repair buffers. In release 1.1
 no constant net carries a buffer, and each tie cell drives at most 8 pins.
 Tie cells also hold the SRAMs' test, mask and delay pins and the next-tone
@@ -914,7 +963,7 @@ its first load. The counts below are those of release 1.1 (run R5).
 
 In the slice, scan enable and test mode reach their pins through 674
 buffers and the reset through 134. Constant nets carry none, where release
-1.0 had 509 on the tied-high reset pins. Most rebuffer cells (1,443) are put
+1.0 had 509 on the tied-high reset pins (run R1). Most rebuffer cells (1,443) are put
 in by timing-driven global placement, which keeps its buffering. Each port
 bit has a buffer of its own (222). Hold buffers sit on the SRAM inputs
 (185), the output ports (54), scan chain links (76) and a few other paths.
@@ -959,10 +1008,17 @@ Logic between registers        0        40                431      417   75   96
 Total                        196        91              1,939      648  546 3,420        401    3,019
 =========================== ==== ========= ================== ======== ==== ===== ========== ========
 
-On the layouts of run R1, timed with the layout's own extraction of each
-corner, every hold buffer has less hold slack at the fast corner than at the
-slow corner, so the fast corner sets hold wherever it was repaired, into the
-SRAMs and at the slice ports as well. This was not repeated on release 1.1.
+``make hold-corners`` reads the hold slack at the output of every hold
+buffer on the sign-off netlists and parasitics of both levels, at the slow
+and fast corners in the func and shift modes, with the kit's cell library
+and without the on-chip variation. On the sign-off runs of R5, 890 of the
+891 hold buffers have less slack at the fast corner, so the fast corner
+sets hold wherever it was repaired, into the SRAMs and at the slice ports
+as well. The least slack is 0.118 ns in the slice and 0.139 ns in the top
+at the fast corner, against 0.388 and 0.343 ns at the slow corner. The
+remaining buffer (``hold3614`` of the slice) is on scan enable, which both
+modes hold constant, so no check reaches it. The same query on the layouts
+of run R1 found all 994 hold buffers with less slack at the fast corner.
 
 12. RTL freeze
 ==============
@@ -972,4 +1028,56 @@ Coverage there is 99.5% of lines and 98.7% of branches at the top, and
 99.4% and 98.7% at the slice. A later change to the RTL needs a reason from
 a report, a review or a failing test, and is recorded in the runs folder.
 The slice outline of section 11.2 (die 890.40 x 1,417.50 um, 1,262,137 um2)
-joins the limits at this freeze.
+joins the limits at this freeze. ECO 1 changes the RTL only through a patch
+that is applied to a copy (section 13), so the frozen RTL stays as it is.
+
+13. ECO 1 (release 1.2)
+=======================
+
+13.1 Change
+-----------
+
+ECO 1 changes two registers of the top's control unit, as listed below. The
+slice, the ports and every other register are as in release 1.1, and no
+register is added.
+
+=========== ======================== ===================================== ==========================================
+Register    Release 1.1              Release 1.2                           Reason
+=========== ======================== ===================================== ==========================================
+ID          0x504E4101               0x504E4102                            the metal revision is raised, so that
+                                                                           software can tell the parts apart
+IRQ_STATUS  kept by a CLEAR          zeroed by a CLEAR, with FRAME_COUNT   no interrupt from results that the clear
+                                                                           discarded
+=========== ======================== ===================================== ==========================================
+
+The frozen RTL and the flow scripts of release 1.1 stay as they are, so that
+make rebuilds release 1.1's database. The RTL change and the testbench's
+change are patches in ``eco/`` that make applies to a copy of the sources.
+The reference model holds neither register, so it and its generated test
+cases are unchanged.
+
+13.2 Metal-only build
+---------------------
+
+ECO 1 is built from the spare cells of release 1.1's top (section 7.3) on
+that release's routed layout, in the metal and via layers alone (Metal1 to
+TopMetal2). Every cell must keep its master, place and orientation. The
+change needs no register, so it needs no spare flop. The slice is not
+touched, and the top's pins, outline and clock tree stay as they are.
+
+The top of release 1.2 has a sign-off configuration of its own
+(``signoff/pna_core_eco1.toml``), with the limits of release 1.1. Its frozen
+check compares the ECO's layout with release 1.1's routed top. It keeps that
+layout's base layers, pins, outline and clock tree, and its goals allow no
+cell to be added, removed, moved or resized. A further goal allows at most
+100 re-routed nets, so that the router's work stays on the nets that the
+spares join and on a few neighbours. The bound is derived from the change
+itself. Its 34 spares drive 34 new nets, 10 nets lose the load that a spare
+takes over, the CLEAR's inverse and 16 register outputs gain loads, and 21
+tie nets of the islands lose or gain a spare input, which gives 82 nets.
+The rest is left for neighbours that the detailed router moves. Equivalence
+compares the layout's netlist with the patched RTL synthesized again.
+
+Release 1.2 times the cells by revision 0.1.4 of the kit's cell library,
+which the layout flow of release 1.1 already used, in place of the flow
+platform's revision 0.1.3 that release 1.1's sign-off read.

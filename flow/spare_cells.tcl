@@ -283,23 +283,47 @@ proc hold_spare_flops {} {
 
 # -- Map -----------------------------------------------------------------------
 
+# A change that takes a spare sets its eco_use property, and the map then
+# gains a use column. A spare tie whose last loads a change took is marked
+# too, since its island lost those ties.
+proc spare_use {inst} {
+  set property [odb::dbStringProperty_find $inst eco_use]
+  if {$property eq "NULL"} { return "" }
+  string map {, ; \n " "} [$property getValue]
+}
+
+proc spare_tie_idle {inst} {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+  }
+  return 1
+}
+
 proc write_spare_map {path} {
   global design
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set rows  {}
+  set used  0
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
     lassign [$inst getLocation] x y
+    set use [spare_use $inst]
+    if {$use ne ""} { incr used }
     lappend rows [list $island [$inst getName] [[$inst getMaster] getName] \
-      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
+      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] \
+      [expr {$use eq "" && [spare_tie_idle $inst] ? "tie left without a load" : $use}]]
   }
   set file [open $path w]
   puts $file "# [file tail $path] : spare cells of $design, written by flow/spare_cells.tcl"
-  puts $file "island,instance,master,x_um,y_um,orient"
+  puts $file "island,instance,master,x_um,y_um,orient[expr {$used ? ",use" : ""}]"
   foreach row [lsort -integer -index 0 [lsort -index 1 $rows]] {
+    if {!$used} { set row [lrange $row 0 end-1] }
     puts $file [join $row ,]
   }
   close $file
-  puts "spare map: [llength $rows] cells in $path"
+  puts "spare map: [llength $rows] cells in $path[expr {$used ? ", $used marked in use" : ""}]"
 }

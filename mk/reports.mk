@@ -4,7 +4,7 @@
 
 REPORTS    := $(BUILD)/reports
 FAST_SLICE ?= $(RESULTS)/pna_slice_fast_power
-FAST_CORE  ?= $(RESULTS)/pna_core_fast_power
+FAST_CORE  ?= $(TOP_SIGNOFF)_fast_power
 FAST_ONLY  := --only power,ir -j 4
 
 REPORT_SECTIONS := '1. Sign-off runs read' '2. Power of the workload' '3. Static IR drop' \
@@ -39,7 +39,8 @@ reports: report-em-ir report-decap
 
 report-em-ir:
 	@mkdir -p $(REPORTS)
-	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(RESULTS)/pna_core --out $(REPORTS)
+	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(TOP_SIGNOFF) --core-config signoff/$(TOP_RUN).toml \
+	  --out $(REPORTS)
 	$(call REPORT_COMPLETE,$(REPORTS),2)
 
 # -- Fast corner beside the typical one ----------------------------------------
@@ -55,18 +56,18 @@ reports-fast:
 signoff-fast-power:
 	$(call SIGNOFF_RUN,signoff/pna_slice_fast_power.toml,$(FAST_SLICE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
 	$(PYTHON) scripts/fast_power_config.py --slice-run $(FAST_SLICE) --slice-def $(SLICE)/final.def \
-	  --include signoff/pna_core_fast_power.toml --out $(FAST_CORE).toml
+	  --include signoff/$(TOP_RUN)_fast_power.toml --out $(FAST_CORE).toml
 	$(call SIGNOFF_RUN,$(FAST_CORE).toml,$(FAST_CORE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
 
 reports-corners: check-em-fast check-ir-budget-fast
 	@mkdir -p $(REPORTS)/corners
-	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(RESULTS)/pna_core \
-	  --run $(FAST_SLICE) $(FAST_CORE) --out $(REPORTS)/corners
+	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(TOP_SIGNOFF) \
+	  --run $(FAST_SLICE) $(FAST_CORE) --core-config signoff/$(TOP_RUN).toml --out $(REPORTS)/corners
 	$(call REPORT_COMPLETE,$(REPORTS)/corners,4)
 
 check-em-fast:
 	$(call OWN_CHECK,em_slice_fast,$(PYTHON) scripts/check_em.py pna_slice --def $(FAST_SLICE)/layout/final.def --ir-dir $(FAST_SLICE)/ir)
-	$(call OWN_CHECK,em_core_fast,$(PYTHON) scripts/check_em.py pna_core --def $(FAST_CORE)/layout/final.def --ir-dir $(FAST_CORE)/ir)
+	$(call OWN_CHECK,em_core_fast,$(PYTHON) scripts/check_em.py $(TOP_RUN) --def $(FAST_CORE)/layout/final.def --ir-dir $(FAST_CORE)/ir)
 
 check-ir-budget-fast:
 	$(call OWN_CHECK,ir_budget_fast,$(PYTHON) scripts/check_ir_budget.py --slice $(FAST_SLICE) --core $(FAST_CORE))
@@ -98,8 +99,8 @@ $(DECAP_CELLS)/RSC_IHPSG13_%.json: scripts/decap_report.py
 
 report-decap: $(DECAP_FIGURES)
 	@mkdir -p $(REPORTS); echo "decoupling report"
-	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(CORE)/final.def \
-	  --slice-run $(RESULTS)/pna_slice $(FAST_SLICE) --core-run $(RESULTS)/pna_core $(FAST_CORE) \
+	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(TOP_LAYOUT)/final.def \
+	  --slice-run $(RESULTS)/pna_slice $(FAST_SLICE) --core-run $(TOP_SIGNOFF) $(FAST_CORE) \
 	  $(DECAP_KIT) --out $(REPORTS)
 
 # -- Bad inputs ----------------------------------------------------------------

@@ -19,8 +19,8 @@ SPARE_CORE_LEFS  = $(KIT_LEF) $(foreach master,$(CORE_MACROS),$(SRAM_LEF_DIR)/$(
 check-spares:
 	$(call OWN_CHECK,spares_slice,$(PYTHON) scripts/check_spares.py --ties --def $(SLICE)/final.def \
 	  --map $(SLICE_VIEWS)/pna_slice_spares.csv $(addprefix --lef ,$(SPARE_SLICE_LEFS)))
-	$(call OWN_CHECK,spares_core,$(PYTHON) scripts/check_spares.py --ties --def $(CORE)/final.def \
-	  --map $(CORE_VIEWS_DIR)/pna_core_spares.csv $(addprefix --lef ,$(SPARE_CORE_LEFS)))
+	$(call OWN_CHECK,spares_core,$(PYTHON) scripts/check_spares.py --ties --def $(TOP_LAYOUT)/final.def \
+	  --map $(TOP_VIEWS)/pna_core_spares.csv $(addprefix --lef ,$(SPARE_CORE_LEFS)))
 
 # -- On the small cases --------------------------------------------------------
 
@@ -45,3 +45,9 @@ selftest-spares:
 	@grep -q "tie_buffer drives a buffer or inverter, buf_load A" $(SELFTEST)/spares.log
 	@grep -q "tie_many drives 9 loads" $(SELFTEST)/spares.log
 	@grep -q "tie_far to far_load A (sg13g2_nand2_1): 60.9 um" $(SELFTEST)/spares.log
+	@! $(call SPARE_CASE,spares_eco_bad,spares.csv) > $(SELFTEST)/spares_eco.log 2>&1
+	@grep -q "^spares in use marked in the map .* 23 of 24 spares  FAIL$$" $(SELFTEST)/spares_eco.log
+	@grep -q "spare_1_nand2_1 (sg13g2_nand2_1): in use (A, B, Y), not marked in the map" $(SELFTEST)/spares_eco.log
+	@grep -q "^marked spares connected as marked .* 2 of 4 spares  FAIL$$" $(SELFTEST)/spares_eco.log
+	@grep -q "spare_2_xor2_0 (sg13g2_xor2_1): marked 'ECO 1 parity of a and b', but every input is on its island's ties and its output drives nothing" $(SELFTEST)/spares_eco.log
+	@grep -q "spare_2_tiehi (sg13g2_tiehi): marked 'ECO 1 left without a load', but still drives spare_2_flop_0 RESET_B" $(SELFTEST)/spares_eco.log

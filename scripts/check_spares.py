@@ -32,6 +32,8 @@ SHOWN = 20
 
 SPARE = "spare_"
 MAP_HEADER = ["island", "instance", "master", "x_um", "y_um", "orient"]
+USE_COLUMN = "use"
+NO_LOAD = re.compile(r"\bwithout a load\b")
 
 # -- Masters and names ---------------------------------------------------------
 
@@ -188,16 +190,22 @@ def read_map(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        fields = [field.strip() for field in line.split(",")]
         if header is None:
-            if fields != MAP_HEADER:
-                fail(f"cannot decide: {path} line {line_number} is not the header {','.join(MAP_HEADER)}")
+            fields = [field.strip() for field in line.split(",")]
+            if fields not in (MAP_HEADER, MAP_HEADER + [USE_COLUMN]):
+                fail(f"cannot decide: {path} line {line_number} is not the header {','.join(MAP_HEADER)}"
+                     f" or {','.join(MAP_HEADER + [USE_COLUMN])}")
             header = fields
             continue
+        # The use is the last column, so that a comma in it cannot shift the others.
+        fields = [field.strip() for field in line.split(",", len(header) - 1)]
         try:
-            island, instance, master, x, y, orient = fields
+            island, instance, master, x, y, orient = fields[:6]
+            if len(fields) != len(header):
+                raise ValueError
             rows.append({"island": int(island), "instance": instance, "master": master,
-                         "x": float(x), "y": float(y), "orient": ORIENTS[orient]})
+                         "x": float(x), "y": float(y), "orient": ORIENTS[orient],
+                         "use": fields[6] if len(fields) > 6 else ""})
         except (ValueError, KeyError):
             fail(f"cannot decide: {path} line {line_number} unparsed: {line}")
     if header is None or not rows:
@@ -360,13 +368,32 @@ def check_mix(layout, islands, report):
     report.item("island mix", f"{len(islands) - len(short)} of {len(islands)} islands", not short, short)
 
 
-def check_ties_of_islands(layout, islands, report):
+def loads_of(layout, instance, pin):
+    """Loads on the net of an output pin, antenna diodes aside"""
+    net = layout.net_of.get((instance, pin))
+    if net is None:
+        return net, []
+    return net, [(other, other_pin) for other, other_pin in layout.nets[net]
+                 if (other, other_pin) != (instance, pin) and not layout.is_diode(other)]
+
+
+def island_tie(layout, island_of, net, island):
+    """The tie cell of the island that alone drives the net, or None"""
+    drivers = layout.drivers[net] if net else []
+    tie = [driver for driver, _ in drivers
+           if driver != "PIN" and TIE.match(layout.master(driver)) and island_of.get(driver) == island]
+    return tie[0] if len(drivers) == 1 and tie else None
+
+
+def check_ties_of_islands(layout, islands, uses, report):
     island_of = {instance: island for island, members in islands.items() for instance in members}
 
     def outsiders(net, island):
         return [layout.describe(instance, pin) for instance, pin in layout.nets[net]
                 if island_of.get(instance) != island and not layout.is_diode(instance)]
 
+    # An input of a spare that a change uses may leave its tie. The inputs
+    # that stay tied are held to the island's rules.
     untied, resets, flops = [], [], 0
     inputs = 0
     for instance, island in sorted(island_of.items()):
@@ -378,32 +405,35 @@ def check_ties_of_islands(layout, islands, report):
         for pin in layout.pins(instance, "INPUT"):
             if flop and pin == FLOP_CLOCK:
                 continue
-            inputs += 1
             net = layout.net_of.get((instance, pin))
+            tie = island_tie(layout, island_of, net, island)
+            if instance in uses and tie is None:
+                continue
+            inputs += 1
             if net is None:
                 untied.append(f"{instance} {pin}: not tied, on no net")
                 continue
-            drivers = layout.drivers[net]
-            tie = [driver for driver, _ in drivers
-                   if driver != "PIN" and TIE.match(layout.master(driver)) and island_of.get(driver) == island]
-            if len(drivers) != 1 or not tie:
-                named = ", ".join(layout.describe(*driver) for driver in drivers) or "nothing"
+            if tie is None:
+                named = ", ".join(layout.describe(*driver) for driver in layout.drivers[net]) or "nothing"
                 untied.append(f"{instance} {pin}: not tied by a tie cell of island {island}, "
                               f"net {net} driven by {named}")
                 continue
             others = outsiders(net, island)
             if others:
                 untied.append(f"{instance} {pin}: net {net} also reaches {', '.join(others[:3])}")
-            if flop and pin == FLOP_RESET and layout.master(tie[0]) != TIE_HIGH:
-                resets.append(f"{instance} {pin}: tied by {tie[0]} ({layout.master(tie[0])})")
+            if flop and pin == FLOP_RESET and layout.master(tie) != TIE_HIGH:
+                resets.append(f"{instance} {pin}: tied by {tie} ({layout.master(tie)})")
     report.item("spare inputs tied in their island",
                 f"{number(inputs - len(untied))} of {number(inputs)} pins", not untied, untied)
     report.item("spare flop resets tied high", f"{flops - len(resets)} of {flops} flops", not resets, resets)
 
-    # A spare tie cell holds its own island and nothing else.
+    # A spare tie cell holds its own island and nothing else, unless a change
+    # uses it as a constant elsewhere. One may lose its loads to a change.
     spread, ties = [], 0
     for instance, island in sorted(island_of.items()):
         if not TIE.match(layout.master(instance)):
+            continue
+        if instance in uses and not NO_LOAD.search(uses[instance]):
             continue
         ties += 1
         for pin in layout.pins(instance, "OUTPUT"):
@@ -415,23 +445,63 @@ def check_ties_of_islands(layout, islands, report):
                 not spread, spread)
 
 
-def check_outputs(layout, islands, report):
+def check_outputs(layout, islands, uses, report):
     driven, outputs = [], 0
     for island, members in sorted(islands.items()):
         for instance in sorted(members):
-            if TIE.match(layout.master(instance)):
+            if TIE.match(layout.master(instance)) or instance in uses:
                 continue
             for pin in layout.pins(instance, "OUTPUT"):
                 outputs += 1
-                net = layout.net_of.get((instance, pin))
-                if net is None:
-                    continue
-                loads = [layout.describe(other, other_pin) for other, other_pin in layout.nets[net]
-                         if (other, other_pin) != (instance, pin) and not layout.is_diode(other)]
+                net, loads = loads_of(layout, instance, pin)
                 if loads:
-                    driven.append(f"{instance} {pin} drives net {net}: {', '.join(loads[:3])}")
+                    named = ", ".join(layout.describe(*load) for load in loads[:3])
+                    driven.append(f"{instance} {pin} drives net {net}: {named}")
     report.item("spare outputs unconnected", f"{number(outputs - len(driven))} of {number(outputs)} outputs",
                 not driven, driven)
+
+
+def check_uses(layout, islands, uses, report):
+    """Spares that a change took are marked in the map, and the marked ones are connected"""
+    island_of = {instance: island for island, members in islands.items() for instance in members}
+    unmarked, idle, spares = [], [], 0
+    marked = sorted(instance for instance in uses if instance in island_of)
+    for instance, island in sorted(island_of.items()):
+        master = layout.master(instance)
+        if TIE.match(master):
+            continue
+        spares += 1
+        inputs = [pin for pin in layout.pins(instance, "INPUT") if not (FLOP.match(master) and pin == FLOP_CLOCK)]
+        taken = [pin for pin in inputs
+                 if island_tie(layout, island_of, layout.net_of.get((instance, pin)), island) is None
+                 and layout.net_of.get((instance, pin)) is not None]
+        driving = [pin for pin in layout.pins(instance, "OUTPUT") if loads_of(layout, instance, pin)[1]]
+        if instance in uses:
+            lacking = []
+            if not taken:
+                lacking.append("every input is on its island's ties")
+            if not driving:
+                lacking.append("its output drives nothing")
+            if lacking:
+                idle.append(f"{instance} ({master}): marked '{uses[instance]}', but {' and '.join(lacking)}")
+        elif taken or driving:
+            unmarked.append(f"{instance} ({master}): in use ({', '.join(taken + driving)}), not marked in the map")
+    report.item("spares in use marked in the map", f"{number(spares - len(unmarked))} of {number(spares)} spares",
+                not unmarked, unmarked)
+
+    for instance in marked:
+        master = layout.master(instance)
+        if not TIE.match(master):
+            continue
+        loads = [load for pin in layout.pins(instance, "OUTPUT") for load in loads_of(layout, instance, pin)[1]]
+        if NO_LOAD.search(uses[instance]) and loads:
+            named = ", ".join(layout.describe(*load) for load in loads[:3])
+            idle.append(f"{instance} ({master}): marked '{uses[instance]}', but still drives {named}")
+        elif not NO_LOAD.search(uses[instance]) and not loads:
+            idle.append(f"{instance} ({master}): marked '{uses[instance]}', but drives nothing")
+    report.item("marked spares connected as marked", f"{len(marked) - len(idle)} of {len(marked)} spares",
+                not idle, idle)
+    return marked
 
 
 def clock_root(layout, net):
@@ -610,14 +680,19 @@ def main():
     if rows:
         print(f"map:    {args.map}")
         print()
+        uses = {row["instance"]: row["use"] for row in rows if row["use"]}
         islands = check_map(layout, rows, report)
         check_mix(layout, islands, report)
-        check_ties_of_islands(layout, islands, report)
-        check_outputs(layout, islands, report)
+        check_ties_of_islands(layout, islands, uses, report)
+        check_outputs(layout, islands, uses, report)
+        marked = check_uses(layout, islands, uses, report)
         check_clocks(layout, islands, set(args.clock_ports.split(",")), report)
         worst = check_reach(layout, islands, report)
         print()
         summarize(layout, islands, worst)
+        Report.note("spares marked in use", number(len(marked)))
+        for instance in marked:
+            print(f"  {instance:<30} {uses[instance]}")
 
     if args.ties:
         print()

@@ -201,7 +201,9 @@ def read_run(folder, level, layout, def_path):
     if name != level and not name.startswith(level + "_"):
         raise Unreadable(f"{report_path} is the run of {name!r}, not of {level}")
 
-    recorded = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"{level}/final.def")]
+    # The level's layout folder may carry a suffix, as an ECO's does (pna_core_eco1).
+    layout_key = re.compile(rf"(^|/){level}(_\w+)?/final\.def$")
+    recorded = [value for key, value in report.get("inputs", {}).items() if layout_key.search(key)]
     if not recorded:
         raise Unreadable(f"{report_path} names no {level}/final.def among its inputs")
     if layout["sha256"] not in recorded:

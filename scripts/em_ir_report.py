@@ -620,12 +620,17 @@ def main():
     parser = argparse.ArgumentParser(description="EM and IR reports of both levels from sign-off runs")
     parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("SLICE_RUN", "CORE_RUN"),
                         help="sign-off run folders of pna_slice and pna_core at one corner; repeat for more corners")
+    parser.add_argument("--core-config", default=CONFIGS["pna_core"],
+                        help=f"sign-off configuration of the top's runs (default: {CONFIGS['pna_core']})")
     parser.add_argument("--out", required=True, help="folder for the reports and pictures")
     args = parser.parse_args()
 
     out = Path(args.out)
     try:
-        configs = {level: check_em.load_config(path) for level, path in CONFIGS.items()}
+        if not Path(args.core_config).is_file():
+            raise Unreadable(f"missing {args.core_config}")
+        paths = dict(CONFIGS, pna_core=args.core_config)
+        configs = {level: check_em.load_config(path) for level, path in paths.items()}
         layers, _, tech_vias = check_em.read_tech(check_em.TECH_LEF)
         runs = {level: [] for level in LEVELS}
         data = {level: {} for level in LEVELS}

@@ -8,6 +8,7 @@ proc setting {name default} {
 
 set signoff_dir [setting SIGNOFF_DIR build/signoff]
 set top         [setting TOP pna_core]
+set top_run     [setting TOP_RUN $top]
 set block_name  [setting BLOCK pna_slice]
 set instances   [setting INSTANCES {u_slice0 u_slice1 u_slice2 u_slice3}]
 set sdc_pattern [setting SDC "constraints/${top}_%s.sdc"]
@@ -50,10 +51,10 @@ if {[info exists ::env(FLAT_MODE)]} {
   # The link keeps the hierarchy, because read_spef -path needs each slice
   # instance and its ports. A flat link has no instance to read into.
   read_verilog [netlist_of $block_name]
-  read_verilog [netlist_of $top]
+  read_verilog [netlist_of $top_run]
   link_design -hier $top
 
-  read_spef [spef_of $top $corner]
+  read_spef [spef_of $top_run $corner]
   foreach instance $instances {
     read_spef -path $instance [spef_of $block_name $corner]
   }
@@ -96,9 +97,9 @@ if {[info exists ::env(FLAT_MODE)]} {
 
 # Each mode and corner runs in a session of its own, so that no corner's
 # clock latency leaks into another's.
-set inputs [list [netlist_of $top] [netlist_of $block_name]]
+set inputs [list [netlist_of $top_run] [netlist_of $block_name]]
 foreach corner $corners {
-  lappend inputs [spef_of $top $corner] [spef_of $block_name $corner]
+  lappend inputs [spef_of $top_run $corner] [spef_of $block_name $corner]
 }
 foreach mode $modes {
   lappend inputs [format $sdc_pattern $mode]

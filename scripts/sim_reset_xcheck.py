@@ -24,7 +24,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset run of the core RTL")
     parser.add_argument("--work", default="build/reset_xcheck", help="folder for the run")
     parser.add_argument("--samples", help="sample words, one hex word a line (default: tests/cases/samples.hex if present)")
-    parser.add_argument("--rtl", help="a file that lists the RTL files (default: rtl/*.v)")
+    parser.add_argument("--rtl", help="a file that lists the RTL files (default: RTL_DIR/*.v)")
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL files (default: rtl)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("plusargs", nargs="*", help="more plusargs for the testbench, such as +skip_reset")
     args = parser.parse_args()
@@ -39,7 +40,8 @@ def main():
         listed = Path(args.rtl).read_text().split() if Path(args.rtl).is_file() else []
         sources = [Path(name) if Path(name).is_absolute() else ROOT / name for name in listed]
     else:
-        sources = sorted((ROOT / "rtl").glob("*.v"))
+        rtl_dir = Path(args.rtl_dir) if Path(args.rtl_dir).is_absolute() else ROOT / args.rtl_dir
+        sources = sorted(rtl_dir.glob("*.v"))
     memory_models = [KIT / "sg13g2_sram" / "verilog" / f"RM_IHPSG13_{name}_c2_bm_bist.v" for name in MACROS]
     memory_models += [KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                       KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
@@ -48,7 +50,7 @@ def main():
     files = sources + memory_models + cell_models + [bench]
     missing = [str(path) for path in files if not path.is_file()]
     if not sources or missing:
-        fail(f"missing sources: {', '.join(missing) or 'rtl/*.v'}")
+        fail(f"missing sources: {', '.join(missing) or f'{args.rtl_dir}/*.v'}")
 
     samples = Path(args.samples) if args.samples else ROOT / "tests" / "cases" / "samples.hex"
     plusargs = list(args.plusargs)
@@ -78,7 +80,7 @@ def main():
              if re.match(r"^(output|apb_\w+|irq|status\[8:0\])\s", line) or line.startswith(("first unknown", "reset:", "samples:", "ID read"))]
     print("\n".join(table))
     verdict = re.findall(r"^RESULT (PASS|FAIL)(.*)$", text, re.M)
-    print(f"read: {args.rtl or 'rtl/*.v'}, the kit's SRAM and cell models, {samples if samples.is_file() else 'a generated sample stream'}")
+    print(f"read: {args.rtl or f'{args.rtl_dir}/*.v'}, the kit's SRAM and cell models, {samples if samples.is_file() else 'a generated sample stream'}")
     print(f"not checked: scan_out (scan is off in this run); log in {log}")
     if run.returncode != 0 or len(verdict) != 1 or verdict[0][0] != "PASS":
         reason = verdict[-1][1].strip(": ") if verdict else f"the simulator ended with {run.returncode} and no result, see {log}"

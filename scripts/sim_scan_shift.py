@@ -24,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of the final netlists")
     parser.add_argument("--top-netlist", default="build/signoff/pna_core/layout/final.v")
     parser.add_argument("--slice-netlist", default="build/signoff/pna_slice/layout/final.v")
+    parser.add_argument("--rtl-dir", default="rtl", help="RTL whose ID the netlist must read back (default: rtl)")
     parser.add_argument("--work", default="build/scan_shift")
     args = parser.parse_args()
 
@@ -41,9 +42,14 @@ def main():
                KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
     bench = ROOT / "scripts" / "sim_scan_shift_tb.v"
     files = [path.resolve() for path in netlists + models + [bench]]
-    missing = [str(path) for path in netlists + models if not path.is_file()]
+    control = Path(args.rtl_dir) / "pna_ctrl_core.v"
+    missing = [str(path) for path in netlists + models + [control] if not path.is_file()]
     if missing:
         fail(f"cannot decide: missing {', '.join(missing)}")
+    found = re.search(r"^\s*localparam\s+\[31:0\]\s+ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", control.read_text(), re.M)
+    if not found:
+        fail(f"cannot decide: {control} gives no ID_VALUE")
+    identity = found.group(1).replace("_", "").upper()
 
     # -- Scan flops --------------------------------------------------------------
 
@@ -65,7 +71,7 @@ def main():
     # -- Run -------------------------------------------------------------------
 
     # The netlists run from unknown states with the cells' timing off.
-    command = shlex.split(simulator) + [str(work / "files.f"), "sim_scan_shift_tb"]
+    command = shlex.split(simulator) + [str(work / "files.f"), "sim_scan_shift_tb", f"+id={identity}"]
     log = work / "sim.log"
     with open(log, "w") as stream:
         run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=work)
@@ -80,7 +86,7 @@ def main():
     stages = int(shifted.group(1)) if shifted else 0
     print(f"scan flops in the netlists: {scan_flops} (top {top_flops}, {copies} x {block_flops} in the slice)")
     verdict = re.findall(r"^RESULT (PASS|FAIL)(.*)$", text, re.M)
-    print(f"read: {args.top_netlist}, {args.slice_netlist}, the kit's cell and SRAM models")
+    print(f"read: {args.top_netlist}, {args.slice_netlist}, the kit's cell and SRAM models, ID {identity} from {control}")
     print(f"not checked: capture; the cells' timing (the netlists run without delays); log in {log}")
     if run.returncode != 0 or len(verdict) != 1 or verdict[0][0] != "PASS":
         fail(verdict[-1][1].strip(": ") if verdict else f"the simulator ended with {run.returncode} and no result, see {log}")

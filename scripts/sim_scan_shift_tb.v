@@ -178,8 +178,14 @@ module sim_scan_shift_tb;
 
   integer waiting;
   integer total;
+  reg [31:0] identity;
 
   initial begin
+    if (!$value$plusargs("id=%h", identity)) begin
+      $display("RESULT FAIL: no +id= names the ID to read back");
+      $error("no ID");
+      $finish;
+    end
     shifting    = 1'b1;
     streaming   = 1'b0;
     flushing    = 1'b1;
@@ -240,8 +246,8 @@ module sim_scan_shift_tb;
     presetn = 1'b1;
     for (waiting = 0; waiting < 8; waiting = waiting + 1) @(posedge pclk);
     apb_read(16'h0000);
-    $display("ID read after test mode: %08h, error %0d", read_data, read_error);
-    if (read_error || read_data !== 32'h504E_4101) begin
+    $display("ID read after test mode: %08h, expected %08h, error %0d", read_data, identity, read_error);
+    if (read_error || read_data !== identity) begin
       failures = failures + 1;
       $display("ID read: FAIL");
     end else begin

@@ -4,15 +4,19 @@
 
 # -- Libraries of the sign-off -------------------------------------------------
 
-# The sign-off times the cells by the platform's copy of the kit's Liberty
-# (revision 0.1.3), where the layout flow reads the kit's revision 0.1.4. The
-# later revision gives the top's worst path 0.25 ns less slack, so a view
-# written from it would not agree with the sign-off. The SRAMs' views are the
-# same in both.
+# The hand-off views are timed by the kit's own Liberty (revision 0.1.4),
+# which the layout flow and the sign-off's corners read too. CELL_LIBRARY =
+# platform writes the slice views that the top's synthesis and layout were
+# built against in release 1.1, by the flow platform's revision 0.1.3, so
+# that make still builds that top netlist and layout.
 proc read_view_libraries {corner} {
-  global rc_dir sram_dir macro_masters corner_libraries
+  global cell_dir rc_dir sram_dir macro_masters corner_libraries
   lassign [dict get $corner_libraries $corner] cell_corner sram_corner
-  read_liberty $rc_dir/lib/sg13g2_stdcell_$cell_corner.lib
+  set library_dir $cell_dir/lib
+  if {[info exists ::env(CELL_LIBRARY)] && $::env(CELL_LIBRARY) eq "platform"} {
+    set library_dir $rc_dir/lib
+  }
+  read_liberty $library_dir/sg13g2_stdcell_$cell_corner.lib
   foreach master $macro_masters {
     read_liberty $sram_dir/lib/${master}_$sram_corner.lib
   }

@@ -6,7 +6,12 @@ source flow/common.tcl
 source flow/view_files.tcl
 set corner $::env(CORNER)
 set views  $stage_dir/views
-file mkdir $views
+
+# VIEW_DIR takes the timing view and abstract elsewhere. The parasitics stay
+# those of the views folder.
+set view_dir $views
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+file mkdir $view_dir
 
 # -- Constraints without driving cells -----------------------------------------
 
@@ -27,7 +32,7 @@ proc inline_sdc {path} {
   return $text
 }
 
-set view_sdc $stage_dir/${design}_view_$corner.sdc
+set view_sdc $stage_dir/${design}_[file tail $view_dir]_$corner.sdc
 set file [open $view_sdc w]
 puts -nonewline $file [inline_sdc $signoff_sdc]
 close $file
@@ -47,8 +52,8 @@ read_constraints $view_sdc
 # The setup and hold checks of the view carry the 5% on-chip variation of the
 # constraints, but its clock-to-output arcs carry none. The top's timing
 # derates those arcs itself, as it does every cell.
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-stamp_view $views/${design}_$corner.lib flow/views.tcl "timing view of $design, $corner corner"
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+stamp_view $view_dir/${design}_$corner.lib flow/views.tcl "timing view of $design, $corner corner"
 
 # -- Abstract ------------------------------------------------------------------
 
@@ -56,6 +61,6 @@ stamp_view $views/${design}_$corner.lib flow/views.tcl "timing view of $design, 
 # used layer is closed over the whole block, and the supply pins are the
 # TopMetal1 straps of the grid.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  stamp_view $views/$design.lef flow/views.tcl "abstract of $design"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  stamp_view $view_dir/$design.lef flow/views.tcl "abstract of $design"
 }

@@ -6,11 +6,11 @@ pna_core,core_area_um2,8.25436e+06
 pna_core,die_area_um2,9.14458e+06
 pna_core,excepted_endpoints,960
 pna_core,exceptions,7
-pna_core,hold_slack_ns,0.034044
+pna_core,hold_slack_ns,0.024585
 pna_core,max_delays_ns,68.51
 pna_core,period_ns,8.51
-pna_core,power_mw,110.091
-pna_core,setup_slack_ns,1.12222
+pna_core,power_mw,111.218
+pna_core,setup_slack_ns,0.908203
 pna_core,synth_cells,17595
 pna_core,timed_endpoints,17022
 pna_core,wire_length_um,2.17339e+06
@@ -21,10 +21,10 @@ pna_slice,core_area_um2,1.24188e+06
 pna_slice,die_area_um2,1.26214e+06
 pna_slice,excepted_endpoints,0
 pna_slice,exceptions,1
-pna_slice,hold_slack_ns,0.108285
+pna_slice,hold_slack_ns,0.081646
 pna_slice,period_ns,8.51
-pna_slice,power_mw,16.5827
-pna_slice,setup_slack_ns,1.14634
+pna_slice,power_mw,16.7335
+pna_slice,setup_slack_ns,1.05939
 pna_slice,synth_cells,14822
 pna_slice,timed_endpoints,16068
 pna_slice,wire_length_um,863949

@@ -1,11 +1,5 @@
 include = "signoff/pna_core.limits.toml"
-design  = "designs/pna_core.json"
 patience = 3
-
-[files]
-synth = "build/pna_core/synth.v"
-def   = "build/pna_core/final.def"
-gds   = "build/pna_core/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -72,8 +66,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The flow platform's copy of this view gives A_DOUT's max_capacitance as a
+# string. The kit's own view, which the layout flow reads, is named here.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "pna_slice"
@@ -156,3 +153,24 @@ reason = "registers are word addressed, so the byte address bits are ignored as 
 from_ns = 160000
 sources.VDD = [["TopMetal2", 746.00, 3018.70], ["TopMetal2", 1502.00, 3018.70], ["TopMetal2", 2258.00, 3018.70], ["TopMetal2", 746.00, 5.30], ["TopMetal2", 1502.00, 5.30], ["TopMetal2", 2258.00, 5.30]]
 sources.VSS = [["TopMetal2", 776.00, 3016.20], ["TopMetal2", 1532.00, 3016.20], ["TopMetal2", 2288.00, 3016.20], ["TopMetal2", 776.00, 7.80], ["TopMetal2", 1532.00, 7.80], ["TopMetal2", 2288.00, 7.80]]
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The cells are timed by the kit's own Liberty (revision 0.1.4), which the
+# layout flow, the flat timing and the views read too. Without these entries
+# the sign-off would read the flow platform's older copy (revision 0.1.3).
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"

@@ -109,7 +109,7 @@ $(SLICE)/synth.v: $(SLICE)/rtl.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 # The top reads the slice's slow timing view once the slice's layout has
 # written it, so a new view synthesizes the top again.
 $(CORE)/synth.v: $(CORE)/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl \
-                 $(wildcard $(SLICE)/views/pna_slice_slow.lib)
+                 $(wildcard $(SLICE)/views/top_flow/pna_slice_slow.lib)
 	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
@@ -214,6 +214,19 @@ $(SLICE_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb flow/views.tcl
 
 $(SLICE_VIEWS)/pna_slice.lef: $(SLICE_VIEWS)/pna_slice_slow.lib
 
+# The top's synthesis and layout read the slice as release 1.1 did, by views
+# of the flow platform's older cell library (revision 0.1.3), so that make
+# still builds 1.1's top. Hand-off, sign-off and every timing check read the
+# views above, by the kit's revision 0.1.4.
+SLICE_FLOW_VIEWS := $(SLICE_VIEWS)/top_flow
+
+$(SLICE_FLOW_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb $(SLICE_VIEWS)/pna_slice_%.spef flow/views.tcl flow/view_files.tcl
+	@echo "slice views for the top's flow, $* corner"
+	@$(SLICE_ENV) CORNER=$* CELL_LIBRARY=platform VIEW_DIR=$(SLICE_FLOW_VIEWS) $(PNR) flow/views.tcl \
+	  > $(SLICE)/logs/views_top_flow_$*.log 2>&1 || { tail -20 $(SLICE)/logs/views_top_flow_$*.log; exit 1; }
+
+$(SLICE_FLOW_VIEWS)/pna_slice.lef: $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib
+
 $(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
 	@echo "slice GDS"
 	@$(LAYOUT_MERGE) -rd design=$< -rd out=$@ -rd macros="$(SLICE_MACROS)" \
@@ -226,6 +239,7 @@ $(SLICE)/pna_slice.png: $(SLICE)/final.def flow/picture.tcl
 SLICE_MACROS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_HANDOFF  := $(SLICE)/final.gds $(SLICE_VIEWS)/pna_slice.lef \
                   $(foreach corner,slow typ fast,$(SLICE_VIEWS)/pna_slice_$(corner).lib) \
+                  $(SLICE_FLOW_VIEWS)/pna_slice.lef $(SLICE_FLOW_VIEWS)/pna_slice_fast.lib \
                   $(SLICE)/pna_slice.png
 
 .PHONY: route-slice slice eco-slice
@@ -254,33 +268,39 @@ equiv-slice: $(SLICE)/6_place_global.odb
 # Sign-off
 # ============================================================================
 
-# Every level is built again from nothing, then judged whole, one run at a
-# time. All runs and checks go ahead after a failure, and make fails at the
-# end.
+# Every level is built again from nothing, release 1.1's top and ECO 1 on
+# it included, then judged whole, one run at a time. The mutant proofs and
+# probes read only the RTL, so they run beside the sign-off lane. All runs
+# and checks go ahead after a failure, and make fails at the end.
 signoff:
-	rm -rf $(SLICE) $(CORE)
+	rm -rf $(SLICE) $(CORE) $(ECO1) $(ECO1_WORK)
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory core
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-runs
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs proof-runs
 
-# After the whole runs come the own checks, the views' checks, the EM and IR
-# reports at the fast and the typical corner, the decoupling report, which
-# reads both, the cell classes, and the mutant proofs and probes.
-signoff-runs: signoff-slice signoff-core project-checks check-views reports-fast reports cell-classes \
-              mutant-proofs probe-late-write probe-fill-window
+# After the whole runs come the own checks on the slice and the released
+# top, the views' checks and their comparison with the sign-off timing, the
+# EM and IR reports at the fast and the typical corner, the decoupling
+# report, which reads both, the cell classes and the hold corners.
+signoff-runs: signoff-slice signoff-core signoff-eco1 project-checks check-views compare-views \
+              reports-fast reports cell-classes hold-corners
 
-.NOTPARALLEL: signoff-runs project-checks
+proof-runs: mutant-proofs probe-late-write probe-fill-window eco1-bench eco1-bench-base
+
+.NOTPARALLEL: signoff-runs proof-runs project-checks
 
 # SIGNOFF_FLAGS adds options to both whole runs (--record, say). The sign-off
 # command refuses --record together with --release, so the release runs are
 # a target of their own, each with its own output folder.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-release
+.PHONY: signoff-release proof-runs
 signoff-release:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core_release,--release,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core_eco1.toml,$(RESULTS)/pna_core_eco1_release,--release,$(WHOLE_VERDICTS))
 
 signoff-slice:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
@@ -291,6 +311,26 @@ signoff-core:
 # ============================================================================
 # Own checks
 # ============================================================================
+
+# -- Top under check -----------------------------------------------------------
+
+# The own checks, the views' checks and the reports judge the released top,
+# ECO 1's layout, by its own sign-off run. TOP_RUN=pna_core judges release
+# 1.1's top instead. The four-state run reads the RTL that the layout
+# implements, which for the ECO is the patched copy.
+TOP_RUN     ?= pna_core_eco1
+TOP_LAYOUT  ?= $(BUILD)/$(TOP_RUN)
+TOP_VIEWS    = $(TOP_LAYOUT)/views
+TOP_SIGNOFF  = $(RESULTS)/$(TOP_RUN)
+
+ifeq ($(TOP_RUN),pna_core)
+TOP_RTL     ?= rtl
+TOP_RELEASE ?= 1.1
+else
+TOP_RTL     ?= $(ECO1_COPY)/rtl
+TOP_RELEASE ?= 1.2
+TOP_SOURCES := eco1-sources
+endif
 
 # usage: $(call OWN_CHECK,NAME,COMMAND)
 OWN_CHECK = @mkdir -p $(CHECKS); echo "check $(1)"; \
@@ -314,37 +354,41 @@ project-checks: check-floorplan-final check-floorplan-top sim-reset-xcheck check
 check-floorplan-final: $(SLICE)/final.odb
 	$(call OWN_CHECK,floorplan_final,DESIGN=pna_slice LAYOUT=$(SLICE)/final.def $(ROUTER) scripts/check_floorplan.tcl)
 
-check-floorplan-top: $(CORE)/final.odb
-	$(call OWN_CHECK,floorplan_top,DESIGN=pna_core LAYOUT=$(CORE)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
+check-floorplan-top: $(TOP_LAYOUT)/final.odb
+	$(call OWN_CHECK,floorplan_top,DESIGN=pna_core LAYOUT=$(TOP_LAYOUT)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
 	  $(ROUTER) scripts/check_floorplan.tcl)
 
-sim-reset-xcheck:
-	$(call OWN_CHECK,reset_xcheck,SIM="$(SIM)" $(PYTHON) scripts/sim_reset_xcheck.py --work $(CHECKS)/reset_xcheck)
+sim-reset-xcheck: $(TOP_SOURCES)
+	$(call OWN_CHECK,reset_xcheck,SIM="$(SIM)" $(PYTHON) scripts/sim_reset_xcheck.py --rtl-dir $(TOP_RTL) \
+	  --work $(CHECKS)/reset_xcheck)
 
 check-em:
 	$(call OWN_CHECK,em_slice,$(PYTHON) scripts/check_em.py pna_slice --ir-dir $(RESULTS)/pna_slice/ir)
-	$(call OWN_CHECK,em_core,$(PYTHON) scripts/check_em.py pna_core --ir-dir $(RESULTS)/pna_core/ir)
+	$(call OWN_CHECK,em_core,$(PYTHON) scripts/check_em.py $(TOP_RUN) --ir-dir $(TOP_SIGNOFF)/ir)
 
 check-ir-budget:
-	$(call OWN_CHECK,ir_budget,$(PYTHON) scripts/check_ir_budget.py --reports $(RESULTS))
+	$(call OWN_CHECK,ir_budget,$(PYTHON) scripts/check_ir_budget.py --reports $(RESULTS) --core $(TOP_SIGNOFF))
 
 check-tm2-spacing:
-	$(call OWN_CHECK,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(CORE)/final.gds)
+	$(call OWN_CHECK,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(TOP_LAYOUT)/final.gds)
 
 check-clock-trunk:
-	$(call OWN_CHECK,clock_trunk,LAYOUT=$(CORE)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
+	$(call OWN_CHECK,clock_trunk,LAYOUT=$(TOP_LAYOUT)/final.def SLICE_LEF=$(SLICE_VIEWS)/pna_slice.lef \
 	  $(ROUTER) scripts/check_clock_trunk.tcl)
 
 check-clock-tree:
-	$(call OWN_CHECK,clock_tree,SIGNOFF_DIR=$(RESULTS) WORK=$(CHECKS)/clock_tree $(ROUTER) scripts/check_clock_tree.tcl)
+	$(call OWN_CHECK,clock_tree,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) WORK=$(CHECKS)/clock_tree \
+	  $(ROUTER) scripts/check_clock_tree.tcl)
 
 flat-timing:
-	$(call OWN_CHECK,flat_timing,SIGNOFF_DIR=$(RESULTS) WORK=$(CHECKS)/flat_timing $(ROUTER) scripts/flat_timing.tcl)
+	$(call OWN_CHECK,flat_timing,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) WORK=$(CHECKS)/flat_timing \
+	  $(ROUTER) scripts/flat_timing.tcl)
 
-sim-scan-shift:
+# The ID that the netlist must read back after test mode is the RTL's.
+sim-scan-shift: $(TOP_SOURCES)
 	$(call OWN_CHECK,scan_shift,SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py \
-	  --top-netlist $(RESULTS)/pna_core/layout/final.v --slice-netlist $(RESULTS)/pna_slice/layout/final.v \
-	  --work $(CHECKS)/scan_shift)
+	  --top-netlist $(TOP_SIGNOFF)/layout/final.v --slice-netlist $(RESULTS)/pna_slice/layout/final.v \
+	  --rtl-dir $(TOP_RTL) --work $(CHECKS)/scan_shift)
 
 # -- Each check on its bad input, in CI ----------------------------------------
 
@@ -404,14 +448,14 @@ selftest-clock-trunk:
 
 selftest-flat-timing:
 	@mkdir -p $(SELFTEST); echo "selftest flat_timing"
-	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad SDC=$(BAD)/flat_timing_bad/%s.sdc INSTANCES=u_slice0 WORK=$(SELFTEST)/flat \
-	  $(ROUTER) scripts/flat_timing.tcl > $(SELFTEST)/flat.log 2>&1
+	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad TOP_RUN=pna_core SDC=$(BAD)/flat_timing_bad/%s.sdc INSTANCES=u_slice0 \
+	  WORK=$(SELFTEST)/flat $(ROUTER) scripts/flat_timing.tcl > $(SELFTEST)/flat.log 2>&1
 	@grep -q "func   slow_1p08V_125C .* FAIL" $(SELFTEST)/flat.log
 
 selftest-clock-tree:
 	@mkdir -p $(SELFTEST); echo "selftest clock_tree"
-	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad SDC=$(BAD)/clock_tree_bad/%s.sdc INSTANCES=u_slice0 WORK=$(SELFTEST)/tree \
-	  $(ROUTER) scripts/check_clock_tree.tcl > $(SELFTEST)/tree.log 2>&1
+	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad TOP_RUN=pna_core SDC=$(BAD)/clock_tree_bad/%s.sdc INSTANCES=u_slice0 \
+	  WORK=$(SELFTEST)/tree $(ROUTER) scripts/check_clock_tree.tcl > $(SELFTEST)/tree.log 2>&1
 	@grep -q "func   slow_1p08V_125C .* FAIL" $(SELFTEST)/tree.log
 
 selftest-scan-shift:
@@ -419,6 +463,10 @@ selftest-scan-shift:
 	@! SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py --top-netlist $(BAD)/scan_shift_bad/pna_core.v \
 	  --slice-netlist $(BAD)/scan_shift_bad/pna_slice.v --work $(SELFTEST)/scan > $(SELFTEST)/scan.log 2>&1
 	@grep -q " 2 .* FAIL (no shift)" $(SELFTEST)/scan.log
+	@! SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py --top-netlist $(BAD)/scan_shift_bad/pna_core.v \
+	  --slice-netlist $(BAD)/scan_shift_bad/pna_slice.v --rtl-dir $(BAD)/scan_shift_bad --work $(SELFTEST)/scan \
+	  > $(SELFTEST)/scan_id.log 2>&1
+	@grep -q "cannot decide: missing $(BAD)/scan_shift_bad/pna_ctrl_core.v" $(SELFTEST)/scan_id.log
 
 # ============================================================================
 # Cleaning
@@ -436,10 +484,11 @@ clean-core:
 
 # The top places the hardened slice by its abstract and timing views.
 CORE        := $(BUILD)/pna_core
-CORE_VIEWS  := $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice_slow.lib $(SLICE_VIEWS)/pna_slice_fast.lib
+CORE_VIEWS  := $(SLICE_FLOW_VIEWS)/pna_slice.lef $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib \
+               $(SLICE_FLOW_VIEWS)/pna_slice_fast.lib
 CORE_HOOK   := tools/hooks/top_checks.tcl
 CORE_ENV    := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(CORE_HOOK) \
-               PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(SLICE_VIEWS)
+               PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(SLICE_FLOW_VIEWS)
 CORE_RUN    = @mkdir -p $(CORE)/logs; echo "top stage $(notdir $(basename $(1)))"; \
               $(CORE_ENV) $(PNR) $(1) > $(CORE)/logs/$(notdir $(basename $(1))).log 2>&1 \
               || { tail -20 $(CORE)/logs/$(notdir $(basename $(1))).log; exit 1; }
@@ -545,3 +594,6 @@ include mk/reports.mk
 include mk/sizes.mk
 include mk/mutants.mk
 include mk/spares.mk
+include mk/eco.mk
+include mk/eco_layout.mk
+include mk/views_compare.mk

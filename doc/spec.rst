@@ -1081,3 +1081,77 @@ compares the layout's netlist with the patched RTL synthesized again.
 Release 1.2 times the cells by revision 0.1.4 of the kit's cell library,
 which the layout flow of release 1.1 already used, in place of the flow
 platform's revision 0.1.3 that release 1.1's sign-off read.
+
+13.3 Changed cones
+------------------
+
+The ECO stage (``flow/pna_core/eco1.tcl``) finds the cones by query in
+release 1.1's routed netlist, by the registers' names, which synthesis and
+the flow keep. The cones and the cells that build the change are listed
+below.
+
+===================== ======================================= ===============================================
+Registers             Cone in release 1.1                      Change from spare cells
+===================== ======================================= ===============================================
+``irq_status[7:0]``   an a21o a bit, (IRQ_STATUS and the       the NAND's output is gated by the inverse of
+                      NAND of the IRQ write decode and the     the CLEAR, through a mux with its other input
+                      write data bit) or the event             on a tie-low, or through a NAND, a21oi or o21ai
+                                                               and an inverter. The CLEAR's inverse is taken
+                                                               once in each of two islands, through the
+                                                               island's buffer
+``irq``               the OR of IRQ_STATUS's next state and    none, since it reads the patched next state
+                      the enables
+``read_data[1:0]``    the read data gates in front of each     an XOR of the register's input with the ID
+                      register                                 select, a tree of NOR and NAND gates over the
+                                                               address, the write bit and state bit 1
+===================== ======================================= ===============================================
+
+The CLEAR is the functional input of the ``ctl_clear`` register, which
+takes the CLEAR write in the same cycle, and its inverse is the input of
+the inverter that drives it. That net already has six loads of the eight
+that the cell library allows, so each island takes it once through a
+buffer. The ID select needs only be true when the response clock loads the
+ID. That clock's enable holds only in states DECODE and REPLY, so state bit
+1 low stands for DECODE there, and the equivalence check proves the
+register's next state with the clock gate as its enable.
+
+The change takes 34 spare gates in ten islands: 16 in islands 29 and 35
+for IRQ_STATUS, 16 in islands 0, 50, 58, 59, 60, 65 and 105 for the ID
+select and the two XORs in islands 59 and 36. No spare flop is used.
+
+13.4 Spares left around the control unit
+----------------------------------------
+
+The control unit's registers lie between x = 1,732 and 2,032 um and y = 926
+and 2,022 um. The spares left after ECO 1 in the islands within 150 um of
+that box are counted below, from the ECO's spare-cell map. Each island of
+release 1.1 held two NAND2, two NOR2, two inverters, a mux, an XOR, an
+a21oi, an o21ai, a buffer and a scan flop, and island 0 two more flops on
+``pclk``.
+
+====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
+Island Centre (um)    NAND2 NOR2  INV  MUX2 XOR2 A21OI O21AI BUF  Flops Used
+====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
+0      1,987, 1,552   1     0     2    1    1    1     1     1    3     3
+28     1,687, 872     2     2     2    1    1    1     1     1    1     0
+29     1,917, 872     0     1     0    0    1    0     1     0    1     8
+30     2,042, 868     2     2     2    1    1    1     1     1    1     0
+35     1,802, 1,067   0     1     0    0    1    0     1     0    1     8
+36     2,032, 1,067   2     2     2    1    0    1     1     1    1     1
+40     1,683, 1,287   2     2     2    1    1    1     1     1    1     0
+41     1,917, 1,269   2     2     2    1    1    1     1     1    1     0
+42     2,042, 1,268   2     2     2    1    1    1     1     1    1     0
+50     1,802, 1,470   2     1     2    1    1    1     1     1    1     1
+58     1,686, 1,670   2     1     2    1    1    1     1     1    1     1
+59     1,917, 1,669   0     0     1    1    0    1     1     1    1     6
+60     2,042, 1,670   2     1     2    1    1    1     1     1    1     1
+65     1,802, 1,900   2     1     2    1    1    1     1     1    1     1
+66     2,032, 1,866   2     2     2    1    1    1     1     1    1     0
+70     1,687, 2,067   2     2     2    1    1    1     1     1    1     0
+71     1,917, 2,066   2     2     2    1    1    1     1     1    1     0
+72     2,042, 2,070   2     2     2    1    1    1     1     1    1     0
+105    1,802, 1,718   0     0     2    1    1    1     1     1    1     4
+====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
+
+These 19 islands keep 175 spare gates and 21 spare flops for a later
+change of the control unit.

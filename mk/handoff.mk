@@ -47,13 +47,14 @@ VIEWS_DIR       := views
 COMMITTED_VIEWS  = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
 
+# The released top is ECO 1's, so its views are the ones committed.
 views-commit: $(addprefix $(SLICE_VIEWS)/,$(call COMMITTED_VIEWS,pna_slice)) \
-              $(addprefix $(CORE_VIEWS_DIR)/,$(call COMMITTED_VIEWS,pna_core))
+              $(addprefix $(BUILD)/pna_core_eco1/views/,$(call COMMITTED_VIEWS,pna_core))
 	@mkdir -p $(VIEWS_DIR)/pna_slice $(VIEWS_DIR)/pna_core
 	@for file in $^; do \
 	  head -5 $$file | grep -q -E '^(#|/\*| ) *(Generated|.*, written) by flow/' \
 	    || { echo "$$file: no header naming its generator"; exit 1; }; \
-	  level=$$(basename $$(dirname $$(dirname $$file))); \
+	  case $$(basename $$file) in pna_slice*) level=pna_slice ;; *) level=pna_core ;; esac; \
 	  cp $$file $(VIEWS_DIR)/$$level/; \
 	  printf '%-40s %9s bytes\n' $(VIEWS_DIR)/$$level/$$(basename $$file) $$(wc -c < $$file); \
 	done
@@ -92,11 +93,11 @@ $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).lib): \
 # -- Top timing views and abstract ---------------------------------------------
 
 # Each corner's session loads that corner alone, with the slices by their
-# own view of the same corner.
+# own hand-off view of the same corner.
 $(CORE_VIEWS_DIR)/pna_core_%.lib: $(CORE)/final.odb $(CORE_VIEWS_DIR)/pna_core_%.spef $(SLICE_VIEWS)/pna_slice_%.lib \
                                   flow/pna_core/views.tcl flow/view_files.tcl $(VIEW_HOOK)
 	@mkdir -p $(CORE)/logs; echo "top views, $* corner"
-	@$(CORE_ENV) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(CORE)/logs/views_$*.log 2>&1 \
+	@$(CORE_ENV) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(CORE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/views_$*.log; exit 1; }
 
 $(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib
@@ -114,7 +115,7 @@ $(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE_VIEWS_DIR)/pna_core.v constraints/pna_c
                                   $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).spef \
                                   $(SLICE_VIEWS)/pna_slice_$(corner).lib) flow/sdc.tcl flow/view_files.tcl
 	@mkdir -p $(CORE)/logs; echo "top $* constraints"
-	@$(CORE_ENV) FLOW_HOOK= MODE=$* $(STA) -threads 4 -exit flow/sdc.tcl > $(CORE)/logs/sdc_$*.log 2>&1 \
+	@$(CORE_ENV) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOK= MODE=$* $(STA) -threads 4 -exit flow/sdc.tcl > $(CORE)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/sdc_$*.log; exit 1; }
 
 # ============================================================================
@@ -123,24 +124,30 @@ $(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE_VIEWS_DIR)/pna_core.v constraints/pna_c
 
 check-views: check-abstract check-sdc
 
+# The top's views are those of the top under check (TOP_LAYOUT).
+TOP_VIEW_FILES = $(TOP_LAYOUT)/final.gds $(TOP_VIEWS)/pna_core.lef $(TOP_VIEWS)/pna_core.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pna_core_$(corner).lib) \
+                 $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pna_core_$(corner).spef) \
+                 $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/pna_core_$(mode).sdc)
+
 check-abstract: $(SLICE_VIEWS)/pna_slice.lef $(SLICE_VIEWS)/pna_slice.v $(SLICE)/final.def \
-                $(CORE_VIEWS_DIR)/pna_core.lef $(CORE_VIEWS_DIR)/pna_core.v $(CORE)/final.def
+                $(TOP_VIEWS)/pna_core.lef $(TOP_VIEWS)/pna_core.v $(TOP_LAYOUT)/final.def
 	$(call OWN_CHECK,abstract_slice,$(PYTHON) scripts/check_abstract.py pna_slice --lef $(SLICE_VIEWS)/pna_slice.lef \
 	  --netlist $(SLICE_VIEWS)/pna_slice.v --layout $(SLICE)/final.def)
-	$(call OWN_CHECK,abstract_core,$(PYTHON) scripts/check_abstract.py pna_core --lef $(CORE_VIEWS_DIR)/pna_core.lef \
-	  --netlist $(CORE_VIEWS_DIR)/pna_core.v --layout $(CORE)/final.def)
+	$(call OWN_CHECK,abstract_core,$(PYTHON) scripts/check_abstract.py pna_core --lef $(TOP_VIEWS)/pna_core.lef \
+	  --netlist $(TOP_VIEWS)/pna_core.v --layout $(TOP_LAYOUT)/final.def)
 
 # Fourteen timer sessions a level, two at a time on two threads each.
 SDC_CHECK := $(PYTHON) scripts/check_sdc.py --sta "$(STA)" --jobs 2 --threads 2 \
              --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
 
-check-sdc: $(filter %.sdc %.spef %.lib %.v,$(SLICE_VIEW_FILES) $(CORE_VIEW_FILES))
+check-sdc: $(filter %.sdc %.spef %.lib %.v,$(SLICE_VIEW_FILES) $(TOP_VIEW_FILES))
 	$(call OWN_CHECK,sdc_slice,$(SDC_CHECK) --top pna_slice --netlist $(SLICE_VIEWS)/pna_slice.v \
 	  --original 'constraints/pna_slice_%s.sdc' --standalone '$(SLICE_VIEWS)/pna_slice_%s.sdc' \
 	  --spef '$(SLICE_VIEWS)/pna_slice_%s.spef' --macros "$(SLICE_MACROS)" --work $(CHECKS)/sdc_slice)
-	$(call OWN_CHECK,sdc_core,$(SDC_CHECK) --top pna_core --netlist $(CORE_VIEWS_DIR)/pna_core.v \
-	  --original 'constraints/pna_core_%s.sdc' --standalone '$(CORE_VIEWS_DIR)/pna_core_%s.sdc' \
-	  --spef '$(CORE_VIEWS_DIR)/pna_core_%s.spef' --macros "$(CORE_MACROS)" \
+	$(call OWN_CHECK,sdc_core,$(SDC_CHECK) --top pna_core --netlist $(TOP_VIEWS)/pna_core.v \
+	  --original 'constraints/pna_core_%s.sdc' --standalone '$(TOP_VIEWS)/pna_core_%s.sdc' \
+	  --spef '$(TOP_VIEWS)/pna_core_%s.spef' --macros "$(CORE_MACROS)" \
 	  --blocks '$(SLICE_VIEWS)/pna_slice_%s.lib' --work $(CHECKS)/sdc_core)
 
 # -- Each check on its bad input, in CI ----------------------------------------

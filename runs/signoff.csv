@@ -14,6 +14,21 @@ pna_core,setup_slack_ns,0.908203
 pna_core,synth_cells,17595
 pna_core,timed_endpoints,17022
 pna_core,wire_length_um,2.17339e+06
+pna_core_eco1,bench_channelizer_frame_cycles,128
+pna_core_eco1,bench_offset_frame_cycles,8192
+pna_core_eco1,cell_area_um2,449857
+pna_core_eco1,core_area_um2,8.25436e+06
+pna_core_eco1,die_area_um2,9.14458e+06
+pna_core_eco1,excepted_endpoints,960
+pna_core_eco1,exceptions,7
+pna_core_eco1,hold_slack_ns,0.024603
+pna_core_eco1,max_delays_ns,68.51
+pna_core_eco1,period_ns,8.51
+pna_core_eco1,power_mw,111.222
+pna_core_eco1,setup_slack_ns,0.909067
+pna_core_eco1,synth_cells,17612
+pna_core_eco1,timed_endpoints,17022
+pna_core_eco1,wire_length_um,2.18023e+06
 pna_slice,bench_channelizer_frame_cycles,128
 pna_slice,bench_offset_frame_cycles,8192
 pna_slice,cell_area_um2,374788

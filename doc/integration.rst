@@ -13,20 +13,25 @@ logic, four SRAMs, a power ring and the clock trunk. It has one supply pair
 places ``pna_core`` alone. The slice's views are handed off beside it for
 timing and LVS through the hierarchy.
 
-The outline, pins, clock trunk and views described here are those of
-release 1.1, whose layouts of both levels were built from a clean checkout
-in run R5 of the runs table (*Genesee-PNA runs*, section 1). Release 1.1
-keeps release 1.0's outlines, pins and port budgets, and adds spare cells,
-decap cells and local tie cells (section 1.3 and 3.3). The timing, clock
-and scan figures come from the whole sign-off runs of R5 and from the
-project's own checks on the same layouts, named by their make targets. The
-power, IR drop, electromigration and tap current figures of section 3 come
-from the whole sign-off runs of both levels in R5 at the typical corner and
-from the power and IR runs of R5 at the fast corner (``make
-reports-fast``), with the project's EM and IR checks on each. Figures of
-release 1.0 name run R1. The ports and registers are specified in
-*Genesee-PNA interface*, and the function, floorplan and clocking in
-*Genesee-PNA multi-tone phase noise analyzer core* (the specification).
+The block described here is release 1.2, which is release 1.1's layout
+with ECO 1 drawn in metal from its spare cells (section 1.4). Its outline,
+pins, clock trunk, cells and SRAM places are those of release 1.1, whose
+layouts of both levels were built from a clean checkout in run R5 of the
+runs table (*Genesee-PNA runs*, section 1). Release 1.1 kept release 1.0's
+outlines, pins and port budgets, and added spare cells, decap cells and
+local tie cells (section 1.3 and 3.3). From release 1.2 every sign-off run
+and every view times the cells by the kit's own cell library, revision
+0.1.4. The timing figures of release 1.2 come from the whole sign-off runs
+of R6, ``make signoff`` on a clean checkout, and are named so. The clock,
+scan, power, IR drop, electromigration and tap current figures of sections
+3 to 7 are release 1.1's, from the whole sign-off runs of R5 at the typical
+corner, the power and IR runs of R5 at the fast corner (``make
+reports-fast``) and the project's own checks on the same layouts, named by
+their make targets. ECO 1 changed none of them by more than its few gates
+(section 1.4). Figures of release 1.0 name run R1. The ports and registers
+are specified in *Genesee-PNA interface*, and the function, floorplan and
+clocking in *Genesee-PNA multi-tone phase noise analyzer core* (the
+specification).
 
 1.1 Views
 ---------
@@ -35,7 +40,8 @@ release 1.0 name run R1. The ports and registers are specified in
 and fails on a missing or empty one. The GDS of each level is
 ``build/NAME/final.gds``, and the other views stand in
 ``build/NAME/views/`` under the names below, where NAME is ``pna_core`` or
-``pna_slice``.
+``pna_slice``. ``make eco1`` builds the same files of the released top, ECO
+1's, in ``build/pna_core_eco1/``.
 
 ============ ========================== ===================================================
 View         File                       Content
@@ -44,7 +50,7 @@ Layout       ``final.gds``              GDS of the level, the top's with the sli
                                         SRAMs in it
 Abstract     ``NAME.lef``               outline, pins and obstructions
 Timing       ``NAME_slow.lib``          one Liberty model a corner, timed with the
-             ``NAME_typ.lib``           sign-off's cell library, the top's with the slices
+             ``NAME_typ.lib``           kit's cell library 0.1.4, the top's with the slices
              ``NAME_fast.lib``          by their own model of the same corner
 Netlist      ``NAME.v``                 final netlist without filler and decap cells, with
                                         the slices as instances in the top
@@ -100,48 +106,56 @@ clock-to-output arcs include none, so the chip's timing must derate them as
 it derates its own cells, as the top's sign-off does with the slice. Each
 pin presents the capacitance of its whole routed net as one load.
 
-Each timing view was placed alone in a harness with the constraints of its
+Each timing view is placed alone in a harness with the constraints of its
 level (clocks, uncertainty, derates, driving cells and loads), with each
 port's external delay taken from the sign-off timing of that port, and
-timed at each corner in func mode. The sign-off timing was read in OpenSTA
-from the sign-off's own extraction and libraries, which gives the worst
-slack of its reports (R1: +1.113 ns in the slice, +0.827 ns in the top).
-For 1.1 the same timing was run on the layouts of R5 (+1.146 ns and
-+1.122 ns). The worst difference from the sign-off timing of
-the same paths is listed below for each port group, over the three corners,
-in ps. A positive difference means that the view gives more slack than the
-sign-off.
+timed at each corner in func mode, one corner a session. The sign-off
+timing is read in OpenSTA from the sign-off's own extraction and libraries,
+which gives the worst slack of its reports. ``make compare-views`` runs this
+comparison and fails where a port group differs by more than 20 ps. It ran
+on the views of R5 (+1.146 ns in the slice, +1.122 ns in the top, by the
+cell library 0.1.3) and, in ``make signoff``, on those of R6 (+1.059 ns
+and +0.909 ns, by 0.1.4, the top's from ECO 1's layout). The worst
+difference from the sign-off timing of the same paths is listed below for
+each port group, over the three corners, in ps. A positive difference means
+that the view gives more slack than the sign-off.
 
-=========== ============================ ========== ========== ========== ==========
-Level       Port group                   R1 setup   R1 hold    1.1 setup  1.1 hold
-=========== ============================ ========== ========== ========== ==========
-pna_slice   ``bin_*``                    -91        +49        +2         -2
-pna_slice   ``nxt_*``                    -92        +48        +2         -2
-pna_slice   ``ctl_*``                    -57        -41        +1         -2
-pna_slice   ``acc_req``, ``acc_addr``    -81        +43        +2         -2
-pna_slice   ``acc_valid``, ``acc_data``  +77        -111       -3         +2
-pna_slice   ``evt_*``                    +75        -105       -3         +2
-pna_slice   scan ports                   +133       -165       -2         -3
-pna_core    ``smp_*``                    -172       +135       +3         -4
-pna_core    APB requests                 -55        -38        +10        -12
-pna_core    APB replies                  +46        -63        -14        +11
-pna_core    ``irq``, ``status``          +153       -171       -9         +4
-pna_core    scan ports                   -237       -174       -13        -10
-=========== ============================ ========== ========== ========== ==========
+=========== ============================ ========== ========== ========== ========== ========== ==========
+Level       Port group                   R1 setup   R1 hold    R5 setup   R5 hold    R6 setup   R6 hold
+=========== ============================ ========== ========== ========== ========== ========== ==========
+pna_slice   ``bin_*``                    -91        +49        +2         -2         +2         -2
+pna_slice   ``nxt_*``                    -92        +48        +2         -2         +1         -2
+pna_slice   ``ctl_*``                    -57        -41        +1         -2         +1         -2
+pna_slice   ``acc_req``, ``acc_addr``    -81        +43        +2         -2         +1         -2
+pna_slice   ``acc_valid``, ``acc_data``  +77        -111       -3         +2         -3         +2
+pna_slice   ``evt_*``                    +75        -105       -3         +2         -3         +2
+pna_slice   ``rst_n``                    n/a        n/a        -2         +1         -2         +1
+pna_slice   scan ports                   +133       -165       -2         -3         -2         -3
+pna_core    ``smp_*``                    -172       +135       +3         -4         +3         -4
+pna_core    APB requests                 -55        -38        +10        -12        +9         -14
+pna_core    APB replies                  +46        -63        -14        +11        -16        +10
+pna_core    ``irq``, ``status``          +153       -171       -9         +4         -9         +4
+pna_core    scan chains 0 to 15          -237       -174       -9         -5         -9         -5
+pna_core    scan chain 16                n/a        n/a        -13        -10        -15        -12
+=========== ============================ ========== ========== ========== ========== ========== ==========
 
-The differences of R1 came from the way its views were written (section 8).
-In 1.1 the slice's views agree with its sign-off within 3 ps. The APB
-groups and chain 16 of the top, which are clocked by ``pclk``, keep 10 to
-14 ps, because the view gives the ``pclk`` pin its routed net of 93 fF as
-one load, where the sign-off drives that net through its resistance. The
-``clk`` groups keep up to 9 ps, from the same lumped load at the ``clk`` pin
-and from the second clock-to-output arc that each of the top view's
-outputs carries. The worst case of every group lies at the slow corner.
+The differences of R1 came from the way its views were written (section 8),
+when R1's scan ports were one group. From release 1.1 the slice's views
+agree with its sign-off within 3 ps. The APB groups and chain 16 of the
+top, which are clocked by ``pclk``, keep 10 to 16 ps, because the view
+gives the ``pclk`` pin its routed net of 93 fF as one load, where the
+sign-off drives that net through its resistance. The ``clk`` groups keep up
+to 9 ps, from the same lumped load at the ``clk`` pin and from the second
+clock-to-output arc that each of the top view's outputs carries. The worst
+case of nearly every group lies at the slow corner. The resets of the top
+are timed by a path-delay exception alone, which a view cannot carry, and
+``scan_en`` and ``test_mode`` are held by case analysis in func mode, so
+none of them is compared.
 
 ``make check-views`` holds each abstract to its netlist and layout, and
 reads each stand-alone SDC file alone in fresh timer sessions, with the
-netlist and the corner SPEF. The results on the views of R5 are listed
-below.
+netlist and the corner SPEF. The results on the views of R6 are listed
+below, and were the same on those of R5.
 
 ========================== ============================================ ==========================================
 Check                      pna_core                                     pna_slice
@@ -197,6 +211,40 @@ taking the inputs off their tie cells. A tie cell drives at most 8 pins of
 its island, so a fix can leave the other pins tied. Outside the islands
 each tie cell drives at most 8 pins within 50 um, with no buffer on the
 net, and these nets are kept from timing repair.
+
+ECO 1 took 34 spare gates of the top and no spare flop. The top's map
+(``views/pna_core/pna_core_spares.csv``) marks each one in a ``use``
+column with what it builds, and ``make check-spares`` holds every marked
+spare to its use and every other spare and tie to the rules above. The 19
+islands around the control unit keep 175 spare gates and 21 spare flops
+(specification, section 13.4). The slice's spares are all unused.
+
+1.4 ECO 1
+---------
+
+ECO 1 changes two registers of the control unit (*Genesee-PNA interface*,
+section 3). The ID reads 0x504E4102, whose low byte is the metal revision,
+and a CLEAR also clears IRQ_STATUS, so that ``irq`` falls one cycle after a
+CLEAR unless an event came in the clear's cycle. It is drawn from spare
+cells in the metal and via layers of release 1.1's top, with every cell,
+pin and the outline kept (specification, section 13). The slice is not
+changed. The views that changed are listed below.
+
+=================== ===================================================================
+View                Change in release 1.2
+=================== ===================================================================
+``pna_core.lef``    none, byte for byte release 1.1's (``compare_lef_pins.py``: 202
+                    pins and the outline unchanged)
+``pna_core_*.lib``  new, from ECO 1's layout and by the cell library 0.1.4
+``pna_core_*.sdc``  none
+``pna_core.v``,     ECO 1's 34 spare gates connected, release 1.1's cells kept
+SPEF
+top GDS             metal and via layers Metal1 to TopMetal1 only, on 87 nets
+``pna_core_spares`` the ``use`` column, 34 spares marked
+``pna_slice.lef``,  none
+``pna_slice_*.sdc``
+``pna_slice_*.lib`` new, by the cell library 0.1.4 (same layout)
+=================== ===================================================================
 
 2. Outline and pins
 ===================
@@ -711,52 +759,57 @@ The figures below rest on estimates or on analyses that leave something out.
   setup and the faster for hold. At ``status[6]``, the worst of ``irq`` and
   ``status``, the second arc gives 4 ps of the 9 ps. Every difference lies
   below 170 ps of setup (2% of 8.51 ns) and 20 ps of hold, so none is open.
-* The sign-off and the views time the cells by revision 0.1.3 of the cell
-  library, while the layout flow, ``check-views`` and ``flat-timing`` read
-  the kit's revision 0.1.4. By 0.1.4 the top of R1 has +0.578 ns of setup
-  slack at the slow corner and +0.075 ns of hold slack at the fast corner
-  (``check-views`` on R1's layout, and ``flat-timing`` gave +0.577 ns and
-  +0.075 ns), against +0.827 ns and +0.099 ns by 0.1.3. The +0.376 ns that
-  ``check-views`` gave on R1 added the router's extraction to this. In R5
-  the top has +0.908 ns and +0.025 ns by 0.1.4, against +1.122 ns and
-  +0.034 ns by 0.1.3. A chip that times its own cells by
-  revision 0.1.4 needs views written again from that revision, since by it
-  the block's paths are slower. This difference of library revisions is
-  open.
+* Up to release 1.1 the sign-off and the views timed the cells by revision
+  0.1.3 of the cell library, the flow platform's copy, while the layout
+  flow, ``check-views`` and ``flat-timing`` read the kit's revision 0.1.4.
+  From release 1.2 all of them read 0.1.4. On release 1.1's layouts the
+  slower revision took the top's setup slack from +1.122 ns to +0.908 ns
+  and its fast-corner hold slack from +0.034 ns to +0.025 ns, and the
+  slice's from +1.146 ns to +1.059 ns and +0.108 ns to +0.082 ns (runs L1
+  and L2, run record 15). The top's synthesis and layout still read the
+  slice by views written by 0.1.3, as release 1.1's top was built, so that
+  make rebuilds that layout bit for bit. The views handed off are 0.1.4's.
 * At the fast corner the SRAMs are timed by the kit's view at -55 C, while
   the cells are timed at -40 C.
 
 9. Open items
 =============
 
-Both levels passed the sign-off command in R5 with the committed views
-compared (``[[rebuilt]]``), and every own check passes on the layouts of
-R5, the spare-cell and constant-net check, the EM and IR checks at both
-corners and the decoupling report included. ``signoff/pending`` holds no
-row. The open items and the limits of what was run are listed below.
+The slice, release 1.1's top and the released top, ECO 1's, passed the
+sign-off command in R6 by the cell library 0.1.4, the released top with its
+frozen check and goals and the committed views compared (``[[rebuilt]]``).
+Every own check passes on the slice and on the released top. ``signoff/pending``
+holds no row. The open items and the limits of what was run are listed
+below.
 
-* The top's whole sign-off run leaves out the kit's extra DRC rules, which
-  the slice's run includes. They ran on their own on release 1.0's top GDS
-  and left no marker (run record *The top's DRC with the kit's extra
-  rules*), but were not run on release 1.1's top GDS. Metal density was
-  checked at neither level. The block holds filler and decap cells but no
-  metal fill, so the chip's fill and density check must cover it.
+* The top's whole sign-off runs leave out the kit's extra DRC rules, which
+  the slice's run includes. They ran on their own on the released top's GDS
+  (run X3, on the layout that R6 rebuilt, whose DEF is byte for byte the
+  same) and left no marker in any part. Metal density was checked at
+  neither level. The block holds filler and decap cells but no metal fill,
+  so the chip's fill and density check must cover it.
 * Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) is neither timed
   nor simulated.
 * The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS
   check each slice at its edge only, since the slice's own run checked its
   inside.
-* The sign-off and the views time the cells by revision 0.1.3 of the cell
-  library, and the layout flow by the kit's revision 0.1.4 (section 8). By
-  0.1.3 the top has +0.034 ns of hold slack at the fast corner in R5,
-  against +0.099 ns in R1, and by 0.1.4 less.
-* The views' comparison with the sign-off timing of the same paths
-  (section 1.1) was run with a harness that is not a make target.
+* The top's hold slack at the fast corner is +0.025 ns by the cell library
+  0.1.4, on the write data of the SRAM ``u_xform.u_mem``.
+* The top's synthesis and layout read the slice by views of the cell
+  library 0.1.3, as release 1.1's top was built, while its sign-off reads
+  the slice's 0.1.4 views (section 8).
+* ECO 1's ID select is exact only under the response clock's enable, where
+  the register loads. The sign-off's equivalence check proves the register's
+  next state with the clock gate as its enable.
+* No test case raises an overflow in slices 1 and 3, so the testbench sees
+  a CLEAR clear IRQ_STATUS bits 0 to 4 and 6 but not bits 5 and 7. The
+  layout's equivalence with the patched RTL covers all eight bits.
 * The spares take 4.7% of the top's standard-cell area, above the 1 to 2%
   usually given, because the 150 um bound covers the whole spine and both
   channels (specification, section 7.3).
-* The slice's worst static drop rose from 0.031% to 0.090% at 1.25 times
-  (section 3.2), and its cause was not traced.
+* The slice's worst static drop of 0.090% at 1.25 times is a feature of the
+  drop analysis's rail model beside decap cells, not of the metal
+  (specification, section 9.2). The reported figure stands.
 * Register skew and insertion delay have no limit in the specification.
 * The block has not been placed in a chip, and no chip flow has read its
   views.

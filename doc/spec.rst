@@ -1011,8 +1011,8 @@ Total                        196        91              1,939      648  546 3,42
 ``make hold-corners`` reads the hold slack at the output of every hold
 buffer on the sign-off netlists and parasitics of both levels, at the slow
 and fast corners in the func and shift modes, with the kit's cell library
-and without the on-chip variation. On the sign-off runs of R5, 890 of the
-891 hold buffers have less slack at the fast corner, so the fast corner
+and without the on-chip variation. On the sign-off runs of R5, and again
+of R6, 890 of the 891 hold buffers have less slack at the fast corner, so the fast corner
 sets hold wherever it was repaired, into the SRAMs and at the slice ports
 as well. The least slack is 0.118 ns in the slice and 0.139 ns in the top
 at the fast corner, against 0.388 and 0.343 ns at the slow corner. The
@@ -1075,8 +1075,10 @@ spares join and on a few neighbours. The bound is derived from the change
 itself. Its 34 spares drive 34 new nets, 10 nets lose the load that a spare
 takes over, the CLEAR's inverse and 16 register outputs gain loads, and 21
 tie nets of the islands lose or gain a spare input, which gives 82 nets.
-The rest is left for neighbours that the detailed router moves. Equivalence
-compares the layout's netlist with the patched RTL synthesized again.
+The rest is left for neighbours that the detailed router moves. In run R6
+the ECO's sign-off counted 87 nets routed again and no cell added, removed,
+moved or resized (run record 16). Equivalence compares the layout's netlist
+with the patched RTL synthesized again.
 
 Release 1.2 times the cells by revision 0.1.4 of the kit's cell library,
 which the layout flow of release 1.1 already used, in place of the flow

@@ -71,6 +71,9 @@ X3    pna_core   DRC, kit extra rules, PASS   n/a    n/a   n/a    n/a      0    
 R6    pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     ff1ed6c
 R6    pna_core   whole sign-off, PASS         +0.91  0.00  +0.02  0        0     449,857 um2 cells     ff1ed6c
 R6    eco1       whole sign-off, PASS         +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     ff1ed6c
+P5    pna_slice  release run, PASS            +1.06  0.00  +0.08  0        0     374,788 um2 cells     7a9bdaf
+P6    pna_core   release run, PASS            +0.91  0.00  +0.02  0        0     449,857 um2 cells     7a9bdaf
+P7    eco1       release run, PASS            +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     7a9bdaf
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -100,7 +103,8 @@ L1 and L2 are the whole runs of release 1.1's layouts by the cell library
 0.1.4 (run record 15), K1 and K2 partial runs of ECO 1's top in the working
 build, X3 the kit's extra DRC rules on ECO 1's GDS and R6 the ``make
 signoff`` of release 1.2 on a fresh clone, whose third run (eco1) is
-``signoff/pna_core_eco1.toml`` on ECO 1's top (run record 16). A commit with a trailing hyphen marks a run of the
+``signoff/pna_core_eco1.toml`` on ECO 1's top, and P5 to P7 its release
+runs (run record 16). A commit with a trailing hyphen marks a run of the
 working tree before that commit landed.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
@@ -140,5 +144,5 @@ The records of the decisive runs are:
   local tie cells, pins, rail stacks and views, runs D1, D2, R5, P3 and P4;
 * ``r15_library_0_1_4.rst``: release 1.1's layouts signed off on the kit's
   cell library 0.1.4, runs L1 and L2;
-* ``r16_eco1.rst``: ECO 1 in metal and release 1.2, runs K1, K2, X3, R6
-  and its release runs.
+* ``r16_eco1.rst``: ECO 1 in metal and release 1.2, runs K1, K2, X3, R6,
+  P5, P6 and P7.

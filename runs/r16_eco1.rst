@@ -156,7 +156,12 @@ The ECO's run includes the frozen check and the goals:
 
 The slice's and release 1.1's top's figures equal those of L1 and L2 in
 every figure but the simulation time, and the three final DEFs equal those
-of the working build byte for byte.
+of the working build byte for byte. The released top's abstract equals
+release 1.1's byte for byte, and its pins were also compared:
+
+.. code-block:: text
+
+    compare_lef_pins: PASS, pna_core: 202 pins and the outline unchanged
 
 Release 1.1 (R5, cell library 0.1.3) and release 1.2 (R6, 0.1.4) are
 compared below on the released top. The column L2 gives release 1.1's top
@@ -212,7 +217,20 @@ The four-state run read the patched RTL (ID 504e4102), and the scan shift
 read the ID of the patched RTL back after test mode. Longer excerpts are in
 ``r6_excerpt.txt``.
 
-6. Not checked
+6. Release runs P5, P6 and P7
+=============================
+
+``make signoff-release`` ran the three configurations with the release
+bars on commit 7a9bdaf, which adds R6's record to ff1ed6c, with R6's build.
+All three passed, each with its figures within 2% of the record:
+
+.. code-block:: text
+
+    SIGNOFF PASS pna_slice: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pna_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS pna_core_eco1: 33 passed; not applicable: faults
+
+7. Not checked
 ==============
 
 * No test case raises an overflow in slices 1 and 3, so the testbench does

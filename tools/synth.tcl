@@ -37,10 +37,13 @@ foreach macro $macros($top) {
 }
 
 # The slice's own timing view for the top's flow, once its layout has
-# written one, from the build folder that holds OUT_DIR.
+# written one, from BLOCK_VIEWS or else from the build folder that holds
+# OUT_DIR.
 set viewed {}
 foreach box $boxes($top) {
-  set view [file dirname $out_dir]/$box/views/top_flow/${box}_slow.lib
+  set view_dir [file dirname $out_dir]/$box/views/top_flow
+  if {[info exists ::env(BLOCK_VIEWS)]} { set view_dir $::env(BLOCK_VIEWS) }
+  set view $view_dir/${box}_slow.lib
   if {[file exists $view]} {
     read_liberty $view
     lappend viewed $box

@@ -5,8 +5,34 @@
 include tools/tools.mk
 
 BUILD   := build
-SLICE   := $(BUILD)/pna_slice
-CORE    := $(BUILD)/pna_core
+
+# -- Speed grade ---------------------------------------------------------------
+
+# GRADE=135 builds and judges the 135 MHz part, whose core clock in func is
+# 7.407 ns, in folders and sign-off runs of its own. Its top implements the
+# released function, ECO 1's RTL, with the slices by their own views.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),135)
+GRADE_SUFFIX := _135
+else
+$(error GRADE must be empty, for the 117.5 MHz part, or 135)
+endif
+export GRADE
+
+SLICE_RUN := pna_slice$(GRADE_SUFFIX)
+CORE_RUN  := pna_core$(GRADE_SUFFIX)
+SLICE     := $(BUILD)/$(SLICE_RUN)
+CORE      := $(BUILD)/$(CORE_RUN)
+
+# Slice views that the top's synthesis and layout read (see the slice's
+# hand-off views below)
+ifeq ($(GRADE),)
+SLICE_FLOW_VIEWS := $(SLICE)/views/top_flow
+else
+SLICE_FLOW_VIEWS := $(SLICE)/views
+endif
 CHECKS  := $(BUILD)/checks
 RESULTS := $(BUILD)/signoff
 
@@ -82,8 +108,8 @@ SLICE_RTL := $(sort $(wildcard rtl/pna_slice*.v)) \
              rtl/pna_sram_sp_512x32.v rtl/pna_sram_sp_512x64.v rtl/pna_clock_gate.v
 CORE_RTL  := $(sort $(wildcard rtl/*.v))
 
-SLICE_SDC := constraints/pna_slice_func.sdc constraints/pna_slice_common.sdc
-CORE_SDC  := constraints/pna_core_func.sdc constraints/pna_core_common.sdc
+SLICE_SDC := constraints/pna_slice_func$(GRADE_SUFFIX).sdc constraints/pna_slice_common.sdc
+CORE_SDC  := constraints/pna_core_func$(GRADE_SUFFIX).sdc constraints/pna_core_common.sdc
 
 synth-slice: $(SLICE)/synth.v
 synth-core:  $(CORE)/synth.v
@@ -96,8 +122,18 @@ LIST_FILE = @mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
 $(SLICE)/rtl.f: FORCE
 	$(call LIST_FILE,$(SLICE_RTL))
 
+# The 135 MHz top is synthesized from ECO 1's patched copy of the RTL, which
+# mk/eco.mk makes in build/eco1/src, and whose digest stands for its files.
+ifeq ($(GRADE),135)
+CORE_SOURCES    := $(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(CORE_RTL))
+CORE_SOURCE_DEP := $(BUILD)/eco1/src/applied
+else
+CORE_SOURCES    := $(CORE_RTL)
+CORE_SOURCE_DEP := $(CORE_RTL)
+endif
+
 $(CORE)/rtl.f: FORCE
-	$(call LIST_FILE,$(CORE_RTL))
+	$(call LIST_FILE,$(CORE_SOURCES))
 
 FORCE:
 
@@ -108,9 +144,9 @@ $(SLICE)/synth.v: $(SLICE)/rtl.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 
 # The top reads the slice's slow timing view once the slice's layout has
 # written it, so a new view synthesizes the top again.
-$(CORE)/synth.v: $(CORE)/rtl.f $(CORE_RTL) $(CORE_SDC) tools/synth.tcl \
-                 $(wildcard $(SLICE)/views/top_flow/pna_slice_slow.lib)
-	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
+$(CORE)/synth.v: $(CORE)/rtl.f $(CORE_SOURCE_DEP) $(CORE_SDC) tools/synth.tcl \
+                 $(wildcard $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib)
+	BLOCK_VIEWS=$(SLICE_FLOW_VIEWS) $(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/reports/synth_results.txt
 
@@ -201,9 +237,12 @@ $(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb flow/final.tcl flow/spare_c
 	@cat $(SLICE)/reports/final_summary.txt
 
 # The final stage also writes the netlist, SDC and parasitics of the views.
+# Files that a stage writes beside its target get an empty recipe, so that
+# make reads their times again once the stage has run and remakes what
+# reads them.
 SLICE_NETLIST_VIEWS := $(addprefix $(SLICE_VIEWS)/pna_slice.,v sdc spef) $(SLICE_VIEWS)/pna_slice_spares.csv
 
-$(SLICE)/final.def $(SLICE_NETLIST_VIEWS): $(SLICE)/final.odb
+$(SLICE)/final.def $(SLICE_NETLIST_VIEWS): $(SLICE)/final.odb ;
 
 # Each timing view is written in a session that loads its corner alone, so
 # that no corner's delays leak into another's view.
@@ -212,20 +251,21 @@ $(SLICE_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb flow/views.tcl
 	@$(SLICE_ENV) CORNER=$* $(PNR) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/views_$*.log; exit 1; }
 
-$(SLICE_VIEWS)/pna_slice.lef: $(SLICE_VIEWS)/pna_slice_slow.lib
+$(SLICE_VIEWS)/pna_slice.lef: $(SLICE_VIEWS)/pna_slice_slow.lib ;
 
 # The top's synthesis and layout read the slice as release 1.1 did, by views
 # of the flow platform's older cell library (revision 0.1.3), so that make
 # still builds 1.1's top. Hand-off, sign-off and every timing check read the
-# views above, by the kit's revision 0.1.4.
-SLICE_FLOW_VIEWS := $(SLICE_VIEWS)/top_flow
-
+# views above, by the kit's revision 0.1.4, and so does the 135 MHz top's
+# flow, which has no earlier release to repeat.
+ifeq ($(GRADE),)
 $(SLICE_FLOW_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb $(SLICE_VIEWS)/pna_slice_%.spef flow/views.tcl flow/view_files.tcl
 	@echo "slice views for the top's flow, $* corner"
 	@$(SLICE_ENV) CORNER=$* CELL_LIBRARY=platform VIEW_DIR=$(SLICE_FLOW_VIEWS) $(PNR) flow/views.tcl \
 	  > $(SLICE)/logs/views_top_flow_$*.log 2>&1 || { tail -20 $(SLICE)/logs/views_top_flow_$*.log; exit 1; }
 
-$(SLICE_FLOW_VIEWS)/pna_slice.lef: $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib
+$(SLICE_FLOW_VIEWS)/pna_slice.lef: $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib ;
+endif
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
 	@echo "slice GDS"
@@ -483,7 +523,6 @@ clean-core:
 # ============================================================================
 
 # The top places the hardened slice by its abstract and timing views.
-CORE        := $(BUILD)/pna_core
 CORE_VIEWS  := $(SLICE_FLOW_VIEWS)/pna_slice.lef $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib \
                $(SLICE_FLOW_VIEWS)/pna_slice_fast.lib
 CORE_HOOK   := tools/hooks/top_checks.tcl

@@ -35,7 +35,8 @@ set_load 0.010 [all_outputs]
 # register (about 0.5 ns clock to output) and up to 1.3 mm of buffered wire
 # from the spine (about 2 ns) need about 2.5 ns, which a 4.0 ns budget covers
 # with margin. The slice keeps 8.51 - 0.25 - 4.0 = 4.26 ns for its own wire
-# and register. Outputs are budgeted alike, and shift keeps the same figures.
+# and register, and 3.16 ns in the 135 MHz grade, whose outside path is the
+# same. Outputs are budgeted alike, and shift keeps the same figures.
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set port_budget  4.0

@@ -9,6 +9,12 @@ set cell_dir    $kit/sg13g2_stdcell
 set sram_dir    $kit/sg13g2_sram
 set rc_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# GRADE=135 takes the func constraints of the 135 MHz part.
+set grade_suffix ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_suffix _$::env(GRADE)
+}
+
 source flow/$design/settings.tcl
 
 # Tool-specific settings from the make include, if it names any.

@@ -47,6 +47,13 @@ set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {$core_width * $aspect_ratio}]
 set core_width  [expr {ceil($core_width  / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# A level whose settings fix the core takes it as given.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set core_area [expr {$core_width * $core_height}]
+  set utilization [expr {($placed_area + $macro_area) / $core_area}]
+}
 set die_width   [expr {$core_width  + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -37,7 +37,9 @@ foreach corner $corners {
 # register nearest the mean clock arrival at all three corners, and the
 # written file keeps that register as its -reference_pin.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+set mode_sdc constraints/${design}_$mode.sdc
+if {$mode eq "func"} { set mode_sdc $signoff_sdc }
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 set written $stage_dir/${design}_$mode.written.sdc

@@ -51,7 +51,7 @@ $(ECO1)/final.odb: $(ECO1)/14_fill.odb flow/pna_core/final.tcl flow/spare_cells.
 	$(call ECO1_RUN,flow/pna_core/final.tcl)
 	@cat $(ECO1)/reports/final_summary.txt
 
-$(ECO1)/final.def $(ECO1_VIEWS)/pna_core.v $(ECO1_VIEWS)/pna_core.spef $(ECO1_VIEWS)/pna_core_spares.csv: $(ECO1)/final.odb
+$(ECO1)/final.def $(ECO1_VIEWS)/pna_core.v $(ECO1_VIEWS)/pna_core.spef $(ECO1_VIEWS)/pna_core_spares.csv: $(ECO1)/final.odb ;
 
 $(ECO1)/final.gds: $(ECO1)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/pna_slice.lef flow/pna_core/gds.py
 	@echo "ECO 1 GDS"
@@ -87,7 +87,7 @@ $(ECO1_VIEWS)/pna_core_%.lib: $(ECO1)/final.odb $(ECO1_VIEWS)/pna_core_%.spef $(
 	@$(ECO1_ENV) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(ECO1)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(ECO1)/logs/views_$*.log; exit 1; }
 
-$(ECO1_VIEWS)/pna_core.lef: $(ECO1_VIEWS)/pna_core_slow.lib
+$(ECO1_VIEWS)/pna_core.lef: $(ECO1_VIEWS)/pna_core_slow.lib ;
 
 $(ECO1_VIEWS)/pna_core_%.sdc: $(ECO1_VIEWS)/pna_core.v constraints/pna_core_%.sdc constraints/pna_core_common.sdc \
                               $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/pna_core_$(corner).spef \

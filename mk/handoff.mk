@@ -61,7 +61,7 @@ views-commit: $(addprefix $(SLICE_VIEWS)/,$(call COMMITTED_VIEWS,pna_slice)) \
 
 # -- Parasitics by corner ------------------------------------------------------
 
-$(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef $(CORE_VIEWS_DIR)/pna_core_spares.csv: $(CORE)/final.odb
+$(CORE)/final.def $(CORE_VIEWS_DIR)/pna_core.v $(CORE_VIEWS_DIR)/pna_core.spef $(CORE_VIEWS_DIR)/pna_core_spares.csv: $(CORE)/final.odb ;
 
 # OpenROAD extracts each level once from its final DEF, as the sign-off does,
 # and each corner's file is scaled from that extraction.
@@ -100,7 +100,7 @@ $(CORE_VIEWS_DIR)/pna_core_%.lib: $(CORE)/final.odb $(CORE_VIEWS_DIR)/pna_core_%
 	@$(CORE_ENV) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOK=$(VIEW_HOOK) CORNER=$* $(PNR) flow/pna_core/views.tcl > $(CORE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(CORE)/logs/views_$*.log; exit 1; }
 
-$(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib
+$(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib ;
 
 # -- Stand-alone constraints ---------------------------------------------------
 

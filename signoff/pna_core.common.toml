@@ -1,31 +1,10 @@
-include = "signoff/pna_core.limits.toml"
 patience = 3
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/pna_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pna_core_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# Scan ports get 20% of the clk period from the tester side, in both modes.
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.0, 1.702]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 1.702]
-
+# Scan ports get 20% of the clk period from the tester side, in both modes,
+# so the func figure stands with each speed grade's configuration.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
@@ -57,6 +36,7 @@ load_ff   = 20.0
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The hardened slice is named with each speed grade's configuration.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -71,12 +51,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "pna_slice"
-lef  = "build/pna_slice/views/pna_slice.lef"
-gds  = "build/pna_slice/final.gds"
-lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna_slice/views/pna_slice_typ.lib", fast = "build/pna_slice/views/pna_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

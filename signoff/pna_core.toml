@@ -1,10 +1,44 @@
-include = "signoff/pna_core.common.toml"
+include = ["signoff/pna_core.limits.toml", "signoff/pna_core.common.toml"]
 design  = "designs/pna_core.json"
 
 [files]
 synth = "build/pna_core/synth.v"
 def   = "build/pna_core/final.def"
 gds   = "build/pna_core/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pna_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pna_core_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan port budgets in func
+# ----------------------------------------------------------------------------
+# Scan ports get 20% of the clk period from the tester side.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.702]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 1.702]
+
+# ----------------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "pna_slice"
+lef  = "build/pna_slice/views/pna_slice.lef"
+gds  = "build/pna_slice/final.gds"
+lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna_slice/views/pna_slice_typ.lib", fast = "build/pna_slice/views/pna_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Decks

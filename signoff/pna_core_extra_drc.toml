@@ -1,4 +1,4 @@
-include = "signoff/pna_core.common.toml"
+include = ["signoff/pna_core.limits.toml", "signoff/pna_core.common.toml"]
 design  = "designs/pna_core_eco1.json"
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,8 @@
 
 # -- Constraints ---------------------------------------------------------------
 
-set flow_sdc        flow/pna_core/flow.sdc
-set signoff_sdc     constraints/pna_core_func.sdc
+set flow_sdc        flow/pna_core/flow$grade_suffix.sdc
+set signoff_sdc     constraints/pna_core_func$grade_suffix.sdc
 
 # -- Slice views ---------------------------------------------------------------
 

@@ -4,8 +4,8 @@
 
 # -- Constraints ---------------------------------------------------------------
 
-set flow_sdc          flow/pna_slice/flow.sdc
-set signoff_sdc       constraints/pna_slice_func.sdc
+set flow_sdc          flow/pna_slice/flow$grade_suffix.sdc
+set signoff_sdc       constraints/pna_slice_func$grade_suffix.sdc
 
 # -- Floorplan -----------------------------------------------------------------
 
@@ -15,6 +15,12 @@ set aspect_ratio      1.6
 set site_name         CoreSite
 set core_margin_x     4.80
 set core_margin_y     3.78
+
+# The 135 MHz grade keeps the 117.5 MHz slice's core, whose synthesis sized
+# it, so that both grades share one abstract and one top floorplan.
+if {$grade_suffix eq "_135"} {
+  set core_size       {880.80 1409.94}
+}
 
 # Clock tree, hold and timing repair buffers on top of the synthesized cells.
 set tree_allowance    0.15

@@ -56,6 +56,7 @@ SIGNOFF_RUN = @mkdir -p $(dir $(2)); echo "sign-off $(notdir $(basename $(1))) $
   echo "$${verdict:-no verdict, see $(2).log}"; \
   case "$$verdict" in $(4)) exit $$status ;; *) exit 1 ;; esac
 
+COMMA            := ,
 PARTIAL_VERDICTS := 'SIGNOFF PARTIAL '*|'SIGNOFF PASS '*
 WHOLE_VERDICTS   := 'SIGNOFF PASS '*|'SIGNOFF OPEN '*
 
@@ -69,7 +70,7 @@ ci:
 	@$(MAKE) --no-print-directory -j 3 ci-bench-slice ci-bench-core ci-layout
 
 ci-layout: tools synth-slice synth-core ci-early-core place-global-slice check-floorplan \
-           ci-early-slice equiv-slice probe-late-write probe-fill-window check-selftest
+           ci-early-slice equiv-slice probe-late-write probe-fill-window check-selftest ci-grade-135
 
 .NOTPARALLEL: ci-layout
 
@@ -86,6 +87,26 @@ ci-early-slice: $(SLICE)/6_place_global.odb
 
 ci-early-core: $(CORE)/synth.v
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core.early,--early $(CORE)/synth.v,$(PARTIAL_VERDICTS))
+
+# The 135 MHz grade shares the RTL and the benches, which run at its clock in
+# the whole sign-off runs. CI checks its configurations and descriptions, and
+# takes both levels through synthesis and the slice through global placement
+# with the early runs, the floorplan check and the equivalence proof.
+.PHONY: ci-grade-135 ci-configs-135 ci-early-slice-135 ci-early-core-135
+
+ci-grade-135: ci-configs-135
+	@$(MAKE) --no-print-directory GRADE=135 synth-slice synth-core ci-early-core-135 place-global-slice \
+	  check-floorplan ci-early-slice-135 equiv-slice
+
+ci-configs-135: eco1-sources
+	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/ci_pna_slice_135,--only lock$(COMMA)design,$(PARTIAL_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/ci_pna_core_135,--only lock$(COMMA)design,$(PARTIAL_VERDICTS))
+
+ci-early-slice-135: $(SLICE)/6_place_global.odb
+	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/ci_pna_slice_135.early,--early $(SLICE)/6_place_global.def,$(PARTIAL_VERDICTS))
+
+ci-early-core-135: $(CORE)/synth.v
+	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/ci_pna_core_135.early,--early $(CORE)/synth.v,$(PARTIAL_VERDICTS))
 
 # ============================================================================
 # Verification
@@ -155,9 +176,9 @@ $(CORE)/synth.v: $(CORE)/rtl.f $(CORE_SOURCE_DEP) $(CORE_SDC) tools/synth.tcl \
 # ============================================================================
 
 SLICE_ENV := DESIGN=pna_slice STAGE_DIR=$(SLICE) NETLIST=$(SLICE)/synth.v FLOW_HOOK=$(PNR_HOOK)
-SLICE_RUN  = @mkdir -p $(SLICE)/logs; echo "slice stage $(1)"; \
-             $(SLICE_ENV) $(PNR) flow/$(1).tcl > $(SLICE)/logs/$(1).log 2>&1 \
-             || { tail -20 $(SLICE)/logs/$(1).log; exit 1; }
+SLICE_STAGE = @mkdir -p $(SLICE)/logs; echo "slice stage $(1)"; \
+              $(SLICE_ENV) $(PNR) flow/$(1).tcl > $(SLICE)/logs/$(1).log 2>&1 \
+              || { tail -20 $(SLICE)/logs/$(1).log; exit 1; }
 
 SLICE_SETTINGS := flow/common.tcl $(wildcard flow/pna_slice/*) $(PNR_HOOK)
 
@@ -172,57 +193,57 @@ timing-slice: $(SLICE)/8_place_detail.odb
 	@grep 'func slow' $(SLICE)/logs/report_timing.log
 
 $(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/floorplan.tcl $(SLICE_SETTINGS)
-	$(call SLICE_RUN,floorplan)
+	$(call SLICE_STAGE,floorplan)
 	@grep -A6 '^cell area' $(SLICE)/logs/floorplan.log
 
 $(SLICE)/2_macros.odb: $(SLICE)/1_floorplan.odb flow/macros.tcl
-	$(call SLICE_RUN,macros)
+	$(call SLICE_STAGE,macros)
 
 $(SLICE)/3_pins.odb: $(SLICE)/2_macros.odb flow/pins.tcl
-	$(call SLICE_RUN,pins)
+	$(call SLICE_STAGE,pins)
 
 $(SLICE)/4_scan.odb: $(SLICE)/3_pins.odb flow/scan_swap.tcl
-	$(call SLICE_RUN,scan_swap)
+	$(call SLICE_STAGE,scan_swap)
 
 $(SLICE)/5_grid.odb: $(SLICE)/4_scan.odb flow/grid.tcl
-	$(call SLICE_RUN,grid)
+	$(call SLICE_STAGE,grid)
 
 $(SLICE)/6_place_global.odb: $(SLICE)/5_grid.odb flow/place_global.tcl flow/scan_stitch.tcl
-	$(call SLICE_RUN,place_global)
+	$(call SLICE_STAGE,place_global)
 
 $(SLICE)/6_spares.odb: $(SLICE)/6_place_global.odb flow/spares.tcl flow/spare_cells.tcl
-	$(call SLICE_RUN,spares)
+	$(call SLICE_STAGE,spares)
 
 $(SLICE)/7_repair.odb: $(SLICE)/6_spares.odb flow/repair.tcl flow/constant_nets.tcl
-	$(call SLICE_RUN,repair)
+	$(call SLICE_STAGE,repair)
 
 $(SLICE)/8_place_detail.odb: $(SLICE)/7_repair.odb flow/place_detail.tcl
-	$(call SLICE_RUN,place_detail)
+	$(call SLICE_STAGE,place_detail)
 
 # -- Clock tree and routing ----------------------------------------------------
 
 $(SLICE)/9_clock_tree.odb: $(SLICE)/8_place_detail.odb flow/clock_tree.tcl flow/spare_cells.tcl
-	$(call SLICE_RUN,clock_tree)
+	$(call SLICE_STAGE,clock_tree)
 	@cat $(SLICE)/reports/sram_clocks.txt
 
 $(SLICE)/10_repair_timing.odb: $(SLICE)/9_clock_tree.odb flow/repair_timing.tcl
-	$(call SLICE_RUN,repair_timing)
+	$(call SLICE_STAGE,repair_timing)
 	@grep -E '^(slow|fast): setup' $(SLICE)/logs/repair_timing.log
 
 $(SLICE)/11_route_global.odb: $(SLICE)/10_repair_timing.odb flow/route_global.tcl
-	$(call SLICE_RUN,route_global)
+	$(call SLICE_STAGE,route_global)
 	@grep -E 'GRT-0096|^Total |^repaired' $(SLICE)/logs/route_global.log
 
 $(SLICE)/12_route_detail.odb: $(SLICE)/11_route_global.odb flow/route_detail.tcl
-	$(call SLICE_RUN,route_detail)
+	$(call SLICE_STAGE,route_detail)
 	@grep '^router violations' $(SLICE)/logs/route_detail.log
 
 $(SLICE)/13_antennas.odb: $(SLICE)/12_route_detail.odb flow/antennas.tcl
-	$(call SLICE_RUN,antennas)
+	$(call SLICE_STAGE,antennas)
 	@grep '^antenna violations' $(SLICE)/logs/antennas.log
 
 $(SLICE)/14_fill.odb: $(SLICE)/13_antennas.odb flow/fill.tcl
-	$(call SLICE_RUN,fill)
+	$(call SLICE_STAGE,fill)
 
 # -- Final design and hand-off views -------------------------------------------
 
@@ -292,7 +313,7 @@ slice: $(SLICE_HANDOFF)
 # design and the views are then made again from it. SIGNOFF_DIR may name a
 # sign-off run on the same final design, whose parasitics the round reads.
 $(SLICE)/15_eco.odb: $(SLICE)/final.odb flow/eco.tcl
-	$(call SLICE_RUN,eco)
+	$(call SLICE_STAGE,eco)
 
 eco-slice: $(SLICE)/15_eco.odb
 	$(MAKE) slice SLICE_FINAL_FROM=15_eco
@@ -318,14 +339,33 @@ signoff:
 	$(MAKE) --no-print-directory core
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco1
-	$(MAKE) --no-print-directory -k -j 2 signoff-runs proof-runs
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs proof-runs || status=1; \
+	$(MAKE) --no-print-directory signoff-135 || status=1; \
+	exit $$status
+
+# The 135 MHz grade from nothing, then its whole runs, own checks, views'
+# checks and reports, which judge its own slice and top.
+.PHONY: signoff-135
+signoff-135:
+	rm -rf $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
+	$(MAKE) --no-print-directory GRADE=135 slice
+	$(MAKE) --no-print-directory GRADE=135 core
+	$(MAKE) --no-print-directory GRADE=135 views
+	$(MAKE) --no-print-directory GRADE=135 -k signoff-runs
 
 # After the whole runs come the own checks on the slice and the released
 # top, the views' checks and their comparison with the sign-off timing, the
 # EM and IR reports at the fast and the typical corner, the decoupling
 # report, which reads both, the cell classes and the hold corners.
-signoff-runs: signoff-slice signoff-core signoff-eco1 project-checks check-views compare-views \
-              reports-fast reports cell-classes hold-corners
+ifeq ($(GRADE),)
+GRADE_RUNS := signoff-slice signoff-core signoff-eco1
+else
+GRADE_RUNS := signoff-slice signoff-core
+endif
+
+signoff-runs: $(GRADE_RUNS) project-checks check-views compare-views reports-fast reports \
+              cell-classes hold-corners
 
 proof-runs: mutant-proofs probe-late-write probe-fill-window eco1-bench eco1-bench-base
 
@@ -341,12 +381,14 @@ signoff-release:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core_eco1.toml,$(RESULTS)/pna_core_eco1_release,--release,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/pna_slice_135_release,--release,$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/pna_core_135_release,--release,$(WHOLE_VERDICTS))
 
 signoff-slice:
-	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/$(SLICE_RUN).toml,$(RESULTS)/$(SLICE_RUN),$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
 
 signoff-core:
-	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core,$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/$(CORE_RUN).toml,$(RESULTS)/$(CORE_RUN),$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))
 
 # ============================================================================
 # Own checks
@@ -528,12 +570,12 @@ CORE_VIEWS  := $(SLICE_FLOW_VIEWS)/pna_slice.lef $(SLICE_FLOW_VIEWS)/pna_slice_s
 CORE_HOOK   := tools/hooks/top_checks.tcl
 CORE_ENV    := DESIGN=pna_core STAGE_DIR=$(CORE) NETLIST=$(CORE)/synth.v FLOW_HOOK=$(CORE_HOOK) \
                PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(SLICE_FLOW_VIEWS)
-CORE_RUN    = @mkdir -p $(CORE)/logs; echo "top stage $(notdir $(basename $(1)))"; \
+CORE_STAGE  = @mkdir -p $(CORE)/logs; echo "top stage $(notdir $(basename $(1)))"; \
               $(CORE_ENV) $(PNR) $(1) > $(CORE)/logs/$(notdir $(basename $(1))).log 2>&1 \
               || { tail -20 $(CORE)/logs/$(notdir $(basename $(1))).log; exit 1; }
 
 CORE_SETTINGS := flow/common.tcl flow/pna_core/settings.tcl flow/pna_core/top.tcl \
-                 flow/pna_core/flow.sdc $(CORE_SDC) $(PNR_HOOK) $(CORE_HOOK)
+                 flow/pna_core/flow$(GRADE_SUFFIX).sdc $(CORE_SDC) $(PNR_HOOK) $(CORE_HOOK)
 
 .PHONY: place-core timing-core utilization-core
 
@@ -550,55 +592,55 @@ utilization-core: $(CORE)/8_place_detail.odb flow/pna_core/utilization.tcl
 	@cat $(CORE)/reports/utilization.txt
 
 $(CORE)/1_floorplan.odb: $(CORE)/synth.v $(CORE_VIEWS) flow/pna_core/floorplan.tcl $(CORE_SETTINGS)
-	$(call CORE_RUN,flow/pna_core/floorplan.tcl)
+	$(call CORE_STAGE,flow/pna_core/floorplan.tcl)
 	@cat $(CORE)/reports/floorplan.txt
 
 $(CORE)/2_macros.odb: $(CORE)/1_floorplan.odb flow/pna_core/macros.tcl
-	$(call CORE_RUN,flow/pna_core/macros.tcl)
+	$(call CORE_STAGE,flow/pna_core/macros.tcl)
 
 $(CORE)/3_pins.odb: $(CORE)/2_macros.odb flow/pna_core/pins.tcl
-	$(call CORE_RUN,flow/pna_core/pins.tcl)
+	$(call CORE_STAGE,flow/pna_core/pins.tcl)
 
 $(CORE)/4_scan.odb: $(CORE)/3_pins.odb flow/pna_core/scan_swap.tcl
-	$(call CORE_RUN,flow/pna_core/scan_swap.tcl)
+	$(call CORE_STAGE,flow/pna_core/scan_swap.tcl)
 
 $(CORE)/5_grid.odb: $(CORE)/4_scan.odb flow/pna_core/power_grid.tcl
-	$(call CORE_RUN,flow/pna_core/power_grid.tcl)
+	$(call CORE_STAGE,flow/pna_core/power_grid.tcl)
 	@cat $(CORE)/reports/power_sources.txt
 
 $(CORE)/6_place_global.odb: $(CORE)/5_grid.odb flow/pna_core/place_global.tcl flow/pna_core/scan_chains.tcl
-	$(call CORE_RUN,flow/pna_core/place_global.tcl)
+	$(call CORE_STAGE,flow/pna_core/place_global.tcl)
 
 $(CORE)/6_spares.odb: $(CORE)/6_place_global.odb flow/pna_core/spares.tcl flow/spare_cells.tcl
-	$(call CORE_RUN,flow/pna_core/spares.tcl)
+	$(call CORE_STAGE,flow/pna_core/spares.tcl)
 
 $(CORE)/7_repair.odb: $(CORE)/6_spares.odb flow/pna_core/repair.tcl flow/constant_nets.tcl
-	$(call CORE_RUN,flow/pna_core/repair.tcl)
+	$(call CORE_STAGE,flow/pna_core/repair.tcl)
 
 $(CORE)/8_place_detail.odb: $(CORE)/7_repair.odb flow/pna_core/place_detail.tcl
-	$(call CORE_RUN,flow/pna_core/place_detail.tcl)
+	$(call CORE_STAGE,flow/pna_core/place_detail.tcl)
 
 $(CORE)/9_clock_tree.odb: $(CORE)/8_place_detail.odb flow/pna_core/clock_tree.tcl flow/spare_cells.tcl
-	$(call CORE_RUN,flow/pna_core/clock_tree.tcl)
+	$(call CORE_STAGE,flow/pna_core/clock_tree.tcl)
 	@cat $(CORE)/reports/sram_clocks.txt $(CORE)/reports/clock_balance.txt
 
 $(CORE)/10_repair_timing.odb: $(CORE)/9_clock_tree.odb flow/pna_core/repair_timing.tcl
-	$(call CORE_RUN,flow/pna_core/repair_timing.tcl)
+	$(call CORE_STAGE,flow/pna_core/repair_timing.tcl)
 
 $(CORE)/11_route_global.odb: $(CORE)/10_repair_timing.odb flow/pna_core/route_global.tcl
-	$(call CORE_RUN,flow/pna_core/route_global.tcl)
+	$(call CORE_STAGE,flow/pna_core/route_global.tcl)
 
 $(CORE)/12_route_detail.odb: $(CORE)/11_route_global.odb flow/pna_core/route_detail.tcl
-	$(call CORE_RUN,flow/pna_core/route_detail.tcl)
+	$(call CORE_STAGE,flow/pna_core/route_detail.tcl)
 
 $(CORE)/13_antennas.odb: $(CORE)/12_route_detail.odb flow/pna_core/antennas.tcl
-	$(call CORE_RUN,flow/pna_core/antennas.tcl)
+	$(call CORE_STAGE,flow/pna_core/antennas.tcl)
 
 $(CORE)/14_fill.odb: $(CORE)/13_antennas.odb flow/pna_core/fill.tcl
-	$(call CORE_RUN,flow/pna_core/fill.tcl)
+	$(call CORE_STAGE,flow/pna_core/fill.tcl)
 
 $(CORE)/final.odb: $(CORE)/14_fill.odb flow/pna_core/final.tcl flow/spare_cells.tcl
-	$(call CORE_RUN,flow/pna_core/final.tcl)
+	$(call CORE_STAGE,flow/pna_core/final.tcl)
 	@cat $(CORE)/reports/final_summary.txt
 
 # -- Top GDS, picture and hand-off ---------------------------------------------

@@ -75,6 +75,10 @@ set place_density     0.62
 
 set cts_cluster_size  8
 set cts_max_skew      0.15
+set sram_clock_lead   0.0
+if {$grade_suffix eq "_135"} {
+  set sram_clock_lead 0.3
+}
 
 # -- Timing repair -------------------------------------------------------------
 

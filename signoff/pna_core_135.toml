@@ -50,3 +50,24 @@ lib    = { slow = "build/pna_slice_135/views/pna_slice_slow.lib", typical = "bui
 # The slice, whose GDS the top holds four times, passed them in its own run.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make GRADE=135 views-commit copies the views that integration reads into
+# views/pna_core_135/.
+[[rebuilt]]
+committed = "views/pna_core_135/pna_core.lef"
+built     = "build/pna_core_135/views/pna_core.lef"
+
+[[rebuilt]]
+committed = "views/pna_core_135/pna_core_slow.lib"
+built     = "build/pna_core_135/views/pna_core_slow.lib"
+
+[[rebuilt]]
+committed = "views/pna_core_135/pna_core_typ.lib"
+built     = "build/pna_core_135/views/pna_core_typ.lib"
+
+[[rebuilt]]
+committed = "views/pna_core_135/pna_core_fast.lib"
+built     = "build/pna_core_135/views/pna_core_fast.lib"

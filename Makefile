@@ -33,7 +33,7 @@ SLICE_FLOW_VIEWS := $(SLICE)/views/top_flow
 else
 SLICE_FLOW_VIEWS := $(SLICE)/views
 endif
-CHECKS  := $(BUILD)/checks
+CHECKS  := $(BUILD)/checks$(GRADE_SUFFIX)
 RESULTS := $(BUILD)/signoff
 
 .DEFAULT_GOAL := ci
@@ -398,12 +398,23 @@ signoff-core:
 
 # The own checks, the views' checks and the reports judge the released top,
 # ECO 1's layout, by its own sign-off run. TOP_RUN=pna_core judges release
-# 1.1's top instead. The four-state run reads the RTL that the layout
+# 1.1's top instead. The 135 MHz grade judges its own top, which also
+# implements ECO 1's RTL, and labels its tables by the grade, since no
+# release holds it yet. The four-state run reads the RTL that the layout
 # implements, which for the ECO is the patched copy.
+ifeq ($(GRADE),)
 TOP_RUN     ?= pna_core_eco1
+else
+TOP_RUN     ?= $(CORE_RUN)
+TOP_RELEASE ?= $(GRADE)MHz
+endif
 TOP_LAYOUT  ?= $(BUILD)/$(TOP_RUN)
 TOP_VIEWS    = $(TOP_LAYOUT)/views
 TOP_SIGNOFF  = $(RESULTS)/$(TOP_RUN)
+
+SLICE_SIGNOFF   = $(RESULTS)/$(SLICE_RUN)
+SLICE_FUNC_SDC := constraints/pna_slice_func$(GRADE_SUFFIX).sdc
+TOP_FUNC_SDC   := constraints/pna_core_func$(GRADE_SUFFIX).sdc
 
 ifeq ($(TOP_RUN),pna_core)
 TOP_RTL     ?= rtl
@@ -445,11 +456,11 @@ sim-reset-xcheck: $(TOP_SOURCES)
 	  --work $(CHECKS)/reset_xcheck)
 
 check-em:
-	$(call OWN_CHECK,em_slice,$(PYTHON) scripts/check_em.py pna_slice --ir-dir $(RESULTS)/pna_slice/ir)
+	$(call OWN_CHECK,em_slice,$(PYTHON) scripts/check_em.py $(SLICE_RUN) --ir-dir $(SLICE_SIGNOFF)/ir)
 	$(call OWN_CHECK,em_core,$(PYTHON) scripts/check_em.py $(TOP_RUN) --ir-dir $(TOP_SIGNOFF)/ir)
 
 check-ir-budget:
-	$(call OWN_CHECK,ir_budget,$(PYTHON) scripts/check_ir_budget.py --reports $(RESULTS) --core $(TOP_SIGNOFF))
+	$(call OWN_CHECK,ir_budget,$(PYTHON) scripts/check_ir_budget.py --slice $(SLICE_SIGNOFF) --core $(TOP_SIGNOFF))
 
 check-tm2-spacing:
 	$(call OWN_CHECK,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(TOP_LAYOUT)/final.gds)
@@ -459,17 +470,17 @@ check-clock-trunk:
 	  $(ROUTER) scripts/check_clock_trunk.tcl)
 
 check-clock-tree:
-	$(call OWN_CHECK,clock_tree,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) WORK=$(CHECKS)/clock_tree \
-	  $(ROUTER) scripts/check_clock_tree.tcl)
+	$(call OWN_CHECK,clock_tree,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) BLOCK=$(SLICE_RUN) FUNC_SDC=$(TOP_FUNC_SDC) \
+	  WORK=$(CHECKS)/clock_tree $(ROUTER) scripts/check_clock_tree.tcl)
 
 flat-timing:
-	$(call OWN_CHECK,flat_timing,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) WORK=$(CHECKS)/flat_timing \
-	  $(ROUTER) scripts/flat_timing.tcl)
+	$(call OWN_CHECK,flat_timing,SIGNOFF_DIR=$(RESULTS) TOP_RUN=$(TOP_RUN) BLOCK=$(SLICE_RUN) FUNC_SDC=$(TOP_FUNC_SDC) \
+	  WORK=$(CHECKS)/flat_timing $(ROUTER) scripts/flat_timing.tcl)
 
 # The ID that the netlist must read back after test mode is the RTL's.
 sim-scan-shift: $(TOP_SOURCES)
 	$(call OWN_CHECK,scan_shift,SIM="$(SIM)" $(PYTHON) scripts/sim_scan_shift.py \
-	  --top-netlist $(TOP_SIGNOFF)/layout/final.v --slice-netlist $(RESULTS)/pna_slice/layout/final.v \
+	  --top-netlist $(TOP_SIGNOFF)/layout/final.v --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
 	  --rtl-dir $(TOP_RTL) --work $(CHECKS)/scan_shift)
 
 # -- Each check on its bad input, in CI ----------------------------------------
@@ -514,6 +525,9 @@ selftest-ir-budget:
 	@mkdir -p $(SELFTEST); echo "selftest ir_budget"
 	@! $(PYTHON) scripts/check_ir_budget.py --reports $(BAD)/ir_budget_bad > $(SELFTEST)/ir_budget.log 2>&1
 	@grep -q "VDD .* both .* FAIL" $(SELFTEST)/ir_budget.log
+	@! $(PYTHON) scripts/check_ir_budget.py --slice $(BAD)/ir_budget_bad/pna_slice --core $(BAD)/ir_budget_bad/pna_core_135 \
+	  > $(SELFTEST)/ir_budget_grade.log 2>&1
+	@grep -q "pna_core_135/report.json runs clk at 7.407 ns, .*pna_slice/report.json at 8.51 ns" $(SELFTEST)/ir_budget_grade.log
 
 selftest-tm2-spacing:
 	@mkdir -p $(SELFTEST); echo "selftest tm2_spacing"
@@ -533,6 +547,10 @@ selftest-flat-timing:
 	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad TOP_RUN=pna_core SDC=$(BAD)/flat_timing_bad/%s.sdc INSTANCES=u_slice0 \
 	  WORK=$(SELFTEST)/flat $(ROUTER) scripts/flat_timing.tcl > $(SELFTEST)/flat.log 2>&1
 	@grep -q "func   slow_1p08V_125C .* FAIL" $(SELFTEST)/flat.log
+	@! SIGNOFF_DIR=$(BAD)/flat_timing_bad TOP_RUN=pna_core SDC=$(BAD)/flat_timing_bad/%s.sdc \
+	  FUNC_SDC=$(BAD)/flat_timing_bad/func_135.sdc INSTANCES=u_slice0 WORK=$(SELFTEST)/flat \
+	  $(ROUTER) scripts/flat_timing.tcl > $(SELFTEST)/flat_grade.log 2>&1
+	@grep -q "missing .*$(BAD)/flat_timing_bad/func_135.sdc" $(SELFTEST)/flat_grade.log
 
 selftest-clock-tree:
 	@mkdir -p $(SELFTEST); echo "selftest clock_tree"

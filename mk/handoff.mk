@@ -47,14 +47,21 @@ VIEWS_DIR       := views
 COMMITTED_VIEWS  = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
 
-# The released top is ECO 1's, so its views are the ones committed.
+# The released top is ECO 1's, so its views are the ones committed. The
+# 135 MHz grade's views go to folders named by its configurations.
+ifeq ($(GRADE),)
+COMMIT_TOP_VIEWS := $(BUILD)/pna_core_eco1/views
+else
+COMMIT_TOP_VIEWS := $(CORE_VIEWS_DIR)
+endif
+
 views-commit: $(addprefix $(SLICE_VIEWS)/,$(call COMMITTED_VIEWS,pna_slice)) \
-              $(addprefix $(BUILD)/pna_core_eco1/views/,$(call COMMITTED_VIEWS,pna_core))
-	@mkdir -p $(VIEWS_DIR)/pna_slice $(VIEWS_DIR)/pna_core
+              $(addprefix $(COMMIT_TOP_VIEWS)/,$(call COMMITTED_VIEWS,pna_core))
+	@mkdir -p $(VIEWS_DIR)/$(SLICE_RUN) $(VIEWS_DIR)/$(CORE_RUN)
 	@for file in $^; do \
 	  head -5 $$file | grep -q -E '^(#|/\*| ) *(Generated|.*, written) by flow/' \
 	    || { echo "$$file: no header naming its generator"; exit 1; }; \
-	  case $$(basename $$file) in pna_slice*) level=pna_slice ;; *) level=pna_core ;; esac; \
+	  case $$(basename $$file) in pna_slice*) level=$(SLICE_RUN) ;; *) level=$(CORE_RUN) ;; esac; \
 	  cp $$file $(VIEWS_DIR)/$$level/; \
 	  printf '%-40s %9s bytes\n' $(VIEWS_DIR)/$$level/$$(basename $$file) $$(wc -c < $$file); \
 	done
@@ -105,13 +112,13 @@ $(CORE_VIEWS_DIR)/pna_core.lef: $(CORE_VIEWS_DIR)/pna_core_slow.lib ;
 # -- Stand-alone constraints ---------------------------------------------------
 
 # OpenSTA writes them from the hand-off netlist, as check-views reads them.
-$(SLICE_VIEWS)/pna_slice_%.sdc: $(SLICE_VIEWS)/pna_slice.v constraints/pna_slice_%.sdc constraints/pna_slice_common.sdc \
+$(SLICE_VIEWS)/pna_slice_%.sdc: $(SLICE_VIEWS)/pna_slice.v constraints/pna_slice_%.sdc $(SLICE_SDC) \
                                 $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pna_slice_$(corner).spef) flow/sdc.tcl flow/view_files.tcl
 	@mkdir -p $(SLICE)/logs; echo "slice $* constraints"
 	@$(SLICE_ENV) FLOW_HOOK= MODE=$* $(STA) -threads 4 -exit flow/sdc.tcl > $(SLICE)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/sdc_$*.log; exit 1; }
 
-$(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE_VIEWS_DIR)/pna_core.v constraints/pna_core_%.sdc constraints/pna_core_common.sdc \
+$(CORE_VIEWS_DIR)/pna_core_%.sdc: $(CORE_VIEWS_DIR)/pna_core.v constraints/pna_core_%.sdc $(CORE_SDC) \
                                   $(foreach corner,$(VIEW_CORNERS),$(CORE_VIEWS_DIR)/pna_core_$(corner).spef \
                                   $(SLICE_VIEWS)/pna_slice_$(corner).lib) flow/sdc.tcl flow/view_files.tcl
 	@mkdir -p $(CORE)/logs; echo "top $* constraints"
@@ -143,12 +150,13 @@ SDC_CHECK := $(PYTHON) scripts/check_sdc.py --sta "$(STA)" --jobs 2 --threads 2 
 
 check-sdc: $(filter %.sdc %.spef %.lib %.v,$(SLICE_VIEW_FILES) $(TOP_VIEW_FILES))
 	$(call OWN_CHECK,sdc_slice,$(SDC_CHECK) --top pna_slice --netlist $(SLICE_VIEWS)/pna_slice.v \
-	  --original 'constraints/pna_slice_%s.sdc' --standalone '$(SLICE_VIEWS)/pna_slice_%s.sdc' \
-	  --spef '$(SLICE_VIEWS)/pna_slice_%s.spef' --macros "$(SLICE_MACROS)" --work $(CHECKS)/sdc_slice)
+	  --original 'constraints/pna_slice_%s.sdc' --func-original $(SLICE_FUNC_SDC) \
+	  --standalone '$(SLICE_VIEWS)/pna_slice_%s.sdc' --spef '$(SLICE_VIEWS)/pna_slice_%s.spef' \
+	  --macros "$(SLICE_MACROS)" --work $(CHECKS)/sdc_slice)
 	$(call OWN_CHECK,sdc_core,$(SDC_CHECK) --top pna_core --netlist $(TOP_VIEWS)/pna_core.v \
-	  --original 'constraints/pna_core_%s.sdc' --standalone '$(TOP_VIEWS)/pna_core_%s.sdc' \
-	  --spef '$(TOP_VIEWS)/pna_core_%s.spef' --macros "$(CORE_MACROS)" \
-	  --blocks '$(SLICE_VIEWS)/pna_slice_%s.lib' --work $(CHECKS)/sdc_core)
+	  --original 'constraints/pna_core_%s.sdc' --func-original $(TOP_FUNC_SDC) \
+	  --standalone '$(TOP_VIEWS)/pna_core_%s.sdc' --spef '$(TOP_VIEWS)/pna_core_%s.spef' \
+	  --macros "$(CORE_MACROS)" --blocks '$(SLICE_VIEWS)/pna_slice_%s.lib' --work $(CHECKS)/sdc_core)
 
 # -- Each check on its bad input, in CI ----------------------------------------
 

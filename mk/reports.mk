@@ -2,8 +2,8 @@
 # reports.mk : EM, IR and decoupling reports of both levels
 # ----------------------------------------------------------------------------
 
-REPORTS    := $(BUILD)/reports
-FAST_SLICE ?= $(RESULTS)/pna_slice_fast_power
+REPORTS    := $(BUILD)/reports$(GRADE_SUFFIX)
+FAST_SLICE ?= $(SLICE_SIGNOFF)_fast_power
 FAST_CORE  ?= $(TOP_SIGNOFF)_fast_power
 FAST_ONLY  := --only power,ir -j 4
 
@@ -39,8 +39,8 @@ reports: report-em-ir report-decap
 
 report-em-ir:
 	@mkdir -p $(REPORTS)
-	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(TOP_SIGNOFF) --core-config signoff/$(TOP_RUN).toml \
-	  --out $(REPORTS)
+	$(PYTHON) scripts/em_ir_report.py --run $(SLICE_SIGNOFF) $(TOP_SIGNOFF) --slice-config signoff/$(SLICE_RUN).toml \
+	  --core-config signoff/$(TOP_RUN).toml --out $(REPORTS)
 	$(call REPORT_COMPLETE,$(REPORTS),2)
 
 # -- Fast corner beside the typical one ----------------------------------------
@@ -54,19 +54,19 @@ reports-fast:
 # The top's configuration is written after the slice's run, with the power
 # that run gives for each slice copy.
 signoff-fast-power:
-	$(call SIGNOFF_RUN,signoff/pna_slice_fast_power.toml,$(FAST_SLICE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/$(SLICE_RUN)_fast_power.toml,$(FAST_SLICE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
 	$(PYTHON) scripts/fast_power_config.py --slice-run $(FAST_SLICE) --slice-def $(SLICE)/final.def \
 	  --include signoff/$(TOP_RUN)_fast_power.toml --out $(FAST_CORE).toml
 	$(call SIGNOFF_RUN,$(FAST_CORE).toml,$(FAST_CORE),$(FAST_ONLY),$(PARTIAL_VERDICTS))
 
 reports-corners: check-em-fast check-ir-budget-fast
 	@mkdir -p $(REPORTS)/corners
-	$(PYTHON) scripts/em_ir_report.py --run $(RESULTS)/pna_slice $(TOP_SIGNOFF) \
-	  --run $(FAST_SLICE) $(FAST_CORE) --core-config signoff/$(TOP_RUN).toml --out $(REPORTS)/corners
+	$(PYTHON) scripts/em_ir_report.py --run $(SLICE_SIGNOFF) $(TOP_SIGNOFF) --run $(FAST_SLICE) $(FAST_CORE) \
+	  --slice-config signoff/$(SLICE_RUN).toml --core-config signoff/$(TOP_RUN).toml --out $(REPORTS)/corners
 	$(call REPORT_COMPLETE,$(REPORTS)/corners,4)
 
 check-em-fast:
-	$(call OWN_CHECK,em_slice_fast,$(PYTHON) scripts/check_em.py pna_slice --def $(FAST_SLICE)/layout/final.def --ir-dir $(FAST_SLICE)/ir)
+	$(call OWN_CHECK,em_slice_fast,$(PYTHON) scripts/check_em.py $(SLICE_RUN) --def $(FAST_SLICE)/layout/final.def --ir-dir $(FAST_SLICE)/ir)
 	$(call OWN_CHECK,em_core_fast,$(PYTHON) scripts/check_em.py $(TOP_RUN) --def $(FAST_CORE)/layout/final.def --ir-dir $(FAST_CORE)/ir)
 
 check-ir-budget-fast:
@@ -84,10 +84,12 @@ DECAP_FIGURES := $(foreach corner,typ fast,$(foreach master,$(DECAP_MASTERS),$(D
 DECAP_KIT     := $(addprefix --cell ,$(DECAP_FIGURES)) --lef $(CELL_LEF) --sram-cdl $(SRAM_CDL)
 
 # usage: $(call DECAP_CELL,NETLIST)
-# The target is MASTER.CORNER.json, and each cell is simulated once.
-DECAP_CELL = @mkdir -p $(@D); $(PYTHON) scripts/decap_report.py cell --netlist $(1) \
+# The target is MASTER.CORNER.json, and each cell is simulated once, at the
+# grade's clk frequency.
+DECAP_MHZ  := $(if $(GRADE),$(GRADE),117.5)
+DECAP_CELL  = @mkdir -p $(@D); $(PYTHON) scripts/decap_report.py cell --netlist $(1) \
   --master $(basename $(notdir $(basename $@))) --corner $(subst .,,$(suffix $(basename $@))) \
-  --work $(basename $@) --out $@
+  --frequency-mhz $(DECAP_MHZ) --work $(basename $@) --out $@
 
 $(DECAP_CELLS)/sg13g2_%.json: scripts/decap_report.py
 	$(call DECAP_CELL,$(CELL_SPICE))
@@ -100,7 +102,7 @@ $(DECAP_CELLS)/RSC_IHPSG13_%.json: scripts/decap_report.py
 report-decap: $(DECAP_FIGURES)
 	@mkdir -p $(REPORTS); echo "decoupling report"
 	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(TOP_LAYOUT)/final.def \
-	  --slice-run $(RESULTS)/pna_slice $(FAST_SLICE) --core-run $(TOP_SIGNOFF) $(FAST_CORE) \
+	  --slice-run $(SLICE_SIGNOFF) $(FAST_SLICE) --core-run $(TOP_SIGNOFF) $(FAST_CORE) \
 	  $(DECAP_KIT) --out $(REPORTS)
 
 # -- Bad inputs ----------------------------------------------------------------
@@ -112,14 +114,14 @@ selftest-reports:
 	@! $(PYTHON) scripts/check_ir_budget.py --slice $(BAD)/ir_budget_bad/pna_slice --core $(BAD)/ir_budget_bad/pna_slice \
 	  > $(SELFTEST)/ir_budget_folders.log 2>&1
 	@grep -q "is the report of 'pna_slice', not pna_core" $(SELFTEST)/ir_budget_folders.log
-	@! $(PYTHON) scripts/em_ir_report.py --run $(BAD)/ir_budget_bad/pna_slice $(BAD)/ir_budget_bad/pna_core \
+	@! $(PYTHON) scripts/em_ir_report.py --run $(BAD)/decap_bad/slice_nopower $(BAD)/decap_bad/core_typ \
 	  --out $(SELFTEST)/reports > $(SELFTEST)/reports.log 2>&1
 	@grep -q "holds no power check" $(SELFTEST)/reports.log
 
 check-selftest: selftest-decap selftest-fast-power
 
-# The report must refuse a run folder without a power check, and show the
-# small layouts' miss of the bound as open.
+# The report must refuse a run folder without a power check and runs of two
+# speed grades, and show the small layouts' miss of the bound as open.
 DECAP_BAD := $(BAD)/decap_bad
 
 selftest-decap: $(DECAP_FIGURES)
@@ -128,6 +130,10 @@ selftest-decap: $(DECAP_FIGURES)
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_nopower --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
 	  $(DECAP_KIT) --out $(SELFTEST)/decap_power > $(SELFTEST)/decap_power.log 2>&1
 	@grep -q "slice_nopower/report.json holds no power check" $(SELFTEST)/decap_power.log
+	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
+	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast_135 --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
+	  $(DECAP_KIT) --out $(SELFTEST)/decap_period > $(SELFTEST)/decap_period.log 2>&1
+	@grep -q "the runs time clk at 7.407 and 8.51 ns, not at one period" $(SELFTEST)/decap_period.log
 	@$(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
 	  $(DECAP_KIT) --out $(SELFTEST)/decap > $(SELFTEST)/decap.log 2>&1

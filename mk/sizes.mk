@@ -4,7 +4,7 @@
 
 # -- Placed cells by class -----------------------------------------------------
 
-SIZE_REPORTS ?= $(BUILD)/reports
+SIZE_REPORTS ?= $(BUILD)/reports$(GRADE_SUFFIX)
 SIZE_LEVELS  ?= pna_slice=$(SLICE)/final.def pna_core=$(TOP_LAYOUT)/final.def
 KIT_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SIZE_LEFS    := $(KIT_LEF) \
@@ -51,17 +51,21 @@ HOLD_DIR     := $(SIZE_REPORTS)/hold_corners
 HOLD_RUN     ?= the sign-off runs in $(RESULTS)
 HOLD_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 HOLD_MODES   := func shift
+HOLD_LEVELS  := pna_slice:$(SLICE_RUN) pna_core:$(CORE_RUN)
 HOLD_TABLES  := $(foreach level,pna_slice pna_core,$(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES),\
                   $(level):$(word 1,$(subst :, ,$(corner)))=$(HOLD_DIR)/$(level)_$(mode)_$(word 2,$(subst :, ,$(corner))).tsv)))
 
 # Like the cell classes, the query reads the sign-off runs as they stand and
-# never starts one.
+# never starts one. Each level is read from the grade's run of it, and the
+# func mode with the grade's constraints.
 hold-corners:
 	@mkdir -p $(HOLD_DIR); echo "hold corners"
-	@for level in pna_slice pna_core; do for corner in $(foreach corner,$(HOLD_CORNERS),$(word 2,$(subst :, ,$(corner)))); do \
+	@for entry in $(HOLD_LEVELS); do level=$${entry%%:*}; run=$${entry#*:}; \
+	  for corner in $(foreach corner,$(HOLD_CORNERS),$(word 2,$(subst :, ,$(corner)))); do \
 	  for mode in $(HOLD_MODES); do \
 	    views=; [ $$level = pna_core ] && views="BLOCK_VIEWS=$(SLICE_VIEWS)/pna_slice"; \
-	    env $$views LEVEL=$$level CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(RESULTS) \
+	    sdc=constraints/$${level}_$$mode.sdc; [ $$mode = func ] && sdc=constraints/$${level}_func$(GRADE_SUFFIX).sdc; \
+	    env $$views LEVEL=$$level RUN=$$run SDC=$$sdc CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(RESULTS) \
 	      OUT=$(HOLD_DIR)/$${level}_$${mode}_$$corner.tsv $(ROUTER) scripts/hold_corners.tcl \
 	      > $(HOLD_DIR)/$${level}_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(HOLD_DIR)/$${level}_$${mode}_$$corner.log; exit 1; }; \

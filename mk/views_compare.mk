@@ -25,10 +25,10 @@ COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --sta "$(STA)" --jobs 2 --thr
 # prerequisites, so that it never starts a layout run.
 compare-views:
 	$(call OWN_CHECK,compare_views_slice,$(COMPARE_VIEWS) pna_slice --views '$(COMPARE_SLICE_VIEWS)/pna_slice_%s.lib' \
-	  --signoff $(COMPARE_SIGNOFF)/pna_slice --constraints constraints/pna_slice_func.sdc \
+	  --signoff $(COMPARE_SIGNOFF)/$(SLICE_RUN) --constraints $(SLICE_FUNC_SDC) \
 	  --work $(CHECKS)/compare_views_slice)
 	$(call OWN_CHECK,compare_views_core,$(COMPARE_VIEWS) pna_core --views '$(COMPARE_CORE_VIEWS)/pna_core_%s.lib' \
-	  --signoff $(COMPARE_SIGNOFF)/$(TOP_RUN) --constraints constraints/pna_core_func.sdc \
+	  --signoff $(COMPARE_SIGNOFF)/$(TOP_RUN) --constraints $(TOP_FUNC_SDC) \
 	  --work $(CHECKS)/compare_views_core)
 
 # -- On the small case ---------------------------------------------------------

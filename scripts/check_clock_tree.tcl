@@ -12,6 +12,7 @@ set top_run     [setting TOP_RUN $top]
 set block_name  [setting BLOCK pna_slice]
 set instances   [setting INSTANCES {u_slice0 u_slice1 u_slice2 u_slice3}]
 set sdc_pattern [setting SDC "constraints/${top}_%s.sdc"]
+set func_sdc    [setting FUNC_SDC [format $sdc_pattern func]]
 set modes       {func shift}
 set corners     {slow_1p08V_125C fast_1p32V_m40C}
 set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,6 +33,13 @@ proc netlist_of {name} {
 proc spef_of {name corner} {
   global signoff_dir
   return $signoff_dir/$name/parasitics/$corner.spef
+}
+
+# A speed grade has func constraints of its own and shares the others.
+proc sdc_of {mode} {
+  global sdc_pattern func_sdc
+  if {$mode eq "func"} { return $func_sdc }
+  return [format $sdc_pattern $mode]
 }
 
 # -- One mode at one corner ----------------------------------------------------
@@ -76,7 +84,7 @@ if {[info exists ::env(TREE_MODE)]} {
     constrained_max_transition {*}$args
   }
   set ::clock_tree_built 1
-  read_sdc [format $sdc_pattern $mode]
+  read_sdc [sdc_of $mode]
   set_propagated_clock [all_clocks]
 
   # Clock tree pins, walked from each clock source through buffers, gates
@@ -184,7 +192,7 @@ foreach corner $corners {
   lappend inputs [spef_of $top_run $corner] [spef_of $block_name $corner]
 }
 foreach mode $modes {
-  lappend inputs [format $sdc_pattern $mode]
+  lappend inputs [sdc_of $mode]
 }
 set missing {}
 foreach file $inputs {

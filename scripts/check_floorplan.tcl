@@ -84,6 +84,11 @@ foreach file [list $layout $settings] {
   if {![file readable $file]} { give_up "missing [file tail $file]" }
 }
 
+# The settings read the speed grade as the layout flow does.
+set grade_suffix ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_suffix _$::env(GRADE)
+}
 if {[catch {source $settings} message]} { give_up "settings: $message" }
 # The top names its limit by region and counts its chains as the core
 # chains plus the APB chain.

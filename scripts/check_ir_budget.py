@@ -18,7 +18,7 @@ class Unreadable(Exception):
 
 
 def drops(report_path, name):
-    """Drop in percent of the supply for each rail, as the sign-off run's ir check reported it."""
+    """Drop in percent of the supply for each rail from the run's ir check, and its power check's clk period."""
     if not report_path.is_file():
         raise Unreadable(f"missing {report_path}")
     report = json.loads(report_path.read_text())
@@ -43,7 +43,15 @@ def drops(report_path, name):
         found[rail[1]] = float(value[1])
     if not found:
         raise Unreadable(f"the ir check of {name} gives no drop per rail")
-    return found
+
+    power = report.get("checks", {}).get("power")
+    if not power:
+        raise Unreadable(f"{report_path} holds no power check")
+    items = {item.get("name"): item.get("text", "") for item in power.get("items", [])}
+    period = re.search(r"signs it off at\s+([\d.]+)\s*ns", items.get("period/clk", ""))
+    if not period:
+        raise Unreadable(f"the power check of {name} gives no clk period")
+    return found, float(period[1])
 
 
 def main():
@@ -56,7 +64,13 @@ def main():
     folders = {"pna_core": args.core, "pna_slice": args.slice}
     read = [Path(folders[name] or Path(args.reports) / name) / "report.json" for name in SHARES]
     try:
-        levels = {name: drops(path, name) for name, path in zip(SHARES, read)}
+        levels, periods = {}, {}
+        for name, path in zip(SHARES, read):
+            levels[name], periods[name] = drops(path, name)
+        # Both runs must be of one speed grade, since their drops add.
+        if periods["pna_core"] != periods["pna_slice"]:
+            raise Unreadable(f"{read[0]} runs clk at {periods['pna_core']:g} ns, "
+                             f"{read[1]} at {periods['pna_slice']:g} ns")
         rails = sorted(set(levels["pna_core"]) | set(levels["pna_slice"]))
         lost = [f"{rail} in {name}" for rail in rails for name in SHARES if rail not in levels[name]]
         if lost:

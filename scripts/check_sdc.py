@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--original", required=True, help="original constraints, %%s for the mode")
+    parser.add_argument("--func-original", help="original func constraints, where a speed grade has its own")
     parser.add_argument("--standalone", required=True, help="written constraints, %%s for the mode")
     parser.add_argument("--spef", default="", help="parasitics, %%s for the corner")
     parser.add_argument("--macros", default="", help="SRAM masters")
@@ -120,12 +121,15 @@ def main():
     def mode_file(pattern, mode):
         return pattern % mode if "%s" in pattern else pattern
 
+    def original_file(mode):
+        return args.func_original if mode == "func" and args.func_original else mode_file(args.original, mode)
+
     # The original file is read once with every corner loaded, as the
     # stand-alone file was written, and once a corner alone, as sign-off
     # reads it. The stand-alone file is read a corner alone.
     jobs = []
     for mode in args.modes:
-        original = mode_file(args.original, mode)
+        original = original_file(mode)
         standalone = mode_file(args.standalone, mode)
         jobs.append((mode, "all", f"{mode}_original_all", original, args.corners, True))
         for corner in args.corners:

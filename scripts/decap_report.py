@@ -30,12 +30,11 @@ CORNERS = {
     "fast": {"volts": 1.32, "temp": -40, "models": "mos_ff"},
 }
 
-# The capacitance is read at the clk frequency, where the charge is drawn.
-FREQUENCY_HZ = 117.5e6
 DEVICE_PARAMETERS = ("w", "l", "ng", "m", "ad", "as", "pd", "ps")
 
 BOUND_PCT = 10.0
 COPY_TOLERANCE = 0.01
+FREQUENCY_TOLERANCE = 0.001
 REFERENCE_DECAP = "sg13g2_decap_8"
 
 
@@ -85,7 +84,7 @@ def device_line(line):
     return " ".join([name, *nodes, *parameters])
 
 
-def simulate(netlist, master, corner, work):
+def simulate(netlist, master, corner, work, frequency_hz):
     circuit = subcircuits(netlist).get(master)
     if not circuit:
         raise Unreadable(f"{netlist} defines no {master}")
@@ -108,7 +107,7 @@ def simulate(netlist, master, corner, work):
         f"Vsupply supply 0 dc {bias['volts']} ac 1",
         f"Xcell {' '.join(nodes[port] for port in circuit['ports'])} {master}",
         ".control",
-        f"ac lin 1 {FREQUENCY_HZ} {FREQUENCY_HZ}",
+        f"ac lin 1 {frequency_hz} {frequency_hz}",
         "let cap = -imag(i(vsupply)) / (2 * pi * frequency)",
         "wrdata cap.dat cap",
         ".endc",
@@ -129,7 +128,7 @@ def simulate(netlist, master, corner, work):
     if not math.isfinite(farads) or farads <= 0:
         raise Unreadable(f"{master} at {corner}: capacitance {farads} F is not positive")
     return {"master": master, "corner": corner, "volts": bias["volts"], "temp": bias["temp"],
-            "models": bias["models"], "frequency_hz": FREQUENCY_HZ, "netlist": str(netlist),
+            "models": bias["models"], "frequency_hz": frequency_hz, "netlist": str(netlist),
             "subckt_sha256": fingerprint(circuit), "capacitance_f": farads}
 
 
@@ -313,7 +312,7 @@ def needed(charge, farads, volts, reference):
     return wanted, more, more / reference["farads_per_um2"]
 
 
-def level_report(level, runs, layout, rows, totals, area, block, reference, commit):
+def level_report(level, runs, layout, rows, totals, area, block, reference, frequency_hz, commit):
     title = f"Decoupling report of {level}"
     lines = [title, "=" * len(title), "", f"written by scripts/decap_report.py at commit {commit}", ""]
     misses = []
@@ -326,7 +325,7 @@ def level_report(level, runs, layout, rows, totals, area, block, reference, comm
 
     lines += ["2. Decoupling capacitance", ""]
     lines.append("Each cell was simulated alone in ngspice with the kit's device models, biased at the "
-                 f"corner's supply, and read from an AC analysis at {FREQUENCY_HZ / 1e6:.1f} MHz "
+                 f"corner's supply, and read from an AC analysis at {frequency_hz / 1e6:.1f} MHz "
                  "as C = Im(I) / (2 pi f V).")
     lines.append("")
     body = [["cell", "where", "count", "typ fF", "fast fF", "typ pF", "fast pF"]]
@@ -402,7 +401,7 @@ def level_report(level, runs, layout, rows, totals, area, block, reference, comm
         "Package and bond inductance, and the resistance and inductance of the grid between the decoupling "
         "and the cells. The estimate is a sizing rule, not a dynamic drop analysis, which is not run.",
         "When in the cycle the current flows. Most of it follows the clk edge, so the charge of a cycle is "
-        "drawn over far less than 8.51 ns and the supply network supplies part of it.",
+        f"drawn over far less than {runs[0]['period_ns']:g} ns and the supply network supplies part of it.",
         "The capacitance of cells that do not switch, of wells and junctions, and between supply wires. "
         "The kit gives no figure for them.",
         "SRAM supply capacitance beyond the fill-cap cells of the kit's SRAM netlists. Neither the SRAMs' "
@@ -429,7 +428,7 @@ def git_commit():
 
 def command_cell(args):
     try:
-        figure = simulate(Path(args.netlist), args.master, args.corner, Path(args.work))
+        figure = simulate(Path(args.netlist), args.master, args.corner, Path(args.work), 1e6 * args.frequency_mhz)
     except (Unreadable, OSError) as error:
         print(f"decap_report: {error}")
         sys.exit(1)
@@ -475,6 +474,23 @@ def command_report(args):
             if abs(each - slice_power[run["corner"]]) > COPY_TOLERANCE * slice_power[run["corner"]]:
                 raise Unreadable(f"{run['folder']} counts each {BLOCK} at {each:.3f} mW, and the {BLOCK} run "
                                  f"at {run['corner_name']} gives {slice_power[run['corner']]:.3f} mW")
+
+        # Cells simulated at the runs' clk frequency
+        periods = sorted({run["period_ns"] for entry in found.values() for run in entry["runs"]})
+        if len(periods) != 1:
+            raise Unreadable(f"the runs time clk at {' and '.join(f'{value:g}' for value in periods)} ns, not at one period")
+        clock_hz = 1e9 / periods[0]
+        frequencies = {figure.get("frequency_hz") for corners in figures.values() for figure in corners.values()}
+        if None in frequencies:
+            raise Unreadable("a cell figure gives no frequency_hz")
+        frequencies = sorted(frequencies)
+        if len(frequencies) != 1:
+            raise Unreadable("the cells are simulated at " + " and ".join(f"{value / 1e6:g}" for value in frequencies) + " MHz")
+        frequency_hz = frequencies[0]
+        if abs(frequency_hz - clock_hz) > FREQUENCY_TOLERANCE * clock_hz:
+            raise Unreadable(f"the cells are simulated at {frequency_hz / 1e6:g} MHz, and the runs time clk at "
+                             f"{periods[0]:g} ns ({clock_hz / 1e6:.1f} MHz)")
+
         slice_totals = found["pna_slice"]["totals"]
         block = {"copies": copies, "totals": slice_totals,
                  "sum": {corner: found["pna_core"]["totals"][corner] + copies * slice_totals[corner]
@@ -491,7 +507,8 @@ def command_report(args):
     for level in LEVELS:
         entry = found[level]
         lines, misses = level_report(level, entry["runs"], entry["layout"], entry["rows"], entry["totals"],
-                                     entry["area"], block if level == "pna_core" else None, reference, commit)
+                                     entry["area"], block if level == "pna_core" else None, reference, frequency_hz,
+                                     commit)
         path = out / f"decap_{level}.txt"
         path.write_text("\n".join(lines))
         worst = max(droop for droop in (miss[4] for miss in misses)) if misses else None
@@ -507,6 +524,7 @@ def main():
     cell.add_argument("--netlist", required=True, help="kit SPICE or CDL file that defines the cell")
     cell.add_argument("--master", required=True)
     cell.add_argument("--corner", required=True, choices=sorted(CORNERS))
+    cell.add_argument("--frequency-mhz", required=True, type=float, help="the clk frequency, where the charge is drawn")
     cell.add_argument("--work", required=True, help="folder for the deck and the simulator's log")
     cell.add_argument("--out", required=True, help="JSON file of the figure")
 

@@ -94,6 +94,9 @@ def read_run(folder, level):
     power_mw = power.get("figures", {}).get("power_mw", {}).get("value")
     if power_mw is None:
         raise Unreadable(f"{folder}: the power check gives no power_mw")
+    period = re.search(r"signs it off at\s+([\d.]+)\s*ns", item_text(power, "period/clk", folder))
+    if not period:
+        raise Unreadable(f"{folder}: the power check gives no clk period")
 
     def_path = folder / "layout" / "final.def"
     if not def_path.is_file():
@@ -128,9 +131,9 @@ def read_run(folder, level):
                 raise Unreadable(f"{instances_path} line {line} cannot be read")
 
     return {"folder": folder, "report": report, "name": name, "verdict": report.get("verdict", "none"),
-            "corner": corner, "supply": supply, "power_mw": power_mw, "power_notes": power.get("notes", []),
-            "ir_notes": drop.get("notes", []), "def": def_path, "nets": nets, "rails": rails,
-            "masters": masters, "watts": watts, "die": die_area(def_path)}
+            "corner": corner, "supply": supply, "period_ns": float(period[1]), "power_mw": power_mw,
+            "power_notes": power.get("notes", []), "ir_notes": drop.get("notes", []), "def": def_path,
+            "nets": nets, "rails": rails, "masters": masters, "watts": watts, "die": die_area(def_path)}
 
 
 # -- IR drop -------------------------------------------------------------------
@@ -620,6 +623,8 @@ def main():
     parser = argparse.ArgumentParser(description="EM and IR reports of both levels from sign-off runs")
     parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("SLICE_RUN", "CORE_RUN"),
                         help="sign-off run folders of pna_slice and pna_core at one corner; repeat for more corners")
+    parser.add_argument("--slice-config", default=CONFIGS["pna_slice"],
+                        help=f"sign-off configuration of the slice's runs (default: {CONFIGS['pna_slice']})")
     parser.add_argument("--core-config", default=CONFIGS["pna_core"],
                         help=f"sign-off configuration of the top's runs (default: {CONFIGS['pna_core']})")
     parser.add_argument("--out", required=True, help="folder for the reports and pictures")
@@ -627,9 +632,10 @@ def main():
 
     out = Path(args.out)
     try:
-        if not Path(args.core_config).is_file():
-            raise Unreadable(f"missing {args.core_config}")
-        paths = dict(CONFIGS, pna_core=args.core_config)
+        paths = {"pna_slice": args.slice_config, "pna_core": args.core_config}
+        for path in paths.values():
+            if not Path(path).is_file():
+                raise Unreadable(f"missing {path}")
         configs = {level: check_em.load_config(path) for level, path in paths.items()}
         layers, _, tech_vias = check_em.read_tech(check_em.TECH_LEF)
         runs = {level: [] for level in LEVELS}
@@ -642,6 +648,11 @@ def main():
                 if found[level]["corner"] in data[level]:
                     raise Unreadable(f"two runs of {level} at {found[level]['corner']}")
                 runs[level].append(found[level])
+
+        # Both levels and every corner of one speed grade
+        periods = sorted({run["period_ns"] for level in LEVELS for run in runs[level]})
+        if len(periods) != 1:
+            raise Unreadable(f"the runs time clk at {' and '.join(f'{value:g}' for value in periods)} ns, not at one period")
 
         out.mkdir(parents=True, exist_ok=True)
         pictures = {level: [] for level in LEVELS}

@@ -5,6 +5,7 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -28,8 +29,10 @@ def slice_power(folder, layout, corner):
 
     if not layout.is_file():
         raise Unreadable(f"missing {layout}")
+    # A speed grade's layout folder carries a suffix (pna_slice_135).
     digest = hashlib.sha256(layout.read_bytes()).hexdigest()
-    recorded = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"{BLOCK}/final.def")]
+    layout_key = re.compile(rf"(^|/){BLOCK}(_\w+)?/final\.def$")
+    recorded = [value for key, value in report.get("inputs", {}).items() if layout_key.search(key)]
     if digest not in recorded:
         raise Unreadable(f"{folder} was not run on {layout} as it is now")
 

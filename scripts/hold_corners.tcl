@@ -5,7 +5,8 @@
 set level      $::env(LEVEL)
 set corner     $::env(CORNER)
 set mode       $::env(MODE)
-set signoff    $::env(SIGNOFF_DIR)/$level
+set signoff    $::env(SIGNOFF_DIR)/$::env(RUN)
+set sdc        $::env(SDC)
 set out        $::env(OUT)
 set speed      [lindex [split $corner _] 0]
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -35,7 +36,7 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 read_verilog $signoff/layout/final.v
 link_design $level
 read_spef $signoff/parasitics/$corner.spef
-read_sdc constraints/${level}_$mode.sdc
+read_sdc $sdc
 
 # -- Hold buffers --------------------------------------------------------------
 

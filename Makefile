@@ -381,6 +381,10 @@ signoff-release:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core_eco1.toml,$(RESULTS)/pna_core_eco1_release,--release,$(WHOLE_VERDICTS))
+	$(MAKE) --no-print-directory signoff-release-135
+
+.PHONY: signoff-release-135
+signoff-release-135:
 	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/pna_slice_135_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/pna_core_135_release,--release,$(WHOLE_VERDICTS))
 

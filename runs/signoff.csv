@@ -14,6 +14,21 @@ pna_core,setup_slack_ns,0.908203
 pna_core,synth_cells,17595
 pna_core,timed_endpoints,17022
 pna_core,wire_length_um,2.17339e+06
+pna_core_135,bench_channelizer_frame_cycles,128
+pna_core_135,bench_offset_frame_cycles,8192
+pna_core_135,cell_area_um2,451539
+pna_core_135,core_area_um2,8.25436e+06
+pna_core_135,die_area_um2,9.14458e+06
+pna_core_135,excepted_endpoints,960
+pna_core_135,exceptions,7
+pna_core_135,hold_slack_ns,0.013005
+pna_core_135,max_delays_ns,67.407
+pna_core_135,period_ns,7.407
+pna_core_135,power_mw,126.787
+pna_core_135,setup_slack_ns,0.682487
+pna_core_135,synth_cells,17777
+pna_core_135,timed_endpoints,17022
+pna_core_135,wire_length_um,2.05854e+06
 pna_core_eco1,bench_channelizer_frame_cycles,128
 pna_core_eco1,bench_offset_frame_cycles,8192
 pna_core_eco1,cell_area_um2,449857
@@ -43,3 +58,17 @@ pna_slice,setup_slack_ns,1.05939
 pna_slice,synth_cells,14822
 pna_slice,timed_endpoints,16068
 pna_slice,wire_length_um,863949
+pna_slice_135,bench_channelizer_frame_cycles,128
+pna_slice_135,bench_offset_frame_cycles,8192
+pna_slice_135,cell_area_um2,374699
+pna_slice_135,core_area_um2,1.24188e+06
+pna_slice_135,die_area_um2,1.26214e+06
+pna_slice_135,excepted_endpoints,0
+pna_slice_135,exceptions,1
+pna_slice_135,hold_slack_ns,0.064468
+pna_slice_135,period_ns,7.407
+pna_slice_135,power_mw,18.9742
+pna_slice_135,setup_slack_ns,0.301019
+pna_slice_135,synth_cells,15042
+pna_slice_135,timed_endpoints,16068
+pna_slice_135,wire_length_um,856247

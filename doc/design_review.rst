@@ -8,9 +8,10 @@ Genesee-PNA design review record
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
-plan added the cases R2-1 to R2-5. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. Testbench runs are named by their plusargs.
+plan added the cases R2-1 to R2-5. The plan of the 135 MHz speed grade had
+a review of its own, with the cases G-1 to G-3 (section 3). Each row gives
+the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Testbench runs are named by their plusargs.
 
 2. Findings
 ===========
@@ -113,3 +114,44 @@ The cases of the second review are listed below.
      - After an APB reset a new accumulator read could take the previous read's reply.
      - The record of an outstanding slice read is kept through an APB reset (specification 6.4).
      - Run ``test=apb_reset``.
+
+3. 135 MHz speed grade
+======================
+
+The plan of the 135 MHz grade (specification, section 14) was reviewed in
+the same way, against the requirements, the locked limits of the grade and
+the kit's Liberty views. The reviewer recomputed the budgets at a clk period
+of 7.407 ns and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - high
+     - The 512x64 store's read takes 6.481 ns at the slow corner, 6.806 ns with the 5% derate, and its capture flop needs 0.328 ns of setup, so a clock balanced to the capture flops leaves 7.407 - 0.25 - 6.806 - 0.328 = +0.023 ns. A clock path of 0.3 ns that the two do not share takes that away.
+     - In the 135 MHz slice every SRAM clock pin is clocked 0.3 ns ahead of its capture flops. The SRAM inputs have over 2 ns of setup to spare, and their hold gains (specification 14.2).
+     - The slice's sign-off run of the grade (setup and hold at both corners). The clock tree stage fails where a pin misses its lead by more than 0.15 ns.
+   * - G-2
+     - medium
+     - With 4.7 ns of output delay, 2.457 ns of the 7.407 ns period is left for the top's clock insertion, the status register and the wire to the east edge. Counted from the ``clk`` port, an insertion of about 1.6 ns misses that by about 0.13 ns.
+     - None in the design. The specification's port budgets count from the mean clock arrival at the registers, as in the 117.5 MHz part. The integration notes give the insertion delay at the status and interrupt registers, which the chip's own budget must hold.
+     - The top's sign-off run of the grade (port budgets). The insertion is listed in *Genesee-PNA integration notes*, section 10.
+   * - G-3
+     - medium
+     - The slice's pins are placed anew, while the top keeps its clock trunk. A slice clock pin moved by more than 1.5 um would leave a narrow taper on all four trunk branches.
+     - The clock pin is a group of its own at the south end of the east edge, so it keeps its place, layer and width. The abstracts of both grades show it at the same place.
+     - The clock trunk check on the grade's top and the comparison of the two slice abstracts (run record 17).
+
+The reviewer worked the other cases through and found that they hold: the
+accumulator's read-add-write cycle (about 4 ns of 7.157 ns), the top's SRAM
+reads (+1.29 ns), the slice port budgets against 1.3 mm of spine wire
+(+1.37 ns outside), hold at the SRAM inputs, the scan and APB budgets, the
+bounds of the clock crossings, the reset length (13.5 clk periods), the
+decoupling (one cycle's charge is the same, since power rises with the
+clock), the slice's IR drop and the sizes of both outlines.

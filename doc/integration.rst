@@ -813,3 +813,68 @@ below.
 * Register skew and insertion delay have no limit in the specification.
 * The block has not been placed in a chip, and no chip flow has read its
   views.
+* The 135 MHz grade has open items of its own (section 10).
+
+10. 135 MHz speed grade
+=======================
+
+The 135 MHz grade of the block runs ``clk`` at 7.407 ns in func mode and is
+built from the same RTL, with ECO 1's change, as a layout of its own
+(specification, section 14). It is a drop-in replacement for release 1.2.
+Its outline, pins, pin layers, supply taps, power grid and clock trunk are
+release 1.1's, and its abstract's pins and outline equal release 1.2's
+(``scripts/compare_lef_pins.py``). Both grades read the ID 0x504E4102, so
+the chip must tell them apart by its own means.
+
+The views of the grade are committed in ``views/pna_core_135/`` and
+``views/pna_slice_135/``, and are read as section 1.1 describes. Its slice
+is a layout of its own, with the same outline and clock pin as release
+1.2's slice but its other pins placed anew, so the slice views of the two
+grades cannot be mixed. The figures below come from the whole sign-off runs
+of the grade in the runs table (*Genesee-PNA runs*, section 1).
+
+================================ ================ ================
+Figure                           Release 1.2      135 MHz
+================================ ================ ================
+``clk`` period, func             8.51 ns          7.407 ns
+Setup slack, slow, top           +0.909 ns        +0.682 ns
+Setup slack, slow, slice         +1.059 ns        +0.301 ns
+Hold slack, fast, top            +0.025 ns        +0.013 ns
+Hold slack, fast, slice          +0.082 ns        +0.064 ns
+``clk`` pin to port registers    1.989 ns         2.090 ns (slow)
+Slice ``clk`` pin to registers   1.197 ns         1.169 ns (slow)
+Power of the workload, typical   111.22 mW        126.79 mW
+Power of one slice, typical      16.73 mW         18.97 mW
+Static drop of the top, typical  0.616%           0.761%
+================================ ================ ================
+
+The port budgets of section 5 hold, except the scan ports in func mode,
+which take a fifth of the 7.407 ns period (1.481 ns). The budgets count
+from the mean clock arrival at the port registers, which is 2.090 ns from
+the ``clk`` pin at the slow corner (1.348 ns typical, 0.923 ns fast) and
+1.154 ns from the ``pclk`` pin. With 4.7 ns of output delay, a chip
+register clocked at the ``clk`` pin itself, rather than at that arrival,
+would leave the status and interrupt outputs 2.09 ns short. The chip's
+clock tree must therefore reach its status registers about as late as the
+block's, as at 117.5 MHz, where the arrival was 1.989 ns.
+
+The workload draws 14% more power than release 1.2's, close to the ratio
+of the clocks (1.149), and the supply currents, drop and electromigration
+figures grow with it (section 3).
+
+Both levels of the grade passed the sign-off command in R7, with the
+committed views compared, and every own check passed on them. Its open
+items are listed below, beside those of section 9 that hold for both
+grades.
+
+* The top's hold slack at the fast corner is +0.013 ns, on the write data
+  of the SRAM ``u_xform.u_mem``.
+* The top's worst electromigration figure is 52.9% of the derated limit at
+  the typical corner and 55.4% at the fast corner, on a 0.04 um piece of a
+  0.28 um Metal1 rail of VSS in the spine. It was not traced further.
+* The top's views agree with the sign-off timing within 19.2 ps, against
+  the bound of 20 ps (``make GRADE=135 compare-views``).
+* The hold-corner report (``make GRADE=135 hold-corners``) times ideal
+  clocks, so it reads -0.040 ns at the slice's SRAM inputs, whose clocks
+  lead by 0.3 ns in the layout. The sign-off reads +0.064 ns as the slice's
+  worst hold.

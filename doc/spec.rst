@@ -26,7 +26,8 @@ formats, the floorplan, clocking and power plan.
 
 This document describes release 1.2, which is release 1.1 with ECO 1, a
 metal-only change in the top's register file (section 13). The figures of
-the layout in this document are those of release 1.1 (run R5).
+the layout in this document are those of release 1.1 (run R5). The 135 MHz
+speed grade of the same design is specified in section 14.
 
 1.1 Size
 --------
@@ -59,7 +60,7 @@ The core has two clocks, two resets and two modes, as listed below.
 =========== ========= ================================ =============================================
 Name        Kind      Value                            Notes
 =========== ========= ================================ =============================================
-``clk``     clock     8.51 ns (117.5 MHz) in func      core clock; 40 ns in shift
+``clk``     clock     8.51 ns (117.5 MHz) in func      core clock; 40 ns in shift; 7.407 ns in the 135 MHz grade
 ``pclk``    clock     20 ns (50 MHz) in func           APB clock, asynchronous to ``clk``; 40 ns in shift
 ``rst_n``   reset     active low                       core reset
 ``presetn`` reset     active low                       APB reset
@@ -620,7 +621,8 @@ still received the router's taper, which then counted as trunk wire (run
 record *Clock trunk attempts*).
 
 The ``pclk`` tree serves only the APB-side registers near the east edge.
-SRAM clock pins are balanced against the flops that capture their outputs.
+SRAM clock pins are balanced against the flops that capture their outputs,
+except in the 135 MHz slice, where they lead by 0.3 ns (section 14.2).
 
 9. Power grid, IR drop and electromigration
 ===========================================
@@ -1157,3 +1159,101 @@ Island Centre (um)    NAND2 NOR2  INV  MUX2 XOR2 A21OI O21AI BUF  Flops Used
 
 These 19 islands keep 175 spare gates and 21 spare flops for a later
 change of the control unit.
+
+14. 135 MHz speed grade
+=======================
+
+14.1 Grade
+----------
+
+The 135 MHz grade is the same design built for a ``clk`` period of
+7.407 ns in func mode. Its function is that of release 1.2. The slice's RTL
+and the top's RTL with ECO 1's change (section 13) are synthesized again,
+and both levels are laid out anew. Every other figure of section 2 holds:
+``pclk`` at 20 ns, scan shift at 40 ns on both clocks, the uncertainties,
+the derates, the corners and the top's port budgets. The grade has sign-off
+configurations of its own (``signoff/pna_slice_135.toml`` and
+``signoff/pna_core_135.toml``), and ``make GRADE=135`` builds it in folders
+of its own.
+
+The items that differ between the grades are listed below.
+
+============================== ============================== ==============================
+Item                           117.5 MHz (release 1.2)        135 MHz
+============================== ============================== ==============================
+``clk`` period in func         8.51 ns                        7.407 ns
+Top netlist                    release 1.1's, ECO 1 in metal  ECO 1's RTL, synthesized
+Slice core                     derived at 56% (section 11.2)  kept from the 117.5 MHz slice
+Slice pins                     placed by group                placed anew in the same groups
+SRAM clocks in the slice       balanced to capture flops      0.3 ns ahead of capture flops
+Scan port budget in func       1.702 ns                       1.481 ns
+Top outline, pins, taps, trunk as release 1.1                 as release 1.1
+ID register                    0x504E4102                     0x504E4102
+============================== ============================== ==============================
+
+Both grades read the same ID, so software cannot tell them apart.
+
+14.2 Slice
+----------
+
+The slice keeps the core of the 117.5 MHz slice, 880.80 x 1,409.94 um, so
+that both grades have the same outline and the top keeps its floorplan.
+Synthesis at 7.407 ns gives 285,382 um2 of cells, 1,499 um2 more than at
+8.51 ns, and a core derived from it at 56% would be 881.76 x 1,413.72 um.
+Its die of 1,266,872 um2 would exceed the specification's 1,262,200 um2. On
+the kept core the cells, both allowances and the SRAMs come to 56.1% of the
+core.
+
+Each port keeps the outside budget of 4.0 ns, since the top's register and
+the wire from the spine do not scale with the clock. The slice keeps
+7.407 - 0.25 - 4.0 = 3.157 ns for its own wire and register.
+
+The read of the 512x64 accumulator store takes 6.481 ns from its clock pin
+at the slow corner, and 6.806 ns with the late derate. A capture flop
+(sg13g2_sdfrbpq_1) needs 0.328 ns of setup. With the SRAM clock balanced to
+its capture flops, as in the 117.5 MHz slice, the read leaves::
+
+    7.407 - 0.25 - 6.806 - 0.328 = 0.023 ns
+
+The SRAM inputs had over 2 ns of setup to spare in the same layout, so the
+clock tree stage moves each SRAM clock pin up its own branch of the tree to
+the level that reaches it about 0.3 ns earlier. It takes the nearest net of
+that level that is under the fanout limit of 8, and removes a leaf buffer
+that is left without a load. The stage fails where a pin misses its lead by
+more than the tree's skew limit of 0.15 ns. An earlier SRAM clock also
+gives the SRAM inputs more hold margin. It takes the same time from the
+hold margin of the read data at the capture flops, where the fastest read
+takes 2.34 ns at the fast corner.
+
+14.3 Top
+--------
+
+The top of the grade keeps release 1.1's floorplan, pin table, power grid,
+taps and clock trunk, so its abstract equals release 1.2's. Its netlist is
+synthesized from ECO 1's patched RTL against the 135 MHz slice's timing
+view of the kit's cell library 0.1.4, which its layout reads too.
+
+The layout's own constraints hold ``test_mode`` at 0. The port only
+selects the bypass of the two reset synchronizers and holds its value in
+either mode. Left free, its path from the 1.48 ns scan budget through the
+reset tree to the slice pins missed 7.407 ns by 0.013 ns after hold repair,
+a path that neither mode has. The sign-off constraints hold it in each
+mode, as in the 117.5 MHz part.
+
+14.4 Figures
+------------
+
+The figures of the grade from the whole sign-off runs of run R7 are listed
+below beside release 1.2's (run R6). Slack is at the slow corner for setup
+and at the fast corner for hold.
+
+============================== ============== ============== ============== ==============
+Figure                         Slice, 1.2     Slice, 135     Top, 1.2       Top, 135
+============================== ============== ============== ============== ==============
+Synthesized cells              14,822         15,042         17,612         17,777
+Placed cells                   18,724         18,753         25,855         25,759
+Cell area                      374,788 um2    374,699 um2    449,857 um2    451,539 um2
+Setup slack                    +1.059 ns      +0.301 ns      +0.909 ns      +0.682 ns
+Hold slack                     +0.082 ns      +0.064 ns      +0.025 ns      +0.013 ns
+Power, typical                 16.73 mW       18.97 mW       111.22 mW      126.79 mW
+============================== ============== ============== ============== ==============

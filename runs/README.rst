@@ -74,6 +74,16 @@ R6    eco1       whole sign-off, PASS         +0.91  0.00  +0.02  n/a      0    
 P5    pna_slice  release run, PASS            +1.06  0.00  +0.08  0        0     374,788 um2 cells     7a9bdaf
 P6    pna_core   release run, PASS            +0.91  0.00  +0.02  0        0     449,857 um2 cells     7a9bdaf
 P7    eco1       release run, PASS            +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     7a9bdaf
+G1    slice 135  slack only, PASS             +0.06  0.00  +0.04  0        0     376,110 um2 cells     7ec6402-
+G2    slice 135  whole sign-off, FAIL record  +0.06  0.00  +0.04  0        0     376,110 um2 cells     c4ffd90
+G3    top 135    global route, stopped        -0.01  n/a   n/a    0        n/a   n/a                   2d78b76
+G4    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     3f32caa
+G5    top 135    whole sign-off, PASS         +0.68  0.00  +0.01  0        0     451,539 um2 cells     3f32caa
+C1    pna_slice  partial on R6, FAIL goals    +1.06  0.00  +0.08  n/a      n/a   n/a                   4b8a7d3
+C2    pna_core   partial on R6, FAIL goals    +0.91  0.00  +0.02  n/a      n/a   n/a                   4b8a7d3
+C3    eco1       partial on R6, FAIL goals    +0.91  0.00  +0.02  n/a      n/a   n/a                   4b8a7d3
+R7    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     3a18b0c
+R7    top 135    whole sign-off, PASS         +0.68  0.00  +0.01  0        0     451,539 um2 cells     3a18b0c
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -106,6 +116,15 @@ signoff`` of release 1.2 on a fresh clone, whose third run (eco1) is
 ``signoff/pna_core_eco1.toml`` on ECO 1's top, and P5 to P7 its release
 runs (run record 16). A commit with a trailing hyphen marks a run of the
 working tree before that commit landed.
+
+G1 to G5 are the runs of the 135 MHz grade in the working build, and R7
+its ``make signoff-135`` on a fresh clone (run record 17). G3 gives the
+router's estimate at global route, where the stage stopped. C1 to C3 run
+the design, size, timing, views and frozen checks of release 1.2's three
+configurations on R6's layouts after the configurations were split into
+shared and per-grade files. Their figures equal R6's. Each fails on its
+goals only, because the bench and layout checks that measure the goals'
+figures were left out.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
@@ -145,4 +164,6 @@ The records of the decisive runs are:
 * ``r15_library_0_1_4.rst``: release 1.1's layouts signed off on the kit's
   cell library 0.1.4, runs L1 and L2;
 * ``r16_eco1.rst``: ECO 1 in metal and release 1.2, runs K1, K2, X3, R6,
-  P5, P6 and P7.
+  P5, P6 and P7;
+* ``r17_grade_135.rst``: the 135 MHz speed grade, runs G1 to G5, C1 to C3
+  and R7.

@@ -84,6 +84,8 @@ C2    pna_core   partial on R6, FAIL goals    +0.91  0.00  +0.02  n/a      n/a  
 C3    eco1       partial on R6, FAIL goals    +0.91  0.00  +0.02  n/a      n/a   n/a                   4b8a7d3
 R7    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     3a18b0c
 R7    top 135    whole sign-off, PASS         +0.68  0.00  +0.01  0        0     451,539 um2 cells     3a18b0c
+P8    slice 135  release run, PASS            +0.30  0.00  +0.06  0        0     374,699 um2 cells     9af7eca
+P9    top 135    release run, PASS            +0.68  0.00  +0.01  0        0     451,539 um2 cells     9af7eca
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -117,8 +119,9 @@ signoff`` of release 1.2 on a fresh clone, whose third run (eco1) is
 runs (run record 16). A commit with a trailing hyphen marks a run of the
 working tree before that commit landed.
 
-G1 to G5 are the runs of the 135 MHz grade in the working build, and R7
-its ``make signoff-135`` on a fresh clone (run record 17). G3 gives the
+G1 to G5 are the runs of the 135 MHz grade in the working build, R7 its
+``make signoff-135`` on a fresh clone, and P8 and P9 its release runs on
+R7's build (run record 17). G3 gives the
 router's estimate at global route, where the stage stopped. C1 to C3 run
 the design, size, timing, views and frozen checks of release 1.2's three
 configurations on R6's layouts after the configurations were split into
@@ -165,5 +168,5 @@ The records of the decisive runs are:
   cell library 0.1.4, runs L1 and L2;
 * ``r16_eco1.rst``: ECO 1 in metal and release 1.2, runs K1, K2, X3, R6,
   P5, P6 and P7;
-* ``r17_grade_135.rst``: the 135 MHz speed grade, runs G1 to G5, C1 to C3
-  and R7.
+* ``r17_grade_135.rst``: the 135 MHz speed grade, runs G1 to G5, C1 to C3,
+  R7, P8 and P9.

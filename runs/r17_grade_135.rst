@@ -35,6 +35,8 @@ C1    pna_slice     design, size, timing, views, on R6's layout     +1.059   +0.
 C2    pna_core      the same, release 1.1's top                     +0.908   +0.025   4b8a7d3
 C3    pna_core_eco1 the same with the frozen check                  +0.909   +0.025   4b8a7d3
 R7    both          make signoff-135 on a fresh clone, PASS         see 5    see 5    3a18b0c
+P8    pna_slice_135 release run on R7's build, PASS                 +0.301   +0.064   9af7eca
+P9    pna_core_135  release run on R7's build, PASS                 +0.682   +0.013   9af7eca
 ===== ============= =============================================== ======== ======== =========
 
 The figure marked r is the router's own estimate at global route.
@@ -163,6 +165,15 @@ The hold-corner report times ideal clocks. It reads -0.013 ns (slow) and
 clocks lead by 0.3 ns in the layout, where the sign-off with the built tree
 reads +0.064 ns as the slice's worst hold. The report was left as it is,
 so that its figures of release 1.2 stand.
+
+The release runs P8 and P9 followed on R7's clone and build, with R7's
+record in ``runs/signoff.csv`` as commit 9af7eca holds it, and passed with
+the release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS pna_slice_135: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pna_core_135: 32 passed; not applicable: frozen, faults
 
 6. Open
 =======

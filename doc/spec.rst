@@ -1229,9 +1229,10 @@ takes 2.34 ns at the fast corner.
 --------
 
 The top of the grade keeps release 1.1's floorplan, pin table, power grid,
-taps and clock trunk, so its abstract equals release 1.2's. Its netlist is
-synthesized from ECO 1's patched RTL against the 135 MHz slice's timing
-view of the kit's cell library 0.1.4, which its layout reads too.
+taps and clock trunk, so its abstract has release 1.2's pins and outline.
+Its netlist is synthesized from ECO 1's patched RTL against the 135 MHz
+slice's timing view of the kit's cell library 0.1.4, which its layout reads
+too.
 
 The layout's own constraints hold ``test_mode`` at 0. The port only
 selects the bypass of the two reset synchronizers and holds its value in

@@ -50,11 +50,16 @@ RESULTS := $(BUILD)/signoff
 # The run fails make on a non-zero exit, and on a verdict line that is
 # missing or not one of VERDICTS (a case pattern).
 SIGNOFF_RUN = @mkdir -p $(dir $(2)); echo "sign-off $(notdir $(basename $(1))) $(3)"; \
-  signoff run $(1) --out $(2) $(3) > $(2).log 2>&1; status=$$?; \
+  $(WHOLE_LOCK) signoff run $(1) --out $(2) $(3) > $(2).log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error) ' $(2).log | cut -c1-160; \
   verdict=$$(grep '^SIGNOFF ' $(2).log | tail -1); \
   echo "$${verdict:-no verdict, see $(2).log}"; \
   case "$$verdict" in $(4)) exit $$status ;; *) exit 1 ;; esac
+
+# Whole runs, release runs included, take this lock, so that only one runs
+# at a time while other lanes of make go on beside it.
+WHOLE_LOCK_TARGETS := signoff-slice signoff-core signoff-eco1 signoff-release signoff-release-135
+$(WHOLE_LOCK_TARGETS): WHOLE_LOCK = flock $(RESULTS)/whole_run.lock
 
 COMMA            := ,
 PARTIAL_VERDICTS := 'SIGNOFF PARTIAL '*|'SIGNOFF PASS '*
@@ -137,8 +142,10 @@ synth-core:  $(CORE)/synth.v
 
 # A list file changes only when files are added or removed, so that an edit of
 # this Makefile does not rebuild every level.
-LIST_FILE = @mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
-            cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+# The list is written under a name of its own for each shell, since two
+# lanes of make may write the same list at once.
+LIST_FILE = @mkdir -p $(@D); new=$@.$$$$.new; printf '%s\n' $(1) > $$new; \
+            cmp -s $$new $@ || mv $$new $@; rm -f $$new
 
 $(SLICE)/rtl.f: FORCE
 	$(call LIST_FILE,$(SLICE_RTL))
@@ -329,30 +336,44 @@ equiv-slice: $(SLICE)/6_place_global.odb
 # Sign-off
 # ============================================================================
 
-# Every level is built again from nothing, release 1.1's top and ECO 1 on
-# it included, then judged whole, one run at a time. The mutant proofs and
-# probes read only the RTL, so they run beside the sign-off lane. All runs
-# and checks go ahead after a failure, and make fails at the end.
+# Every level of both grades is built again from nothing, release 1.1's top
+# and ECO 1 on it included, then judged whole. Three lanes run side by side:
+# the 117.5 MHz part, the 135 MHz grade, and the mutant proofs and probes,
+# which read only the RTL. The whole runs of both grades take one lock, so
+# that one runs at a time, and the lanes' other runs and checks go on beside
+# them. All runs and checks go ahead after a failure, and make fails at the
+# end. ECO 1's patched sources are made first, since both grades read them.
 signoff:
-	rm -rf $(SLICE) $(CORE) $(ECO1) $(ECO1_WORK)
-	$(MAKE) --no-print-directory slice
-	$(MAKE) --no-print-directory core
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco1
+	rm -rf $(SLICE) $(CORE) $(ECO1) $(ECO1_WORK) $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-135
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-runs proof-runs || status=1; \
-	$(MAKE) --no-print-directory signoff-135 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-runs proof-runs signoff-runs-135 || status=1; \
 	exit $$status
 
-# The 135 MHz grade from nothing, then its whole runs, own checks, views'
-# checks and reports, which judge its own slice and top.
+# Each build lane makes its stages one at a time.
+.PHONY: signoff-build signoff-build-135 signoff-runs-135
+signoff-build:
+	$(MAKE) --no-print-directory -j 1 slice
+	$(MAKE) --no-print-directory -j 1 core
+	$(MAKE) --no-print-directory -j 1 views
+	$(MAKE) --no-print-directory -j 1 eco1
+
+signoff-build-135:
+	$(MAKE) --no-print-directory -j 1 GRADE=135 slice
+	$(MAKE) --no-print-directory -j 1 GRADE=135 core
+	$(MAKE) --no-print-directory -j 1 GRADE=135 views
+
+signoff-runs-135:
+	$(MAKE) --no-print-directory -j 1 GRADE=135 -k signoff-runs
+
+# The 135 MHz grade alone from nothing, then its whole runs, own checks,
+# views' checks and reports, which judge its own slice and top.
 .PHONY: signoff-135
 signoff-135:
 	rm -rf $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
-	$(MAKE) --no-print-directory GRADE=135 slice
-	$(MAKE) --no-print-directory GRADE=135 core
-	$(MAKE) --no-print-directory GRADE=135 views
-	$(MAKE) --no-print-directory GRADE=135 -k signoff-runs
+	$(MAKE) --no-print-directory signoff-build-135
+	$(MAKE) --no-print-directory signoff-runs-135
 
 # After the whole runs come the own checks on the slice and the released
 # top, the views' checks and their comparison with the sign-off timing, the
@@ -364,8 +385,16 @@ else
 GRADE_RUNS := signoff-slice signoff-core
 endif
 
+# The 135 MHz lane runs the fast-corner power runs between its two whole
+# runs, since the top's reads the slice's whole run, so that they stand
+# beside the other lane's whole runs rather than after the last one.
+ifeq ($(GRADE),)
 signoff-runs: $(GRADE_RUNS) project-checks check-views compare-views reports-fast reports \
               cell-classes hold-corners
+else
+signoff-runs: signoff-slice signoff-fast-power signoff-core project-checks check-views compare-views \
+              reports-corners reports cell-classes hold-corners
+endif
 
 proof-runs: mutant-proofs probe-late-write probe-fill-window eco1-bench eco1-bench-base
 

@@ -23,11 +23,12 @@ ECO1_TESTS    := eco1_clear eco1_clear_write
 
 # The digest changes only when a source or patch changes, so that a touched
 # file without an edit does not patch and build again.
+# It is written under a name of its own for each shell, since two lanes of
+# make may write it at once.
 $(ECO1_WORK)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@find rtl tb model tests/cases -type f | sort | xargs sha256sum > $@.new
-	@sha256sum $(ECO1_PATCHES) /dev/null >> $@.new
-	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	{ find rtl tb model tests/cases -type f | sort | xargs sha256sum; sha256sum $(ECO1_PATCHES) /dev/null; } > $$new; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
 
 # Every patch must apply exactly, with no fuzz, no offset and no reject.
 $(ECO1_COPY)/applied: $(ECO1_WORK)/inputs.sha256

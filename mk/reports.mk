@@ -150,3 +150,31 @@ selftest-fast-power:
 	@! $(PYTHON) scripts/fast_power_config.py --slice-run $(DECAP_BAD)/slice_fast --slice-def $(DECAP_BAD)/pna_core.def \
 	  --include signoff/pna_core_fast_power.toml --out $(SELFTEST)/fast_power.toml > $(SELFTEST)/fast_layout.log 2>&1
 	@grep -q "was not run on .*pna_core.def as it is now" $(SELFTEST)/fast_layout.log
+
+# -- Speed grades side by side -------------------------------------------------
+
+# The EM and IR figures of both grades side by side, at both corners, with
+# the clock at which each grade's worst EM and IR figure would reach its
+# limit (an estimate). It reads each grade's reports of both corners, which
+# reports-fast writes, so make signoff runs it after both lanes.
+GRADES_REPORT := $(BUILD)/reports_135/em_ir_grades.txt
+
+.PHONY: report-grades selftest-em-ir-grades
+report-grades:
+	$(PYTHON) scripts/em_ir_grades.py --grade $(BUILD)/reports/corners --grade $(BUILD)/reports_135/corners \
+	  --out $(GRADES_REPORT)
+
+# The bad cases were cut from run R7's slice report at both corners:
+#   no_em:   awk '/^4\. Electromigration/{exit} {print}'
+#   bad_row: awk '/^6\. Pictures/{exit} {print}', and the Metal1 row of
+#            section 4 ended with n/a after its item count
+check-selftest: selftest-em-ir-grades
+
+selftest-em-ir-grades:
+	@mkdir -p $(SELFTEST); echo "selftest em_ir_grades"
+	@! $(PYTHON) scripts/em_ir_grades.py --grade $(BAD)/em_ir_grades_bad/no_em --out $(SELFTEST)/em_ir_grades.txt \
+	  > $(SELFTEST)/em_ir_grades_no_em.log 2>&1
+	@grep -q "has no section 4" $(SELFTEST)/em_ir_grades_no_em.log
+	@! $(PYTHON) scripts/em_ir_grades.py --grade $(BAD)/em_ir_grades_bad/bad_row --out $(SELFTEST)/em_ir_grades.txt \
+	  > $(SELFTEST)/em_ir_grades_bad_row.log 2>&1
+	@grep -q "electromigration: unread line" $(SELFTEST)/em_ir_grades_bad_row.log

@@ -6,8 +6,8 @@ Run 10: the clean make signoff and release 1.0
 =========
 
 R1 is ``make signoff`` on a fresh clone of commit c86d355, with its build
-folder empty, placed where the sign-off command finds the locked limits,
-so that they were compared::
+folder empty. The sign-off command's lock check compared the clone with the
+locked limits in both whole runs::
 
     git clone <checkout> release && cd release && ln -s <empty folder> build
     make signoff SIGNOFF_FLAGS="--record --release"    # stopped, see below

@@ -186,9 +186,9 @@ P3    pna_slice   release run (``make signoff-release``)     PASS         baf8ae
 P4    pna_core    release run (``make signoff-release``)     PASS         baf8ae1 
 ===== =========== ========================================== ============ ==========
 
-R5 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8e83024
-under ``/work``, so that the sign-off command compared the locked limits,
-with its build folder empty. It started at 03:24 and ended at 06:22 with status 0, after 178 min, of
+R5 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8e83024,
+with its build folder empty. The sign-off command's lock check compared the
+clone with the locked limits in both whole runs (2 of 2 items passed). It started at 03:24 and ended at 06:22 with status 0, after 178 min, of
 which the mutant proofs took about 55 (the late-write engine part proved in
 7,952 steps and 2,552 s). Its
 layouts equal those of D1 and D2, and its whole runs gave:

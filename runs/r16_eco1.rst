@@ -131,8 +131,9 @@ that GDS was no longer the one to be released.
 5. Run R6: make signoff of release 1.2
 ======================================
 
-R6 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ff1ed6c
-under ``/work``, so that the sign-off compared the lock. It rebuilt the
+R6 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ff1ed6c,
+with its build folder empty. The sign-off command's lock check compared the
+clone with the locked limits in each whole run. It rebuilt the
 slice, release 1.1's top and ECO 1's top from synthesis to GDS, ran the
 three whole sign-off runs one after another with the own checks, the views'
 checks and comparison, the EM and IR reports, the decoupling report, the

@@ -114,7 +114,9 @@ The top's pins and outline equal release 1.2's abstract
 =========
 
 R7 is ``make signoff-135 SIGNOFF_FLAGS=--record`` on a fresh clone of
-3a18b0c, beside the sibling folder of locked limits. It rebuilt both levels
+3a18b0c, with its build folder empty. The sign-off command's lock check
+compared the clone with the locked limits in both whole runs (3 of 3 items
+passed). It rebuilt both levels
 from synthesis to GDS and views, ran both whole sign-off runs with their
 records, the own checks of the grade, the views' checks and comparison,
 the fast-corner power runs and the EM, IR and decoupling reports, the cell
@@ -150,7 +152,8 @@ to 1.035% of VDD and 0.653% of VSS at the typical corner, and 1.059% and
 0.662% at the fast corner, against 2%. The worst electromigration figures
 at 1.25 times are 31.5% (34.9% fast) in the slice's Metal1, 52.9% (55.4%)
 in the top's Metal1, 17.8% (20.1%) in TopMetal1 and 10.7% (12.1%) in
-TopVia2, against 60%. The top's worst Metal1 figure lies on a 0.04 um piece
+TopVia2, each of the derated limit (60% of the LEF's DC limit), which
+a figure may reach at 100%. The top's worst Metal1 figure lies on a 0.04 um piece
 of a 0.28 um VSS rail at (1,484, 1,505) um in the spine, where release 1.2
 read 38.1%. It was not traced further. One cycle's charge droops the
 supply by 6.9% in the slice, 4.1% in the top's own decap and 5.4% over the

@@ -124,6 +124,12 @@ check-selftest: selftest-decap selftest-fast-power
 # speed grades, and show the small layouts' miss of the bound as open.
 DECAP_BAD := $(BAD)/decap_bad
 
+# The small cases time clk at 8.51 ns, so they read the cell figures of the
+# 117.5 MHz part whatever grade is asked for.
+ifneq ($(GRADE),)
+selftest-decap:
+	$(MAKE) --no-print-directory GRADE= selftest-decap
+else
 selftest-decap: $(DECAP_FIGURES)
 	@mkdir -p $(SELFTEST); echo "selftest decap"
 	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
@@ -139,6 +145,7 @@ selftest-decap: $(DECAP_FIGURES)
 	  $(DECAP_KIT) --out $(SELFTEST)/decap > $(SELFTEST)/decap.log 2>&1
 	@grep -q "decap_pna_slice.txt, bound 10% of VDD OPEN" $(SELFTEST)/decap.log
 	@grep -q "^sg13g2_decap_8  *decap cells  *3 " $(SELFTEST)/decap/decap_pna_slice.txt
+endif
 
 # The top's configuration must not be written from a slice run without
 # power, nor from one on another layout.

@@ -343,14 +343,15 @@ equiv-slice: $(SLICE)/6_place_global.odb
 # that one runs at a time, and the lanes' other runs and checks go on beside
 # them. All runs and checks go ahead after a failure, and make fails at the
 # end. ECO 1's patched sources are made first, since both grades read them.
-# Last, the EM and IR figures of both grades are set side by side.
+# Last, the EM and IR figures and the slack at every corner of both grades
+# are set side by side.
 signoff:
 	rm -rf $(SLICE) $(CORE) $(ECO1) $(ECO1_WORK) $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
 	$(MAKE) --no-print-directory eco1-sources
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-135
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-runs proof-runs signoff-runs-135 || status=1; \
-	$(MAKE) --no-print-directory report-grades || status=1; \
+	$(MAKE) --no-print-directory report-grades report-slack || status=1; \
 	exit $$status
 
 # Each build lane makes its stages one at a time.

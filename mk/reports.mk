@@ -185,3 +185,23 @@ selftest-em-ir-grades:
 	@! $(PYTHON) scripts/em_ir_grades.py --grade $(BAD)/em_ir_grades_bad/bad_row --out $(SELFTEST)/em_ir_grades.txt \
 	  > $(SELFTEST)/em_ir_grades_bad_row.log 2>&1
 	@grep -q "electromigration: unread line" $(SELFTEST)/em_ir_grades_bad_row.log
+
+# The worst setup, hold and output slack at every corner in func of the
+# slice and the released top of both grades, from their whole runs.
+SLACK_REPORT := $(BUILD)/reports_135/slack_corners.rst
+
+.PHONY: report-slack selftest-slack-corners
+report-slack:
+	@mkdir -p $(dir $(SLACK_REPORT))
+	$(PYTHON) scripts/slack_corners.py --kinds setup,hold,output_setup,output_hold \
+	  "slice 117.5=$(RESULTS)/pna_slice" "slice 135=$(RESULTS)/pna_slice_135" \
+	  "top 117.5=$(RESULTS)/pna_core_eco1" "top 135=$(RESULTS)/pna_core_135" > $(SLACK_REPORT)
+	@cat $(SLACK_REPORT)
+
+# A run folder without a slack check must stop it.
+check-selftest: selftest-slack-corners
+
+selftest-slack-corners:
+	@mkdir -p $(SELFTEST); echo "selftest slack_corners"
+	@! $(PYTHON) scripts/slack_corners.py "bad=$(DECAP_BAD)/slice_nopower" > $(SELFTEST)/slack_corners.log 2>&1
+	@grep -q "holds no slack check" $(SELFTEST)/slack_corners.log

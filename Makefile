@@ -151,10 +151,10 @@ $(SLICE)/rtl.f: FORCE
 	$(call LIST_FILE,$(SLICE_RTL))
 
 # The 135 MHz top is synthesized from ECO 1's patched copy of the RTL, which
-# mk/eco.mk makes in build/eco1/src, and whose digest stands for its files.
+# mk/eco.mk makes in build/eco1/src, and whose RTL digest stands for its files.
 ifeq ($(GRADE),135)
 CORE_SOURCES    := $(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(CORE_RTL))
-CORE_SOURCE_DEP := $(BUILD)/eco1/src/applied
+CORE_SOURCE_DEP := $(BUILD)/eco1/rtl.sha256
 else
 CORE_SOURCES    := $(CORE_RTL)
 CORE_SOURCE_DEP := $(CORE_RTL)

@@ -55,6 +55,14 @@ $(ECO1_COPY)/applied: $(ECO1_WORK)/inputs.sha256
 
 eco1-sources: $(ECO1_COPY)/applied
 
+# The patched RTL's digest changes only when a patched RTL file does, so that
+# a new test case, which the copy also holds, synthesizes neither top on the
+# patched RTL again.
+$(ECO1_WORK)/rtl.sha256: $(ECO1_COPY)/applied
+	@new=$@.$$$$.new; (cd $(ECO1_COPY) && find rtl -type f | sort | xargs sha256sum) > $$new; \
+	test -s $$new || { echo "eco1 sources: no patched RTL in $(ECO1_COPY)"; rm -f $$new; exit 1; }; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
+
 # ============================================================================
 # Testbench builds
 # ============================================================================

@@ -29,7 +29,7 @@ $(ECO1)/rtl.f: FORCE
 
 eco1-synth: $(ECO1)/synth.v
 
-$(ECO1)/synth.v: $(ECO1)/rtl.f $(ECO1_SRC)/applied $(CORE_SDC) tools/synth.tcl \
+$(ECO1)/synth.v: $(ECO1)/rtl.f $(BUILD)/eco1/rtl.sha256 $(CORE_SDC) tools/synth.tcl \
                  $(wildcard $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib)
 	$(SYNTH_CORE) pna_core $< $(firstword $(CORE_SDC)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }

@@ -350,11 +350,13 @@ signoff:
 	$(MAKE) --no-print-directory eco1-sources
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-135
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-runs proof-runs signoff-runs-135 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-runs signoff-runs-135 proof-runs || status=1; \
 	$(MAKE) --no-print-directory report-grades report-slack || status=1; \
 	exit $$status
 
-# Each build lane makes its stages one at a time.
+# Each build lane makes its stages one at a time. The proofs come last among
+# the lanes, since make gives free job slots to the first goal that can use
+# them, and the proofs' parts could otherwise hold the grade's lane back.
 .PHONY: signoff-build signoff-build-135 signoff-runs-135
 signoff-build:
 	$(MAKE) --no-print-directory -j 1 slice

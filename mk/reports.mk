@@ -186,14 +186,15 @@ selftest-em-ir-grades:
 	  > $(SELFTEST)/em_ir_grades_bad_row.log 2>&1
 	@grep -q "electromigration: unread line" $(SELFTEST)/em_ir_grades_bad_row.log
 
-# The worst setup, hold and output slack at every corner in func of the
-# slice and the released top of both grades, from their whole runs.
+# The worst setup, hold, output, recovery and removal slack at every corner
+# in func of the slice and the released top of both grades, from their
+# whole runs.
 SLACK_REPORT := $(BUILD)/reports_135/slack_corners.rst
 
 .PHONY: report-slack selftest-slack-corners
 report-slack:
 	@mkdir -p $(dir $(SLACK_REPORT))
-	$(PYTHON) scripts/slack_corners.py --kinds setup,hold,output_setup,output_hold \
+	$(PYTHON) scripts/slack_corners.py --kinds setup,hold,output_setup,output_hold,recovery,removal \
 	  "slice 117.5=$(RESULTS)/pna_slice" "slice 135=$(RESULTS)/pna_slice_135" \
 	  "top 117.5=$(RESULTS)/pna_core_eco1" "top 135=$(RESULTS)/pna_core_135" > $(SLACK_REPORT)
 	@cat $(SLACK_REPORT)

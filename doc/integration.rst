@@ -860,18 +860,30 @@ block's, as at 117.5 MHz, where the arrival was 1.989 ns.
 
 The workload draws 14% more power than release 1.2's, close to the ratio
 of the clocks (1.149), and the supply currents, drop and electromigration
-figures grow with it (section 3).
+figures grow with it (section 3). ``make report-grades`` sets the EM and IR
+figures of both grades side by side at both corners and estimates, from
+the figures measured at 135 MHz, the clock at which the worst of each would
+reach its limit: about 244 MHz for EM (the top's Metal1, 55.4% of the
+derated limit at the fast corner) and about 255 MHz for the static drop of
+both levels added (1.059% of VDD at 1.25 times). Both are estimates that
+take every current to grow in proportion to the clock (specification,
+section 14.5).
 
-Both levels of the grade passed the sign-off command in R7, with the
-committed views compared, and every own check passed on them. Its open
+Both levels of the grade passed the sign-off command in R7 and again in
+R8, which rebuilt the same layouts with release 1.2's in one ``make
+signoff``, with the committed views compared, and every own check passed
+on them. Release 1.3 holds both parts. Its open
 items are listed below, beside those of section 9 that hold for both
 grades.
 
 * The top's hold slack at the fast corner is +0.013 ns, on the write data
   of the SRAM ``u_xform.u_mem``.
 * The top's worst electromigration figure is 52.9% of the derated limit at
-  the typical corner and 55.4% at the fast corner, on a 0.04 um piece of a
-  0.28 um Metal1 rail of VSS in the spine. It was not traced further.
+  the typical corner and 55.4% at the fast corner, on pieces of the VSS
+  rail at y = 1,504.44 um in the spine to which the drop analysis gives a
+  width of 0.28 um, where the rail meets decap cells' supply pins beside a
+  via stack. The rail drawn there is 0.44 um wide (33.6% and 35.3% on it;
+  specification, section 14.5).
 * The top's views agree with the sign-off timing within 19.2 ps, against
   the bound of 20 ps (``make GRADE=135 compare-views``).
 * The hold-corner report (``make GRADE=135 hold-corners``) times ideal

@@ -1244,9 +1244,10 @@ mode, as in the 117.5 MHz part.
 14.4 Figures
 ------------
 
-The figures of the grade from the whole sign-off runs of run R7 are listed
-below beside release 1.2's (run R6). Slack is at the slow corner for setup
-and at the fast corner for hold.
+The figures of the grade from the whole sign-off runs of run R8 are listed
+below beside release 1.2's from the same run. R8 rebuilt the layouts of
+runs R7 and R6 byte for byte, and its figures equal theirs. Slack is at
+the slow corner for setup and at the fast corner for hold.
 
 ============================== ============== ============== ============== ==============
 Figure                         Slice, 1.2     Slice, 135     Top, 1.2       Top, 135
@@ -1258,3 +1259,47 @@ Setup slack                    +1.059 ns      +0.301 ns      +0.909 ns      +0.6
 Hold slack                     +0.082 ns      +0.064 ns      +0.025 ns      +0.013 ns
 Power, typical                 16.73 mW       18.97 mW       111.22 mW      126.79 mW
 ============================== ============== ============== ============== ==============
+
+14.5 Power integrity
+--------------------
+
+The figures of this section come from run R8 (``make reports-fast`` and
+``make report-grades`` of both grades). At 135 MHz the workload draws
+126.79 mW at the typical corner and
+157.65 mW at the fast one, 14% above release 1.2's, close to the ratio of
+the clocks (1.149). At 1.25 times that current, both levels' static drops
+added come to 1.035% of VDD and 0.653% of VSS at the typical corner and
+1.059% and 0.662% at the fast one, against 2% a rail. The worst
+electromigration figures are 34.9% of the derated limit (60% of the
+technology LEF's DC limit) in the slice's Metal1 and 55.4% in the top's
+Metal1, both at the fast corner, where a figure may reach 100%.
+
+The top's worst Metal1 figure lies on the VSS rail at y = 1,504.44 um in
+the spine. The drop analysis carries 71 uA there (typical corner, before
+the factor of 1.25) through three pieces at x = 1,483.75 to 1,484.03 um,
+about 4 um east of the rail's via stack at (1,479.5, 1,504.44) um under the
+VSS strap of TopMetal1 at x = 1,473.5 to 1,485.5 um. The pieces lie where
+the rail meets the supply pins of two decap cells beside a buffer, and the
+analysis gives them a width of 0.28 um. The rail drawn there is 0.44 um
+wide, on which the same current would read 33.6% (35.3% fast). This was
+read from the sign-off run's current file of VSS and from the layout's
+rails and cells. The 135 MHz top was placed anew, so the spot is not the
+one of release 1.2 (38.1%, 41.5% fast).
+
+The clock at which each figure would reach its limit is estimated by
+``make report-grades`` from the figures measured at 135 MHz, each taken to
+grow in proportion to the clock:
+
+================================ ============ ======= ===================
+Figure at the fast corner        At 135 MHz   Limit   Clock at the limit
+================================ ============ ======= ===================
+EM, slice, Metal1                34.9%        100%    about 387 MHz
+EM, top, Metal1                  55.4%        100%    about 244 MHz
+IR drop, both levels, VDD        1.059%       2%      about 255 MHz
+================================ ============ ======= ===================
+
+These are estimates. Leakage does not grow with the clock, so the true
+clocks lie somewhat higher, and the estimate keeps the layout, the
+workload and its activity in each cycle. The supply network thus leaves
+room well beyond the clock that timing allows, which the slice's setup
+slack of 0.301 ns at 7.407 ns puts near 140 MHz.

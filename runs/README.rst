@@ -86,6 +86,16 @@ R7    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0    
 R7    top 135    whole sign-off, PASS         +0.68  0.00  +0.01  0        0     451,539 um2 cells     3a18b0c
 P8    slice 135  release run, PASS            +0.30  0.00  +0.06  0        0     374,699 um2 cells     9af7eca
 P9    top 135    release run, PASS            +0.68  0.00  +0.01  0        0     451,539 um2 cells     9af7eca
+R8    pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     712d712
+R8    pna_core   whole sign-off, PASS         +0.91  0.00  +0.02  0        0     449,857 um2 cells     712d712
+R8    eco1       whole sign-off, PASS         +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     712d712
+R8    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     712d712
+R8    top 135    whole sign-off, PASS         +0.68  0.00  +0.01  0        0     451,539 um2 cells     712d712
+P10   pna_slice  release run, PASS            +1.06  0.00  +0.08  0        0     374,788 um2 cells     712d712 
+P11   pna_core   release run, PASS            +0.91  0.00  +0.02  0        0     449,857 um2 cells     712d712 
+P12   eco1       release run, PASS            +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     712d712 
+P13   slice 135  release run, PASS            +0.30  0.00  +0.06  0        0     374,699 um2 cells     712d712 
+P14   top 135    release run, PASS            +0.68  0.00  +0.01  0        0     451,539 um2 cells     712d712 
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -129,6 +139,12 @@ shared and per-grade files. Their figures equal R6's. Each fails on its
 goals only, because the bench and layout checks that measure the goals'
 figures were left out.
 
+R8 is the ``make signoff`` of release 1.3 on a fresh clone, which built
+and judged all five configurations of both parts in one piece, and P10 to
+P14 its release runs on R8's clone and build, each after its
+configuration's whole run (run record 18). Their layouts and figures equal
+those of R6 and R7, and R8's record equals the committed one.
+
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.
 
@@ -170,3 +186,5 @@ The records of the decisive runs are:
   P5, P6 and P7;
 * ``r17_grade_135.rst``: the 135 MHz speed grade, runs G1 to G5, C1 to C3,
   R7, P8 and P9.
+* ``r18_release_1_3.rst``: release 1.3, both parts in one ``make signoff``,
+  runs R8 and P10 to P14, with the figures of both grades side by side.

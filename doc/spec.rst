@@ -1286,6 +1286,13 @@ read from the sign-off run's current file of VSS and from the layout's
 rails and cells. The 135 MHz top was placed anew, so the spot is not the
 one of release 1.2 (38.1%, 41.5% fast).
 
+The slice's worst drop has the cause of section 9.2. In R8's run of the
+135 MHz slice, ``scripts/rail_slivers.py`` finds a slice of the rail model
+0.005 um wide at x = 514.265 um on the VDD rail at y = 680.40 um, between
+``DECAP_179_1061`` and a flop of the transform. It puts 38.3 ohm in series
+with the rail, and its 15.32 uA drops 0.586 mV of the 0.811 mV reported
+near it, at (496.6, 679.8) um.
+
 The clock at which each figure would reach its limit is estimated by
 ``make report-grades`` from the figures measured at 135 MHz, each taken to
 grow in proportion to the clock:

@@ -32,8 +32,10 @@ proc scene_checks {checks} {
 }
 
 # The router reports that it enforces no metal density and no DC current
-# limits (DRT-9890). Density is met by the fill of the GDS and the current
-# limits by the project's own electromigration check, so the message passes.
+# limits (DRT-9890). The block draws no metal fill, so density is left to
+# the chip's fill and density check. The router's DC current limits on
+# signal and clock nets are not checked, since the project's electromigration
+# check reads the supply nets alone. The message passes.
 check_run -allow DRT-9890
 
 # -- Tree builder --------------------------------------------------------------

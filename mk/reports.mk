@@ -103,7 +103,7 @@ report-decap: $(DECAP_FIGURES)
 	@mkdir -p $(REPORTS); echo "decoupling report"
 	@$(PYTHON) scripts/decap_report.py report --slice-def $(SLICE)/final.def --core-def $(TOP_LAYOUT)/final.def \
 	  --slice-run $(SLICE_SIGNOFF) $(FAST_SLICE) --core-run $(TOP_SIGNOFF) $(FAST_CORE) \
-	  $(DECAP_KIT) --out $(REPORTS)
+	  $(DECAP_KIT) --pending signoff/pending --grade-suffix "$(GRADE_SUFFIX)" --out $(REPORTS)
 
 # -- Bad inputs ----------------------------------------------------------------
 
@@ -121,8 +121,15 @@ selftest-reports:
 check-selftest: selftest-decap selftest-fast-power
 
 # The report must refuse a run folder without a power check and runs of two
-# speed grades, and show the small layouts' miss of the bound as open.
-DECAP_BAD := $(BAD)/decap_bad
+# speed grades. It must fail where the small layouts miss the bound with no
+# row in the pending list, and where a row stands for a level that meets it
+# (the same layouts at a ten-thousandth of the power), and pass otherwise.
+DECAP_BAD  := $(BAD)/decap_bad
+# usage: $(call DECAP_CASE,RUNS_DIR,PENDING)
+DECAP_CASE  = $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def \
+              --core-def $(DECAP_BAD)/pna_core.def --slice-run $(1)/slice_typ $(1)/slice_fast \
+              --core-run $(1)/core_typ $(1)/core_fast $(DECAP_KIT) --pending $(DECAP_BAD)/$(2) \
+              --out $(SELFTEST)/decap
 
 # The small cases time clk at 8.51 ns, so they read the cell figures of the
 # 117.5 MHz part whatever grade is asked for.
@@ -134,17 +141,23 @@ selftest-decap: $(DECAP_FIGURES)
 	@mkdir -p $(SELFTEST); echo "selftest decap"
 	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_nopower --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
-	  $(DECAP_KIT) --out $(SELFTEST)/decap_power > $(SELFTEST)/decap_power.log 2>&1
+	  $(DECAP_KIT) --pending $(DECAP_BAD)/pending_none --out $(SELFTEST)/decap_power > $(SELFTEST)/decap_power.log 2>&1
 	@grep -q "slice_nopower/report.json holds no power check" $(SELFTEST)/decap_power.log
 	@! $(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
 	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast_135 --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
-	  $(DECAP_KIT) --out $(SELFTEST)/decap_period > $(SELFTEST)/decap_period.log 2>&1
+	  $(DECAP_KIT) --pending $(DECAP_BAD)/pending_none --out $(SELFTEST)/decap_period > $(SELFTEST)/decap_period.log 2>&1
 	@grep -q "the runs time clk at 7.407 and 8.51 ns, not at one period" $(SELFTEST)/decap_period.log
-	@$(PYTHON) scripts/decap_report.py report --slice-def $(DECAP_BAD)/pna_slice.def --core-def $(DECAP_BAD)/pna_core.def \
-	  --slice-run $(DECAP_BAD)/slice_typ $(DECAP_BAD)/slice_fast --core-run $(DECAP_BAD)/core_typ $(DECAP_BAD)/core_fast \
-	  $(DECAP_KIT) --out $(SELFTEST)/decap > $(SELFTEST)/decap.log 2>&1
-	@grep -q "decap_pna_slice.txt, bound 10% of VDD OPEN" $(SELFTEST)/decap.log
+	@! $(call DECAP_CASE,$(DECAP_BAD),pending_none) > $(SELFTEST)/decap.log 2>&1
+	@grep -q "FAIL pna_slice misses the bound and $(DECAP_BAD)/pending_none has no row decap_pna_slice" $(SELFTEST)/decap.log
 	@grep -q "^sg13g2_decap_8  *decap cells  *3 " $(SELFTEST)/decap/decap_pna_slice.txt
+	@! $(call DECAP_CASE,$(DECAP_BAD)/low_power,pending_slice) > $(SELFTEST)/decap_row.log 2>&1
+	@grep -q "FAIL pna_slice meets the bound, so the row decap_pna_slice must leave" $(SELFTEST)/decap_row.log
+	@$(call DECAP_CASE,$(DECAP_BAD),pending_both) > $(SELFTEST)/decap_listed.log 2>&1 \
+	  || { tail -5 $(SELFTEST)/decap_listed.log; exit 1; }
+	@grep -q "decap_pna_core.txt, bound 10% of VDD open, .* (pending)" $(SELFTEST)/decap_listed.log
+	@$(call DECAP_CASE,$(DECAP_BAD)/low_power,pending_none) > $(SELFTEST)/decap_met.log 2>&1 \
+	  || { tail -5 $(SELFTEST)/decap_met.log; exit 1; }
+	@grep -q "decap_pna_slice.txt, bound 10% of VDD met$$" $(SELFTEST)/decap_met.log
 endif
 
 # The top's configuration must not be written from a slice run without

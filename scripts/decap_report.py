@@ -200,7 +200,7 @@ def read_run(folder, level, layout, def_path):
     if name != level and not name.startswith(level + "_"):
         raise Unreadable(f"{report_path} is the run of {name!r}, not of {level}")
 
-    # The level's layout folder may carry a suffix, as an ECO's does (pna_core_eco1).
+    # The level's layout folder may carry a suffix, as a speed grade's does (pna_core_135).
     layout_key = re.compile(rf"(^|/){level}(_\w+)?/final\.def$")
     recorded = [value for key, value in report.get("inputs", {}).items() if layout_key.search(key)]
     if not recorded:
@@ -424,6 +424,13 @@ def git_commit():
         return "unknown (not a git checkout)"
 
 
+def pending_keys(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Unreadable(f"missing {path}")
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
 # -- Commands ------------------------------------------------------------------
 
 def command_cell(args):
@@ -452,6 +459,7 @@ def command_report(args):
                               "um2": sizes[REFERENCE_DECAP]} for corner in CORNERS}
         for entry in reference.values():
             entry["farads_per_um2"] = entry["farads"] / entry["um2"]
+        pending = pending_keys(args.pending)
 
         folders = {"pna_slice": (args.slice_def, args.slice_run), "pna_core": (args.core_def, args.core_run)}
         found = {}
@@ -502,18 +510,28 @@ def command_report(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     commit = git_commit()
-    # A miss is a design figure that stays open in the README, not a broken
-    # input, so the report is still written and make goes on.
+    # Both reports are written before make fails, so that a miss can be read.
+    failed = []
     for level in LEVELS:
         entry = found[level]
         lines, misses = level_report(level, entry["runs"], entry["layout"], entry["rows"], entry["totals"],
                                      entry["area"], block if level == "pna_core" else None, reference, frequency_hz,
                                      commit)
+        key = f"decap_{level}{args.grade_suffix}"
+        listed = key in pending
+        if misses and not listed:
+            failed.append(f"{level} misses the bound and {args.pending} has no row {key}")
+        if listed and not misses:
+            failed.append(f"{level} meets the bound, so the row {key} must leave {args.pending}")
         path = out / f"decap_{level}.txt"
         path.write_text("\n".join(lines))
         worst = max(droop for droop in (miss[4] for miss in misses)) if misses else None
-        state = f"OPEN, droop up to {worst:.1f}% of VDD" if misses else "met"
-        print(f"decap_report: {path}, bound {BOUND_PCT:.0f}% of VDD {state}")
+        state = f"open, droop up to {worst:.1f}% of VDD" if misses else "met"
+        print(f"decap_report: {path}, bound {BOUND_PCT:.0f}% of VDD {state}" + (" (pending)" if listed else ""))
+    for reason in failed:
+        print(f"decap_report: FAIL {reason}")
+    if failed:
+        sys.exit(1)
 
 
 def main():
@@ -536,6 +554,8 @@ def main():
     report.add_argument("--cell", action="append", required=True, help="figure written by the cell command")
     report.add_argument("--lef", required=True, help="the kit's cell LEF")
     report.add_argument("--sram-cdl", required=True, help="folder of the kit's SRAM netlists")
+    report.add_argument("--pending", required=True, help="open items, one key a row")
+    report.add_argument("--grade-suffix", default="", help="the speed grade's suffix of the pending keys (_135)")
     report.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -16,6 +16,17 @@ regroup_ties $tie_bin $tie_fanout
 
 buffer_ports -inputs -outputs
 
+# buffer_ports passes over inputs under case analysis, as test_mode is in the
+# 135 MHz grade's layout constraints. Left so, such a net reaches the reset
+# bypass and every slice with its antenna diode, over the fanout limit.
+foreach port [all_inputs -no_clocks] {
+  set net   [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 1} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name case_input
+  }
+}
+
 # -- Electrical and setup ------------------------------------------------------
 
 repair_design

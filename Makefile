@@ -9,8 +9,8 @@ BUILD   := build
 # -- Speed grade ---------------------------------------------------------------
 
 # GRADE=135 builds and judges the 135 MHz part, whose core clock in func is
-# 7.407 ns, in folders and sign-off runs of its own. Its top implements the
-# released function, ECO 1's RTL, with the slices by their own views.
+# 7.407 ns, in folders and sign-off runs of its own. Both grades' tops
+# implement the released function, the RTL as ECO 1 and ECO 2 patch it.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
@@ -26,13 +26,8 @@ CORE_RUN  := pna_core$(GRADE_SUFFIX)
 SLICE     := $(BUILD)/$(SLICE_RUN)
 CORE      := $(BUILD)/$(CORE_RUN)
 
-# Slice views that the top's synthesis and layout read (see the slice's
-# hand-off views below)
-ifeq ($(GRADE),)
-SLICE_FLOW_VIEWS := $(SLICE)/views/top_flow
-else
+# Slice views that the top's synthesis and layout read, the hand-off views
 SLICE_FLOW_VIEWS := $(SLICE)/views
-endif
 CHECKS  := $(BUILD)/checks$(GRADE_SUFFIX)
 RESULTS := $(BUILD)/signoff
 
@@ -58,7 +53,7 @@ SIGNOFF_RUN = @mkdir -p $(dir $(2)); echo "sign-off $(notdir $(basename $(1))) $
 
 # Whole runs, release runs included, take this lock, so that only one runs
 # at a time while other lanes of make go on beside it.
-WHOLE_LOCK_TARGETS := signoff-slice signoff-core signoff-eco1 signoff-release signoff-release-135
+WHOLE_LOCK_TARGETS := signoff-slice signoff-core signoff-release signoff-release-135
 $(WHOLE_LOCK_TARGETS): WHOLE_LOCK = flock $(RESULTS)/whole_run.lock
 
 COMMA            := ,
@@ -103,7 +98,7 @@ ci-grade-135: ci-configs-135
 	@$(MAKE) --no-print-directory GRADE=135 synth-slice synth-core ci-early-core-135 place-global-slice \
 	  check-floorplan ci-early-slice-135 equiv-slice
 
-ci-configs-135: eco1-sources
+ci-configs-135: eco2-sources
 	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/ci_pna_slice_135,--only lock$(COMMA)design,$(PARTIAL_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/ci_pna_core_135,--only lock$(COMMA)design,$(PARTIAL_VERDICTS))
 
@@ -150,15 +145,11 @@ LIST_FILE = @mkdir -p $(@D); new=$@.$$$$.new; printf '%s\n' $(1) > $$new; \
 $(SLICE)/rtl.f: FORCE
 	$(call LIST_FILE,$(SLICE_RTL))
 
-# The 135 MHz top is synthesized from ECO 1's patched copy of the RTL, which
-# mk/eco.mk makes in build/eco1/src, and whose RTL digest stands for its files.
-ifeq ($(GRADE),135)
-CORE_SOURCES    := $(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(CORE_RTL))
-CORE_SOURCE_DEP := $(BUILD)/eco1/rtl.sha256
-else
-CORE_SOURCES    := $(CORE_RTL)
-CORE_SOURCE_DEP := $(CORE_RTL)
-endif
+# The top is synthesized from the copy of the RTL that ECO 1 and ECO 2
+# patch, which mk/eco.mk makes in build/eco2/src, and whose RTL digest
+# stands for its files.
+CORE_SOURCES    := $(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(CORE_RTL))
+CORE_SOURCE_DEP := $(BUILD)/eco2/rtl.sha256
 
 $(CORE)/rtl.f: FORCE
 	$(call LIST_FILE,$(CORE_SOURCES))
@@ -281,19 +272,6 @@ $(SLICE_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb flow/views.tcl
 
 $(SLICE_VIEWS)/pna_slice.lef: $(SLICE_VIEWS)/pna_slice_slow.lib ;
 
-# The top's synthesis and layout read the slice as release 1.1 did, by views
-# of the flow platform's older cell library (revision 0.1.3), so that make
-# still builds 1.1's top. Hand-off, sign-off and every timing check read the
-# views above, by the kit's revision 0.1.4, and so does the 135 MHz top's
-# flow, which has no earlier release to repeat.
-ifeq ($(GRADE),)
-$(SLICE_FLOW_VIEWS)/pna_slice_%.lib: $(SLICE)/final.odb $(SLICE_VIEWS)/pna_slice_%.spef flow/views.tcl flow/view_files.tcl
-	@echo "slice views for the top's flow, $* corner"
-	@$(SLICE_ENV) CORNER=$* CELL_LIBRARY=platform VIEW_DIR=$(SLICE_FLOW_VIEWS) $(PNR) flow/views.tcl \
-	  > $(SLICE)/logs/views_top_flow_$*.log 2>&1 || { tail -20 $(SLICE)/logs/views_top_flow_$*.log; exit 1; }
-
-$(SLICE_FLOW_VIEWS)/pna_slice.lef: $(SLICE_FLOW_VIEWS)/pna_slice_slow.lib ;
-endif
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
 	@echo "slice GDS"
@@ -307,7 +285,6 @@ $(SLICE)/pna_slice.png: $(SLICE)/final.def flow/picture.tcl
 SLICE_MACROS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_HANDOFF  := $(SLICE)/final.gds $(SLICE_VIEWS)/pna_slice.lef \
                   $(foreach corner,slow typ fast,$(SLICE_VIEWS)/pna_slice_$(corner).lib) \
-                  $(SLICE_FLOW_VIEWS)/pna_slice.lef $(SLICE_FLOW_VIEWS)/pna_slice_fast.lib \
                   $(SLICE)/pna_slice.png
 
 .PHONY: route-slice slice eco-slice
@@ -336,18 +313,17 @@ equiv-slice: $(SLICE)/6_place_global.odb
 # Sign-off
 # ============================================================================
 
-# Every level of both grades is built again from nothing, release 1.1's top
-# and ECO 1 on it included, then judged whole. Three lanes run side by side:
+# Every level of both grades is built again from nothing, then judged whole. Three lanes run side by side:
 # the 117.5 MHz part, the 135 MHz grade, and the mutant proofs and probes,
 # which read only the RTL. The whole runs of both grades take one lock, so
 # that one runs at a time, and the lanes' other runs and checks go on beside
 # them. All runs and checks go ahead after a failure, and make fails at the
-# end. ECO 1's patched sources are made first, since both grades read them.
+# end. The patched sources are made first, since both grades read them.
 # Last, the EM and IR figures and the slack at every corner of both grades
 # are set side by side.
 signoff:
-	rm -rf $(SLICE) $(CORE) $(ECO1) $(ECO1_WORK) $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
-	$(MAKE) --no-print-directory eco1-sources
+	rm -rf $(SLICE) $(CORE) $(ECO1_WORK) $(ECO2_WORK) $(BUILD)/pna_slice_135 $(BUILD)/pna_core_135
+	$(MAKE) --no-print-directory eco1-sources eco2-sources
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-135
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-runs signoff-runs-135 proof-runs || status=1; \
@@ -362,7 +338,6 @@ signoff-build:
 	$(MAKE) --no-print-directory -j 1 slice
 	$(MAKE) --no-print-directory -j 1 core
 	$(MAKE) --no-print-directory -j 1 views
-	$(MAKE) --no-print-directory -j 1 eco1
 
 signoff-build-135:
 	$(MAKE) --no-print-directory -j 1 GRADE=135 slice
@@ -384,11 +359,7 @@ signoff-135:
 # top, the views' checks and their comparison with the sign-off timing, the
 # EM and IR reports at the fast and the typical corner, the decoupling
 # report, which reads both, the cell classes and the hold corners.
-ifeq ($(GRADE),)
-GRADE_RUNS := signoff-slice signoff-core signoff-eco1
-else
 GRADE_RUNS := signoff-slice signoff-core
-endif
 
 # The 135 MHz lane runs the fast-corner power runs between its two whole
 # runs, since the top's reads the slice's whole run, so that they stand
@@ -401,7 +372,7 @@ signoff-runs: signoff-slice signoff-fast-power signoff-core project-checks check
               reports-corners reports cell-classes hold-corners
 endif
 
-proof-runs: mutant-proofs probe-late-write probe-fill-window eco1-bench eco1-bench-base
+proof-runs: mutant-proofs probe-late-write probe-fill-window eco1-bench eco1-bench-base eco2-bench-base
 
 .NOTPARALLEL: signoff-runs proof-runs project-checks
 
@@ -414,7 +385,6 @@ SIGNOFF_FLAGS ?=
 signoff-release:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/pna_slice_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/pna_core_release,--release,$(WHOLE_VERDICTS))
-	$(call SIGNOFF_RUN,signoff/pna_core_eco1.toml,$(RESULTS)/pna_core_eco1_release,--release,$(WHOLE_VERDICTS))
 	$(MAKE) --no-print-directory signoff-release-135
 
 .PHONY: signoff-release-135
@@ -434,16 +404,14 @@ signoff-core:
 
 # -- Top under check -----------------------------------------------------------
 
-# The own checks, the views' checks and the reports judge the released top,
-# ECO 1's layout, by its own sign-off run. TOP_RUN=pna_core judges release
-# 1.1's top instead. The 135 MHz grade judges its own top, which also
-# implements ECO 1's RTL, and labels its tables by the grade, since no
-# release holds it yet. The four-state run reads the RTL that the layout
-# implements, which for the ECO is the patched copy.
-ifeq ($(GRADE),)
-TOP_RUN     ?= pna_core_eco1
-else
+# The own checks, the views' checks and the reports judge each grade's top
+# by its own sign-off run. The 135 MHz grade labels its tables by the grade,
+# since no release holds it alone. The four-state run reads the RTL that the
+# layout implements, the patched copy.
 TOP_RUN     ?= $(CORE_RUN)
+ifeq ($(GRADE),)
+TOP_RELEASE ?= 1.4
+else
 TOP_RELEASE ?= $(GRADE)MHz
 endif
 TOP_LAYOUT  ?= $(BUILD)/$(TOP_RUN)
@@ -454,14 +422,8 @@ SLICE_SIGNOFF   = $(RESULTS)/$(SLICE_RUN)
 SLICE_FUNC_SDC := constraints/pna_slice_func$(GRADE_SUFFIX).sdc
 TOP_FUNC_SDC   := constraints/pna_core_func$(GRADE_SUFFIX).sdc
 
-ifeq ($(TOP_RUN),pna_core)
-TOP_RTL     ?= rtl
-TOP_RELEASE ?= 1.1
-else
-TOP_RTL     ?= $(ECO1_COPY)/rtl
-TOP_RELEASE ?= 1.2
-TOP_SOURCES := eco1-sources
-endif
+TOP_RTL     ?= $(ECO2_COPY)/rtl
+TOP_SOURCES := eco2-sources
 
 # usage: $(call OWN_CHECK,NAME,COMMAND)
 OWN_CHECK = @mkdir -p $(CHECKS); echo "check $(1)"; \
@@ -732,5 +694,4 @@ include mk/sizes.mk
 include mk/mutants.mk
 include mk/spares.mk
 include mk/eco.mk
-include mk/eco_layout.mk
 include mk/views_compare.mk

@@ -1,7 +1,7 @@
 {
   "top": "pna_core",
   "files": [
-    "rtl/*.v"
+    "build/eco2/src/rtl/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -31,14 +31,14 @@
   "bench": {
     "top": "pna_core_tb",
     "files": [
-      "tb/pna_core_tb.sv"
+      "build/eco2/src/tb/pna_core_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload",
-      "tests/cases/clear",
-      "tests/cases/overflow",
-      "tests/cases/small"
+      "build/eco2/src/tests/cases/workload",
+      "build/eco2/src/tests/cases/clear",
+      "build/eco2/src/tests/cases/overflow",
+      "build/eco2/src/tests/cases/small"
     ],
     "seconds": 40,
     "plusargs": [
@@ -50,11 +50,13 @@
       "+test=overflow",
       "+test=clear",
       "+test=reset_sweep",
-      "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=eco1_clear",
+      "+test=eco1_clear_write"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/pna_model.py",
+  "model": "build/eco2/src/model/pna_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

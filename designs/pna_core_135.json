@@ -1,7 +1,7 @@
 {
   "top": "pna_core",
   "files": [
-    "build/eco1/src/rtl/*.v"
+    "build/eco2/src/rtl/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -31,14 +31,14 @@
   "bench": {
     "top": "pna_core_tb",
     "files": [
-      "build/eco1/src/tb/pna_core_tb.sv"
+      "build/eco2/src/tb/pna_core_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases/workload",
-      "build/eco1/src/tests/cases/clear",
-      "build/eco1/src/tests/cases/overflow",
-      "build/eco1/src/tests/cases/small"
+      "build/eco2/src/tests/cases/workload",
+      "build/eco2/src/tests/cases/clear",
+      "build/eco2/src/tests/cases/overflow",
+      "build/eco2/src/tests/cases/small"
     ],
     "seconds": 40,
     "plusargs": [
@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/src/model/pna_model.py",
+  "model": "build/eco2/src/model/pna_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -47,13 +47,8 @@ VIEWS_DIR       := views
 COMMITTED_VIEWS  = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
 
-# The released top is ECO 1's, so its views are the ones committed. The
-# 135 MHz grade's views go to folders named by its configurations.
-ifeq ($(GRADE),)
-COMMIT_TOP_VIEWS := $(BUILD)/pna_core_eco1/views
-else
+# The 135 MHz grade's views go to folders named by its configurations.
 COMMIT_TOP_VIEWS := $(CORE_VIEWS_DIR)
-endif
 
 views-commit: $(addprefix $(SLICE_VIEWS)/,$(call COMMITTED_VIEWS,pna_slice)) \
               $(addprefix $(COMMIT_TOP_VIEWS)/,$(call COMMITTED_VIEWS,pna_core))

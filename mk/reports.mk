@@ -209,7 +209,7 @@ report-slack:
 	@mkdir -p $(dir $(SLACK_REPORT))
 	$(PYTHON) scripts/slack_corners.py --kinds setup,hold,output_setup,output_hold,recovery,removal \
 	  "slice 117.5=$(RESULTS)/pna_slice" "slice 135=$(RESULTS)/pna_slice_135" \
-	  "top 117.5=$(RESULTS)/pna_core_eco1" "top 135=$(RESULTS)/pna_core_135" > $(SLACK_REPORT)
+	  "top 117.5=$(RESULTS)/pna_core" "top 135=$(RESULTS)/pna_core_135" > $(SLACK_REPORT)
 	@cat $(SLACK_REPORT)
 
 # A run folder without a slack check must stop it.

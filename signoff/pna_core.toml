@@ -1,6 +1,8 @@
 include = ["signoff/pna_core.limits.toml", "signoff/pna_core.common.toml"]
 design  = "designs/pna_core.json"
 
+# The top is synthesized from the RTL as ECO 1 and ECO 2 patch it, the
+# function of release 1.4, and laid out anew.
 [files]
 synth = "build/pna_core/synth.v"
 def   = "build/pna_core/final.def"
@@ -47,3 +49,22 @@ lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna
 # The slice, whose GDS the top holds four times, passed them in its own run.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/pna_core/pna_core.lef"
+built     = "build/pna_core/views/pna_core.lef"
+
+[[rebuilt]]
+committed = "views/pna_core/pna_core_slow.lib"
+built     = "build/pna_core/views/pna_core_slow.lib"
+
+[[rebuilt]]
+committed = "views/pna_core/pna_core_typ.lib"
+built     = "build/pna_core/views/pna_core_typ.lib"
+
+[[rebuilt]]
+committed = "views/pna_core/pna_core_fast.lib"
+built     = "build/pna_core/views/pna_core_fast.lib"

@@ -1,8 +1,8 @@
 include = ["signoff/pna_core_135.limits.toml", "signoff/pna_core.common.toml"]
 design  = "designs/pna_core_135.json"
 
-# The 135 MHz top is synthesized from ECO 1's patched RTL, the function of
-# release 1.2, and laid out anew with the 135 MHz slice.
+# The 135 MHz top is synthesized from the RTL as ECO 1 and ECO 2 patch it,
+# the function of release 1.4, and laid out anew with the 135 MHz slice.
 [files]
 synth = "build/pna_core_135/synth.v"
 def   = "build/pna_core_135/final.def"

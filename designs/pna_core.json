@@ -52,7 +52,8 @@
       "+test=reset_sweep",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=eco1_clear",
-      "+test=eco1_clear_write"
+      "+test=eco1_clear_write",
+      "+test=eco2_fill_end"
     ]
   },
   "spec": "doc/spec.rst",

@@ -605,7 +605,7 @@ synthesized and final netlists in the sign-off runs of R5).
 
 While the core reset is seen in the ``pclk`` domain, an APB transfer ends in
 its first access cycle with ``apb_pslverr`` high and has no effect. Software
-can therefore read ID (0x504E4101) after the core reset until it returns
+can therefore read ID (0x504E4102) after the core reset until it returns
 without an error.
 
 7. Test mode
@@ -621,8 +621,8 @@ the reset synchronizers, so each flop takes its reset straight from
 asserted. In functional mode ``scan_en`` and ``test_mode`` must be held at
 0, and ``scan_in`` is then ignored.
 
-The sequence below was simulated on the final netlists of R5 without cell
-delays (``sim-scan-shift``).
+The sequence below was simulated on the final netlists of release 1.2 (run
+R6) without cell delays (``sim-scan-shift``).
 
 ===== ================================================================ ==========
 Step  Action                                                           Then wait
@@ -638,7 +638,7 @@ Step  Action                                                           Then wait
       resets
 ===== ================================================================ ==========
 
-ID then read back as 0x504E4101 without an error.
+ID then read back as 0x504E4102 without an error.
 
 7.2 Scan chains
 ---------------

@@ -71,7 +71,8 @@ Port                      Dir    Bits  Function
 
 A slice accepts at most one readout request until it has replied. Beats of
 one frame come after that frame's strobe and before the next strobe, at most
-one ``bin_valid`` and one ``nxt_valid`` in a cycle.
+one ``bin_valid`` and one ``nxt_valid`` in a cycle. Strobes come at least 128
+cycles apart, and each frame carries one beat of each of local tones 0 to 6.
 
 3. Registers
 ============
@@ -90,7 +91,8 @@ Address      Name          Access Function
 0x0010       IRQ_ENABLE    RW     bits 7:0, masks for IRQ_STATUS
 0x0014       FRAME_COUNT   RO     offset frames done by slice 0 since the core reset or a clear
 0x1000-10FC  COEF          WO     64 words of the inactive coefficient set; reads return 0
-0x8000-BFFC  ACC           RO     accumulator words, address 0x8000 + 0x1000 slice + 8 word + 4 half
+0x8000-BFFC  ACC           RO     accumulator words, address 0x8000 + 0x1000 slice + 8 word + 4 half,
+                                  half 0 the real part, half 1 the imaginary part
 ============ ============= ====== ==============================================================
 
 ID reads 0x504E4102. Bits 31:8 (0x504E41, "PNA" in ASCII) name the core,
@@ -98,7 +100,7 @@ and bits 7:0 hold the metal revision, which every metal-only change raises.
 ECO 1 (release 1.2) raised the metal revision from 1 to 2, so that software
 can tell the parts apart. Releases 1.0 and 1.1 read 0x504E4101.
 
-The STATUS bits are listed below.
+A core reset clears every STATUS bit. The bits are listed below.
 
 ===== ================ ===============================================================
 Bit   Name             Meaning
@@ -108,7 +110,8 @@ Bit   Name             Meaning
 2     ACTIVE_SET       the set used by the filter
 3     FRAMES_VALID     the last channelizer frame was valid
 7:4   OVERFLOW         each slice's ``evt_overflow``
-8     FRAME_TOGGLE     toggles at every valid channelizer frame sent to the slices
+8     FRAME_TOGGLE     toggles at every valid channelizer frame sent to the slices, in
+                       the cycle in which the frame's strobe reaches the slices
 ===== ================ ===============================================================
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and
@@ -144,6 +147,9 @@ Real half, then imaginary half          one consistent word, if no accumulator r
 Coefficient write while swap pending    rejected with ``apb_pslverr``, no effect
 Coefficient write and filter read       no interaction, since writes reach only the inactive set
 SWAP and a filter frame start           the swap takes effect at the next frame start
+SWAP while a swap is pending            ignored while a filter frame is in progress or due. Otherwise
+                                        the set changes at once, and the pending swap changes it back
+                                        at the next frame start.
 CLEAR during post-processing            the results in progress are discarded (specification 5.7)
 CLEAR and a slice event in one cycle    from ECO 1, the event's bit is set in the next cycle and the
                                         others are cleared, and ``irq`` follows in that cycle. The
@@ -160,11 +166,23 @@ Two beats to one slice in a cycle       only ``bin_valid`` with ``nxt_valid``; b
 5. APB timing
 =============
 
-Every transfer that reaches the core has at least one wait state. A register
-read takes four wait states and a register write five. An accumulator read
-takes 8 to 12, and at most 14 when the slice answers after its full readout
-wait (specification 5.8). A transfer while the core reset is seen in the
-``pclk`` domain ends in its first access cycle, with no wait state.
+A transfer is back to back when its setup phase comes in the cycle after the
+previous transfer ended, and it then waits for the previous acknowledge to
+return to zero. The wait states of a transfer that reaches the core are
+listed below for both speed grades.
+
+============================================== ========== ============
+Transfer                                       Alone      Back to back
+============================================== ========== ============
+Accumulator read that fetches its word         7 or 8     8 to 10
+The same, with the slice's reply at 16 cycles  at most 12 at most 14
+Any other transfer                             4          5 or 6
+============================================== ========== ============
+
+A fetch waits for the slice's reply, which comes 6 to 8 cycles after the
+request at the slice's ports, and at most 16 (specification 5.8). A
+transfer while the core reset is seen in the ``pclk`` domain ends in its
+first access cycle, with no wait state.
 
 Writes to read-only registers and to the accumulator window are ignored
 without an error. Reads of the coefficient window return zero without an

@@ -159,8 +159,10 @@ value acts on both components.
 
 A sample arrives as ``smp_valid`` with ``smp_data[63:0]``, one word every four
 ``clk`` cycles, with no back-pressure. Channel A is in bits 31:0 and channel B
-in bits 63:32, each as {I[15:0], Q[15:0]}. The first sample after the core
-reset is x[0]. Frame n holds samples x[32n] to x[32n+31].
+in bits 63:32, each as {I[15:0], Q[15:0]}. ``smp_valid`` is ignored at the
+first two rising edges of ``clk`` after ``rst_n`` rises (three if it rises
+just before an edge), and the first sample taken after that is x[0]. Frame n
+holds samples x[32n] to x[32n+31].
 
 4.2 Polyphase filter bank
 -------------------------
@@ -197,7 +199,10 @@ Software writes the inactive set over APB and then requests a swap. The swap
 is pending until the start of the next filter frame computation, when the
 active set changes. While a swap is pending, coefficient writes are rejected
 with ``apb_pslverr`` and have no effect. A swap request while the channelizer
-is idle (no filter frame in progress and none due) takes effect at once.
+is idle (no filter frame in progress and none due) takes effect at once. A
+frame is due from the second ``clk`` edge after the one that takes its 32nd
+sample, and its filter computation starts at the third or fourth edge after
+that one.
 
 4.5 32-point transform
 ----------------------
@@ -262,7 +267,7 @@ the slice left reset or was last cleared.
 ---------
 
 The phase of each complex value (I, Q) is computed by a vectoring CORDIC of
-``CORDIC_ITERATIONS`` stages (12 to 18, default 16)::
+``CORDIC_ITERATIONS`` stages (12 to 18, default 12)::
 
     x = 4 I, y = 4 Q, z = 0
     if x < 0: x = -x, y = -y, z = 2^19
@@ -294,7 +299,8 @@ states (8 tones by 2 channels). In frame f (0 to 63) of a fill::
     prev = phase
 
 Local tone 7 in a frame without a next-tone beat stores zero and leaves its
-states unchanged.
+states unchanged. A reset sets every state to zero, and a clear leaves them
+as they are.
 
 5.4 Frame store and 64-point transform
 --------------------------------------
@@ -347,12 +353,15 @@ results instead of adding them. Sums saturate per part, and a saturation
 sets the sticky overflow flag (``evt_overflow``), as does a clipped result
 (section 5.5). Only a clear or a reset lowers the flag.
 
-An offset frame is done when all 448 words have been written. The slice
-pulses ``evt_frame`` 7,936 cycles after the frame store's fill completed, or
-in the cycle after the last write if that comes later. Readouts delay the
-last write by a varying number of cycles, and the fixed point keeps the
-events exactly one fill apart. In steady state the last write comes about
-7,100 cycles after the fill, so ``evt_frame`` comes every 8,192 cycles.
+An offset frame is done when all 448 words have been written. Counted at
+the slice's ports, ``evt_frame`` comes 7,949 cycles after the strobe that
+closes the fill's last frame or 7,951 cycles after the beat that closes it,
+or in the cycle after the last write if that comes later. The slice issues
+one beat every two cycles, so a closing beat or strobe that waits behind
+queued beats delays the event by its wait. Readouts delay the last write by
+a varying number of cycles, and the fixed point keeps the events exactly
+one fill apart. In steady state the last write comes about 7,100 cycles
+after the fill, so ``evt_frame`` comes every 8,192 cycles.
 
 5.7 Clear
 ---------
@@ -365,7 +374,8 @@ all 448 words. Accumulator words are not erased; until that frame is done a
 readout returns the word's previous sum or its new value.
 
 The slice takes ``ctl_clear`` into its port register and acts on it in the
-next cycle. Its events leave through two registers, so ``evt_frame`` and
+next cycle. A strobe in the same cycle as ``ctl_clear`` is discarded with its
+frame. The slice's events leave through two registers, so ``evt_frame`` and
 ``evt_overflow`` can still show work finished before the clear in the cycle
 in which ``ctl_clear`` is high and in the two cycles after it. The register
 file takes these events as any other (section 6.5).
@@ -388,6 +398,11 @@ The distribution sends each valid frame's tone bins to their slices in the
 order in which the transform produces them. Each slice port is driven from a
 register in the top.
 
+A frame's FRAME_TOGGLE comes 227 to 306 cycles after its last sample. The
+transform keeps its own schedule of 128 cycles, and a frame that misses its
+slot waits up to 78 cycles, so the delay is constant in a steady stream and
+can change after a gap.
+
 6.2 APB
 -------
 
@@ -405,6 +420,10 @@ from its slice and holds the imaginary half. A read of the imaginary half
 that directly follows a read of the real half of the same word, with no other
 accumulator read between, returns the held half. Any other read of an
 imaginary half fetches the word again.
+
+Across an APB reset, a read of the imaginary half that follows a read of the
+real half of the same word may return the held half or fetch the word again.
+A core reset drops the held half.
 
 6.4 Outstanding slice reads
 ---------------------------
@@ -430,6 +449,20 @@ in the cycle of the CLEAR still sets its bit. IRQ_ENABLE is kept, so
 ``irq`` rises again for the first enabled event after the clear. An event
 that a slice sends after the clear for work finished before it (section 5.7)
 is reported, since its results were written.
+
+An offset frame's IRQ_STATUS bit is set, and ``irq`` rises where the bit is
+enabled, a fixed number of cycles after FRAME_TOGGLE changes for the fill's
+last frame, unless the last write comes later (section 5.6). The delays are
+listed below.
+
+===== ==============
+Slice Delay (cycles)
+===== ==============
+0     8,011
+1     8,015
+2     8,009
+3     8,009
+===== ==============
 
 The ID register names the core in bits 31:8 and holds the metal revision in
 bits 7:0. Every metal-only change raises the revision, so that software can
@@ -834,8 +867,10 @@ buffers and tie cells. That count is not used here.
 gave 81,794 cells at 16 iterations (slice 16,043, top 17,622) and each
 iteration costs about 300 cells a slice, so 12, the end of the accepted
 range, brings the total nearest the planned 76,000 cells (76,882
-synthesized in run S0, 76,922 at the RTL freeze in runs F5 and F6). The phase error against an exact arctangent is then at most 5.9 LSB
-of the 16-bit phase for bins above 8,192 in magnitude.
+synthesized in run S0, 76,922 at the RTL freeze in runs F5 and F6). The
+phase error against an exact arctangent is then at most 6.53 LSB of the
+16-bit phase for bins above 8,192 in magnitude, and at most 5.93 LSB above
+32,768.
 
 11.2 Slice outline
 ------------------

@@ -79,7 +79,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 ci-bench-slice:
 	$(call SIGNOFF_RUN,signoff/pna_slice.toml,$(RESULTS)/ci_pna_slice,--only $(CI_CHECKS) -j 3,$(PARTIAL_VERDICTS))
 
-ci-bench-core:
+ci-bench-core: eco2-sources
 	$(call SIGNOFF_RUN,signoff/pna_core.toml,$(RESULTS)/ci_pna_core,--only $(CI_CHECKS) -j 3,$(PARTIAL_VERDICTS))
 
 ci-early-slice: $(SLICE)/6_place_global.odb

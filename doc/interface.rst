@@ -120,6 +120,15 @@ cycle after its event (an ``evt_frame`` pulse or a rise of ``evt_overflow``
 at a slice port). It is cleared by writing 1 or by a CLEAR. An event in the
 same cycle as the clearing write or the CLEAR leaves its bit set.
 
+Each slice sets its offset frame bit once for every fill, the last fill
+before the stream stops included, at the delay after FRAME_TOGGLE that the
+specification gives (section 6.5). This holds for slice 3 from ECO 2
+(release 1.4). In earlier releases slice 3 finished a fill only at the next
+valid frame's strobe, so its bit came one channelizer frame after the
+others', and never for a fill after which the stream stopped. The ID of
+release 1.4 is that of release 1.2, since ECO 2 was laid out anew rather
+than drawn in metal alone.
+
 RUN drives ``ctl_run``. The register file acts on a write of CTRL in one
 cycle. For a CLEAR it zeroes FRAME_COUNT and every bit of IRQ_STATUS at the
 end of that cycle and sends ``ctl_clear`` to every slice in the next.

@@ -241,9 +241,13 @@ The bin value is X[b] = sat16((V[b mod 32] + 2) >> 2) for bins b = -16 to
 
 Tones 0 to 27 occupy bins -14 to +13 (tone t is bin t - 14). Bins -16, -15,
 +14 and +15 are dropped. Tone t goes to slice t / 7 as local tone t mod 7.
-Local tone 0 of slice s is also sent to slice s - 1 as its next tone. The
-next-tone inputs of slice 3 are tied to zero. Each beat carries channel A of
-the bin in bits 31:0 and channel B in bits 63:32, each {I[15:0], Q[15:0]}.
+Local tone 0 of slice s is also sent to slice s - 1 as its next tone. Slice
+3 has no next group, so it takes a beat of zero data as its next tone in the
+slot of tone 28, the first dropped bin (from ECO 2, section 15). That beat's
+phase is the same in every frame, so its unwrapped phase and store words are
+zero, as they are without the beat. Each beat
+carries channel A of the bin in bits 31:0 and channel B in bits 63:32, each
+{I[15:0], Q[15:0]}.
 
 5. Slice
 ========
@@ -255,7 +259,9 @@ For each valid channelizer frame the slice receives a one-cycle ``bin_frame``
 strobe and then up to eight beats, local tones 0 to 6 on ``bin_*`` and the
 next tone on ``nxt_*``, in any order, before the next strobe. A frame closes
 at its eighth beat or at the next strobe. A frame that closes without a
-next-tone beat stores a zero word for local tone 7.
+next-tone beat stores a zero word for local tone 7. In the core every slice
+gets eight beats a frame (section 4.6), so each frame closes at its eighth
+beat, and a fill whose last frame is followed by no other completes.
 
 A fill is 64 consecutive frames written into one frame store. A fill starts
 only at a frame strobe while ``ctl_run`` is high, and then takes every frame
@@ -466,7 +472,8 @@ Slice Delay (cycles)
 
 The ID register names the core in bits 31:8 and holds the metal revision in
 bits 7:0. Every metal-only change raises the revision, so that software can
-tell the parts apart. ECO 1 raises it from 1 to 2.
+tell the parts apart. ECO 1 raises it from 1 to 2. ECO 2 is laid out anew
+at every layer and keeps it (section 15).
 
 7. Floorplan
 ============
@@ -822,9 +829,11 @@ Block       fast   345,257      12,551 pF  881.4 pC   5.3%       10%
 =========== ====== ============ ========== ========== ========== ==========
 
 ``make reports`` gives these figures for each level from its final layout
-and its sign-off runs at both corners. A miss of the bound is reported as
-open, with the capacitance and decap area that would close it, and the
-README lists it.
+and its sign-off runs at both corners. A miss of the bound is reported with
+the capacitance and decap area that would close it, and fails make unless
+``signoff/pending`` holds its row (``decap_pna_slice`` or ``decap_pna_core``,
+with ``_135`` for the 135 MHz grade). A row for a level that meets the bound
+fails make too.
 
 The estimate leaves out the following:
 
@@ -1087,113 +1096,23 @@ IRQ_STATUS  kept by a CLEAR          zeroed by a CLEAR, with FRAME_COUNT   no in
                                                                            discarded
 =========== ======================== ===================================== ==========================================
 
-The frozen RTL and the flow scripts of release 1.1 stay as they are, so that
-make rebuilds release 1.1's database. The RTL change and the testbench's
-change are patches in ``eco/`` that make applies to a copy of the sources.
-The reference model holds neither register, so it and its generated test
-cases are unchanged.
+The frozen RTL stays as it is. The RTL change and the testbench's change
+are patches in ``eco/`` that make applies to a copy of the sources, ahead of
+ECO 2's (section 15). The reference model holds neither register, so it and
+its generated test cases are unchanged.
 
-13.2 Metal-only build
----------------------
+13.2 Build
+----------
 
-ECO 1 is built from the spare cells of release 1.1's top (section 7.3) on
-that release's routed layout, in the metal and via layers alone (Metal1 to
-TopMetal2). Every cell must keep its master, place and orientation. The
-change needs no register, so it needs no spare flop. The slice is not
-touched, and the top's pins, outline and clock tree stay as they are.
-
-The top of release 1.2 has a sign-off configuration of its own
-(``signoff/pna_core_eco1.toml``), with the limits of release 1.1. Its frozen
-check compares the ECO's layout with release 1.1's routed top. It keeps that
-layout's base layers, pins, outline and clock tree, and its goals allow no
-cell to be added, removed, moved or resized. A further goal allows at most
-100 re-routed nets, so that the router's work stays on the nets that the
-spares join and on a few neighbours. The bound is derived from the change
-itself. Its 34 spares drive 34 new nets, 10 nets lose the load that a spare
-takes over, the CLEAR's inverse and 16 register outputs gain loads, and 21
-tie nets of the islands lose or gain a spare input, which gives 82 nets.
-The rest is left for neighbours that the detailed router moves. In run R6
-the ECO's sign-off counted 87 nets routed again and no cell added, removed,
-moved or resized (run record 16). Equivalence compares the layout's netlist
-with the patched RTL synthesized again.
-
-Release 1.2 times the cells by revision 0.1.4 of the kit's cell library,
-which the layout flow of release 1.1 already used, in place of the flow
-platform's revision 0.1.3 that release 1.1's sign-off read.
-
-13.3 Changed cones
-------------------
-
-The ECO stage (``flow/pna_core/eco1.tcl``) finds the cones by query in
-release 1.1's routed netlist, by the registers' names, which synthesis and
-the flow keep. The cones and the cells that build the change are listed
-below.
-
-===================== ======================================= ===============================================
-Registers             Cone in release 1.1                      Change from spare cells
-===================== ======================================= ===============================================
-``irq_status[7:0]``   an a21o a bit, (IRQ_STATUS and the       the NAND's output is gated by the inverse of
-                      NAND of the IRQ write decode and the     the CLEAR, through a mux with its other input
-                      write data bit) or the event             on a tie-low, or through a NAND, a21oi or o21ai
-                                                               and an inverter. The CLEAR's inverse is taken
-                                                               once in each of two islands, through the
-                                                               island's buffer
-``irq``               the OR of IRQ_STATUS's next state and    none, since it reads the patched next state
-                      the enables
-``read_data[1:0]``    the read data gates in front of each     an XOR of the register's input with the ID
-                      register                                 select, a tree of NOR and NAND gates over the
-                                                               address, the write bit and state bit 1
-===================== ======================================= ===============================================
-
-The CLEAR is the functional input of the ``ctl_clear`` register, which
-takes the CLEAR write in the same cycle, and its inverse is the input of
-the inverter that drives it. That net already has six loads of the eight
-that the cell library allows, so each island takes it once through a
-buffer. The ID select needs only be true when the response clock loads the
-ID. That clock's enable holds only in states DECODE and REPLY, so state bit
-1 low stands for DECODE there, and the equivalence check proves the
-register's next state with the clock gate as its enable.
-
-The change takes 34 spare gates in ten islands: 16 in islands 29 and 35
-for IRQ_STATUS, 16 in islands 0, 50, 58, 59, 60, 65 and 105 for the ID
-select and the two XORs in islands 59 and 36. No spare flop is used.
-
-13.4 Spares left around the control unit
-----------------------------------------
-
-The control unit's registers lie between x = 1,732 and 2,032 um and y = 926
-and 2,022 um. The spares left after ECO 1 in the islands within 150 um of
-that box are counted below, from the ECO's spare-cell map. Each island of
-release 1.1 held two NAND2, two NOR2, two inverters, a mux, an XOR, an
-a21oi, an o21ai, a buffer and a scan flop, and island 0 two more flops on
-``pclk``.
-
-====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
-Island Centre (um)    NAND2 NOR2  INV  MUX2 XOR2 A21OI O21AI BUF  Flops Used
-====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
-0      1,987, 1,552   1     0     2    1    1    1     1     1    3     3
-28     1,687, 872     2     2     2    1    1    1     1     1    1     0
-29     1,917, 872     0     1     0    0    1    0     1     0    1     8
-30     2,042, 868     2     2     2    1    1    1     1     1    1     0
-35     1,802, 1,067   0     1     0    0    1    0     1     0    1     8
-36     2,032, 1,067   2     2     2    1    0    1     1     1    1     1
-40     1,683, 1,287   2     2     2    1    1    1     1     1    1     0
-41     1,917, 1,269   2     2     2    1    1    1     1     1    1     0
-42     2,042, 1,268   2     2     2    1    1    1     1     1    1     0
-50     1,802, 1,470   2     1     2    1    1    1     1     1    1     1
-58     1,686, 1,670   2     1     2    1    1    1     1     1    1     1
-59     1,917, 1,669   0     0     1    1    0    1     1     1    1     6
-60     2,042, 1,670   2     1     2    1    1    1     1     1    1     1
-65     1,802, 1,900   2     1     2    1    1    1     1     1    1     1
-66     2,032, 1,866   2     2     2    1    1    1     1     1    1     0
-70     1,687, 2,067   2     2     2    1    1    1     1     1    1     0
-71     1,917, 2,066   2     2     2    1    1    1     1     1    1     0
-72     2,042, 2,070   2     2     2    1    1    1     1     1    1     0
-105    1,802, 1,718   0     0     2    1    1    1     1     1    1     4
-====== ============== ===== ===== ==== ==== ==== ===== ===== ==== ===== =====
-
-These 19 islands keep 175 spare gates and 21 spare flops for a later
-change of the control unit.
+Releases 1.2 and 1.3 built ECO 1 in the metal and via layers alone, from
+the spare cells of release 1.1's routed top (section 7.3), with a sign-off
+configuration whose frozen check held the base layers, pins, outline and
+clock tree to release 1.1's (``signoff/pna_core_eco1.toml``). From release
+1.4 the top of both grades is synthesized from the patched RTL and laid out
+anew (section 15), so that build is no longer made. Its stage
+(``flow/pna_core/eco1.tcl``), its make include (``mk/eco_layout.mk``) and
+its configurations stay in the tree, outside the build and CI, and run at
+commit 5cb12fe, which also builds release 1.1's top from the frozen RTL.
 
 14. 135 MHz speed grade
 =======================
@@ -1202,9 +1121,9 @@ change of the control unit.
 ----------
 
 The 135 MHz grade is the same design built for a ``clk`` period of
-7.407 ns in func mode. Its function is that of release 1.2. The slice's RTL
-and the top's RTL with ECO 1's change (section 13) are synthesized again,
-and both levels are laid out anew. Every other figure of section 2 holds:
+7.407 ns in func mode. Its function is that of release 1.4. The slice's RTL
+and the top's RTL with the changes of ECO 1 and ECO 2 (sections 13 and 15)
+are synthesized again, and both levels are laid out anew. Every other figure of section 2 holds:
 ``pclk`` at 20 ns, scan shift at 40 ns on both clocks, the uncertainties,
 the derates, the corners and the top's port budgets. The grade has sign-off
 configurations of its own (``signoff/pna_slice_135.toml`` and
@@ -1214,15 +1133,16 @@ of its own.
 The items that differ between the grades are listed below.
 
 ============================== ============================== ==============================
-Item                           117.5 MHz (release 1.2)        135 MHz
+Item                           117.5 MHz (release 1.4)        135 MHz
 ============================== ============================== ==============================
 ``clk`` period in func         8.51 ns                        7.407 ns
-Top netlist                    release 1.1's, ECO 1 in metal  ECO 1's RTL, synthesized
+Top netlist                    synthesized, ECO 1 and ECO 2   synthesized, ECO 1 and ECO 2
 Slice core                     derived at 56% (section 11.2)  kept from the 117.5 MHz slice
 Slice pins                     placed by group                placed anew in the same groups
 SRAM clocks in the slice       balanced to capture flops      0.3 ns ahead of capture flops
 Scan port budget in func       1.702 ns                       1.481 ns
 Top outline, pins, taps, trunk as release 1.1                 as release 1.1
+``test_mode`` in the layout    free                           held at 0
 ID register                    0x504E4102                     0x504E4102
 ============================== ============================== ==============================
 
@@ -1264,17 +1184,19 @@ takes 2.34 ns at the fast corner.
 --------
 
 The top of the grade keeps release 1.1's floorplan, pin table, power grid,
-taps and clock trunk, so its abstract has release 1.2's pins and outline.
-Its netlist is synthesized from ECO 1's patched RTL against the 135 MHz
-slice's timing view of the kit's cell library 0.1.4, which its layout reads
-too.
+taps and clock trunk, so its abstract has the pins and outline of the
+117.5 MHz top. Its netlist is synthesized from the patched RTL against the
+135 MHz slice's timing view of the kit's cell library 0.1.4, which its
+layout reads too.
 
 The layout's own constraints hold ``test_mode`` at 0. The port only
 selects the bypass of the two reset synchronizers and holds its value in
 either mode. Left free, its path from the 1.48 ns scan budget through the
 reset tree to the slice pins missed 7.407 ns by 0.013 ns after hold repair,
 a path that neither mode has. The sign-off constraints hold it in each
-mode, as in the 117.5 MHz part.
+mode, as in the 117.5 MHz part. Since the port is under case analysis, the
+repair stage gives it an input buffer of its own, which ``buffer_ports``
+leaves out.
 
 14.4 Figures
 ------------
@@ -1345,3 +1267,54 @@ clocks lie somewhat higher, and the estimate keeps the layout, the
 workload and its activity in each cycle. The supply network thus leaves
 room well beyond the clock that timing allows, which the slice's setup
 slack of 0.301 ns at 7.407 ns puts near 140 MHz.
+
+
+15. ECO 2 (release 1.4)
+=======================
+
+15.1 Change
+-----------
+
+ECO 2 gives slice 3 a next-tone beat. The distribution sends it a beat with
+zero data in the slot of tone 28, the first dropped bin, from a register of
+its own, so that slice 3's frames close at their eighth beat as the other
+slices' do (sections 4.6 and 5.1). The change is listed below. The slice,
+the ports and the registers are as in release 1.3.
+
+================== ================================== ==================================
+Item               Release 1.3                        Release 1.4
+================== ================================== ==================================
+Slice 3 next tone  ``nxt_valid`` and ``nxt_data``     a beat in the slot of tone 28 from
+                   tied to zero                       a register, ``nxt_data`` zero
+Slice 3 frame      closes at the next valid frame's   closes at its eighth beat
+                   strobe
+Last fill before   never transformed by slice 3, no   transformed, IRQ_STATUS bit 3 set
+the stream stops   IRQ_STATUS bit 3                   8,009 cycles after FRAME_TOGGLE
+Slice 3's offset   one channelizer frame after the    with slice 2's (section 6.5)
+frame event        other slices'
+================== ================================== ==================================
+
+The beat's phase is the same in every frame, so its unwrapped phase and
+slice 3's store words for local tone 7 are zero, as before. The results of
+every slice and the reference model are unchanged, and only the timing of
+slice 3's events moves. The ID stays 0x504E4102, since the change is laid
+out anew and not drawn in metal alone (section 6.5), so software cannot
+tell release 1.4 from releases 1.2 and 1.3 by the ID.
+
+15.2 Build
+----------
+
+The RTL change (``eco/eco2_rtl.patch``) and the testbench's test
+``eco2_fill_end`` (``eco/eco2_tb.patch``) are patches that make applies
+after ECO 1's to a copy of the frozen sources in ``build/eco2/src``. The
+test streams samples up to the last one of a fill and stops, then requires
+all four frame bits of IRQ_STATUS within 8,192 cycles of that frame's
+FRAME_TOGGLE change and compares slice 3's 448 words with the model.
+``make eco2-bench-base`` runs the patched testbench on ECO 1's RTL, where
+exactly the test's two checks must fail.
+
+The top of both grades is synthesized from the patched copy and laid out
+anew by the flow of release 1.3, with release 1.1's floorplan, pin table,
+power grid, taps and clock trunk. The 117.5 MHz top now reads the slice's
+hand-off views in its flow, as the 135 MHz top does. The slice is not
+touched, and both grades' slices rebuild byte for byte.

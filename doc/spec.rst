@@ -612,7 +612,8 @@ placement, names them ``spare_ISLAND_KIND_N`` and keeps them from removal
 and resizing. The final stage writes a map of each level (island, instance,
 master, place and orientation), which is part of the hand-off.
 ``make check-spares`` holds each final layout to its map and to this
-section. ECO 1 is built from the top's spares (section 13).
+section. Releases 1.2 and 1.3 built ECO 1 from the top's spares (section
+13.2). The tops of release 1.4 are laid out anew and use no spare.
 
 7.4 Constant nets
 -----------------

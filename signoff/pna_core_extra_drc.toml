@@ -13,3 +13,9 @@ gds   = "build/pna_core/final.gds"
 
 [decks]
 extra_rules = true
+
+[[macro]]
+name = "pna_slice"
+lef  = "build/pna_slice/views/pna_slice.lef"
+gds  = "build/pna_slice/final.gds"
+lib  = { slow = "build/pna_slice/views/pna_slice_slow.lib", typical = "build/pna_slice/views/pna_slice_typ.lib", fast = "build/pna_slice/views/pna_slice_fast.lib" }

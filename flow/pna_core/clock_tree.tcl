@@ -30,6 +30,18 @@ if {[llength [info procs clock_tree_options]]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 hold_spare_flops
 
+# -- pclk port -----------------------------------------------------------------
+
+# The tree builder puts the pclk root among the APB registers, about 0.6 mm
+# from the port. A timing view gives the port's net as one load on the pin,
+# which put the top's views up to 24 ps off the sign-off timing in the pclk
+# groups, so a buffer beside the pin drives that wire.
+set pclk_term [$block findBTerm pclk]
+lassign [box_microns [[lindex [$pclk_term getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+insert_buffer -buffer_cell $trunk_buffer -net [[$pclk_term getNet] getName] -buffer_name pclk_port \
+  -location [list [expr {$core_x1 - 10.0}] [expr {($pin_y0 + $pin_y1) / 2.0}]]
+
 # -- Port budgets behind the tree ----------------------------------------------
 
 delete_clock [all_clocks]

@@ -31,6 +31,80 @@ if {$reach_x > $px1} {
   puts [format "clk pin drawn to %.3f um over the router's taper" [microns $reach_x]]
 }
 
+# The router leaves the trunk at the default width where it enters a pin
+# (a taper), and now and then elsewhere too: patches at a via in the middle
+# of a branch, or a taper longer than the pin access reach of 1.5 um, where
+# it chooses a low access point on a buffer's output pin. Every such narrow
+# shape but a short stub into a pin is drawn over at the trunk's width, as
+# special wiring of its net.
+set access_reach [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+set trunk_rule   [$block findNonDefaultRule clock_trunk]
+
+proc near_pin {x0 y0 x1 y1 pins reach} {
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    if {$x1 >= $px0 - $reach && $x0 <= $px1 + $reach && $y1 >= $py0 - $reach && $y0 <= $py1 + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inside_any {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} { return 1 }
+  }
+  return 0
+}
+
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry - rect
+      lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  set port_boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend port_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set patches {}
+  set walker [odb::dbWireShapeItr]
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} continue
+    set layer_rule [$trunk_rule getLayerRule [$shape getTechLayer]]
+    if {$layer_rule eq "NULL"} continue
+    set width [$layer_rule getWidth]
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+    if {min($x1 - $x0, $y1 - $y0) >= $width} continue
+    if {[inside_any $x0 $y0 $x1 $y1 $port_boxes]} continue
+    if {max($x1 - $x0, $y1 - $y0) <= $access_reach && [near_pin $x0 $y0 $x1 $y1 $pins $access_reach]} continue
+    if {$x1 - $x0 < $y1 - $y0} {
+      set grow [expr {($width - ($x1 - $x0)) / 2}]
+      lappend patches [list [$shape getTechLayer] [expr {$x0 - $grow}] $y0 [expr {$x0 - $grow + $width}] $y1]
+    } else {
+      set grow [expr {($width - ($y1 - $y0)) / 2}]
+      lappend patches [list [$shape getTechLayer] $x0 [expr {$y0 - $grow}] $x1 [expr {$y0 - $grow + $width}]]
+    }
+  }
+  if {$patches eq {}} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach patch $patches {
+    lassign $patch layer x0 y0 x1 y1
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    puts [format "trunk shape of %s drawn at the trunk's width on %s from (%.3f, %.3f) to (%.3f, %.3f)" \
+      [$net getName] [$layer getName] [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  }
+}
+
 # The clock keep-out served routing only.
 foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction

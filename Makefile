@@ -396,7 +396,7 @@ signoff-release-135:
 # leaves out at this size.
 .PHONY: signoff-extra-drc
 signoff-extra-drc:
-	$(call SIGNOFF_RUN,signoff/pna_core_extra_drc.toml,$(RESULTS)/pna_core_extra_drc,--only drc -j 6,$(PARTIAL_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/pna_core_extra_drc.toml,$(RESULTS)/pna_core_extra_drc,--only drc -j 4,$(PARTIAL_VERDICTS))
 
 signoff-slice:
 	$(call SIGNOFF_RUN,signoff/$(SLICE_RUN).toml,$(RESULTS)/$(SLICE_RUN),$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))

@@ -655,14 +655,23 @@ Metal3). The trunk check lists each such stub with its place. The router
 also tapers the trunk for a short way past the end of the ``clk`` pin, so
 the final stage draws the pin over that stretch. Each branch buffer is
 placed in the row that brings its output pin nearest the track of the slice
-pin, which keeps its taper within the 1.5 um.
+pin. The router still chooses the access point on that pin, and it leaves
+narrow patches at some vias of the trunk. The final stage therefore draws
+every narrow shape of a trunk net at the trunk's width, as special wiring
+of the net, unless it is a stub of at most 1.5 um into a pin. In release
+1.4 it draws five such shapes on the root net of the 117.5 MHz top (two via
+patches on Metal4 and three short pieces on Metal5) and one on that of the
+135 MHz top.
 
 The slice clock pin is kept at the layer's width. A pin widened to 0.4 um
 still received the router's taper, which then counted as trunk wire (run
 record *Clock trunk attempts*).
 
 The ``pclk`` tree serves only the APB-side registers near the east edge.
-SRAM clock pins are balanced against the flops that capture their outputs,
+Its root buffer lies among them, about 0.6 mm from the port, so a buffer at
+the core's east edge beside the port drives that wire. The port's net is
+then short, which a timing view, giving the net as one load on the pin,
+can model (*Genesee-PNA integration notes*, section 1.1). SRAM clock pins are balanced against the flops that capture their outputs,
 except in the 135 MHz slice, where they lead by 0.3 ns (section 14.2).
 
 9. Power grid, IR drop and electromigration

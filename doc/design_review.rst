@@ -9,7 +9,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
 plan added the cases R2-1 to R2-5. The plan of the 135 MHz speed grade had
-a review of its own, with the cases G-1 to G-3 (section 3). Each row gives
+a review of its own, with the cases G-1 to G-3 (section 3), and so did
+ECO 2 of release 1.4, with the cases E2-1 to E2-5 (section 4). Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Testbench runs are named by their plusargs.
 
@@ -155,3 +156,62 @@ reads (+1.29 ns), the slice port budgets against 1.3 mm of spine wire
 bounds of the clock crossings, the reset length (13.5 clk periods), the
 decoupling (one cycle's charge is the same, since power rises with the
 clock), the slice's IR drop and the sizes of both outlines.
+
+4. ECO 2
+========
+
+The fault that ECO 2 mends was found in release 1.3 (E2-1). The change was
+then reviewed against the requirements, the specification and its RTL by a
+reviewer who had no part in it, who worked the cases through on the RTL and
+in a slice-level simulation that ran a slice with the new beat beside one
+without it. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E2-1
+     - high
+     - Slice 3's next-tone inputs were tied to zero, so its frames carried seven beats and closed only at the next valid frame's strobe. After exactly 2,144 samples (one fill of frames 3 to 66) the stream stops, and slice 3 never finishes that fill: IRQ_STATUS stays 0x07 and slice 3's words keep their old contents.
+     - ECO 2: slice 3 takes a beat of zero data in the slot of tone 28 as its next tone, so its frames close at their eighth beat (specification 4.6, 5.1 and 15).
+     - Run ``test=eco2_fill_end``, which fails on ECO 1's RTL through its own checks alone (``make eco2-bench-base``).
+   * - E2-2
+     - medium
+     - The requirements tie off the last slice's input of the next group's first tone. After ECO 2 only its data is tied to zero, and its valid input is driven.
+     - None in the design: a strobe or a tie-off cannot close slice 3's last frame without a beat. The deviation is listed among the open items in the README for the customer's agreement.
+     - Run ``test=eco2_fill_end``.
+   * - E2-3
+     - medium
+     - The requirements build an ECO as a script on the frozen design's database, which make rebuilds, with a configuration of its own and a frozen table. ECO 2 synthesizes both tops again and lays them out anew, and make no longer rebuilds release 1.1's top or ECO 1's metal-only layout.
+     - None in the design. Release 1.1's top and ECO 1's metal-only build run at commit 5cb12fe, and the README lists the deviation.
+     - The whole sign-off runs of both tops in run R9.
+   * - E2-4
+     - low
+     - Releases 1.2 to 1.4 read the same ID, 0x504E4102. A driver that stops the stream and waits for all four frame bits hangs on a part of release 1.3, and cannot tell the parts apart.
+     - None in this release, which changes nothing but the mend. Listed among the open items in the README.
+     - None.
+   * - E2-5
+     - low
+     - The specification, the interface and the README still named release 1.2 or 1.3, and the layout figures of sections 14.4 and 14.5 were those of release 1.3's tops.
+     - The documents name release 1.4 and give the figures of run R9.
+     - Run R9 (run record 19).
+
+The reviewer worked the other cases through and found that they hold: the
+zero beat's phase is the same in every frame at any iteration count from 12
+to 18, so slice 3's store words for local tone 7 stay zero in every fill,
+after a reset and after a clear; the beat reaches slice 3 29 cycles after
+its frame's strobe, between its local beats and never in the same cycle as
+one, and only for valid frames; slice 3's eighth beat is its local tone 0,
+so no frame closes before all seven local beats; one next-tone beat a frame
+fits the slice's holding register, and no assertion of the slice fired in
+131 scenarios with gaps, clears at every offset and core resets; slice 3's
+events now come with slice 2's, 8,009 cycles after FRAME_TOGGLE; the new
+register has the asynchronous core reset of its neighbours and drives the
+slice port directly; and the throughput of 8 beats in 128 cycles is that
+of the other slices.
+

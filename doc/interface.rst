@@ -2,9 +2,10 @@
 Genesee-PNA interface
 ==========================
 
-This document describes release 1.2 of ``pna_core``, which is release 1.1
-with ECO 1 in the top's register file. The changes of ECO 1 are marked where
-they apply (sections 3 and 4).
+This document describes release 1.4 of ``pna_core``, at 117.5 MHz and in
+the 135 MHz speed grade: release 1.1 with ECO 1 in the top's register file
+and ECO 2 in the beats to slice 3. The changes of both are marked where
+they apply (section 3 and 4).
 
 1. Top-level ports
 ==================

@@ -24,10 +24,14 @@ The ports and registers are specified in the interface document
 (*Genesee-PNA interface*). This document specifies the function, the number
 formats, the floorplan, clocking and power plan.
 
-This document describes release 1.2, which is release 1.1 with ECO 1, a
-metal-only change in the top's register file (section 13). The figures of
-the layout in this document are those of release 1.1 (run R5). The 135 MHz
-speed grade of the same design is specified in section 14.
+This document describes release 1.4: release 1.1 with ECO 1, a change of
+the top's register file (section 13), and ECO 2, which lets slice 3 close
+its frames at the eighth beat (section 15), at 117.5 MHz and in the 135 MHz
+speed grade (section 14). The tops of both grades are laid out anew from
+the scripts and floorplan of release 1.1. The figures of the layout in
+sections 1 to 12 are those of release 1.1 (run R5) where no other run is
+named. Those of release 1.4's layouts, from run R9, are in sections 14 and
+15.
 
 1.1 Size
 --------

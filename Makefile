@@ -392,11 +392,11 @@ signoff-release-135:
 	$(call SIGNOFF_RUN,signoff/pna_slice_135.toml,$(RESULTS)/pna_slice_135_release,--release,$(WHOLE_VERDICTS))
 	$(call SIGNOFF_RUN,signoff/pna_core_135.toml,$(RESULTS)/pna_core_135_release,--release,$(WHOLE_VERDICTS))
 
-# The kit's extra DRC rules on the 117.5 MHz top's GDS, which the whole run
+# The kit's extra DRC rules on the grade's top GDS, which the whole run
 # leaves out at this size.
 .PHONY: signoff-extra-drc
 signoff-extra-drc:
-	$(call SIGNOFF_RUN,signoff/pna_core_extra_drc.toml,$(RESULTS)/pna_core_extra_drc,--only drc -j 4,$(PARTIAL_VERDICTS))
+	$(call SIGNOFF_RUN,signoff/$(CORE_RUN)_extra_drc.toml,$(RESULTS)/$(CORE_RUN)_extra_drc,--only drc -j 4,$(PARTIAL_VERDICTS))
 
 signoff-slice:
 	$(call SIGNOFF_RUN,signoff/$(SLICE_RUN).toml,$(RESULTS)/$(SLICE_RUN),$(SIGNOFF_FLAGS),$(WHOLE_VERDICTS))

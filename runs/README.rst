@@ -96,6 +96,10 @@ P11   pna_core   release run, PASS            +0.91  0.00  +0.02  0        0    
 P12   eco1       release run, PASS            +0.91  0.00  +0.02  n/a      0     449,857 um2 cells     712d712 
 P13   slice 135  release run, PASS            +0.30  0.00  +0.06  0        0     374,699 um2 cells     712d712 
 P14   top 135    release run, PASS            +0.68  0.00  +0.01  0        0     451,539 um2 cells     712d712 
+H1    pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     bfbd12e-
+H2    pna_core   whole sign-off, FAIL record  +1.18  0.00  +0.05  0        0     451,300 um2 cells     47e227a-
+H3    pna_core   partial, timing, PASS        +0.73  0.00  +0.03  0        0     n/a                   8616375-
+@@R9ROWS@@
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -138,6 +142,14 @@ configurations on R6's layouts after the configurations were split into
 shared and per-grade files. Their figures equal R6's. Each fails on its
 goals only, because the bench and layout checks that measure the goals'
 figures were left out.
+
+H1 to H3 are runs of release 1.4 in the working build (run record 19): H1
+the slice's whole run, H2 the first layout of the new 117.5 MHz top, which
+failed only its record against release 1.1's figures and its own clock
+trunk and views' checks, and H3 the timing, clock and electrical checks of
+the layout that mended those two. X4 runs the kit's extra DRC rules on the
+new 117.5 MHz top's GDS. R9 is the ``make signoff`` of release 1.4 on a
+fresh clone.
 
 R8 is the ``make signoff`` of release 1.3 on a fresh clone, which built
 and judged all five configurations of both parts in one piece, and P10 to

@@ -20,15 +20,16 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 # -- Instance names ------------------------------------------------------------
 
 # The router names each cell that it inserts after the repair that made it.
-# The flow places the clock trunk's buffers under names of its own.
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|clock_(root|top|trunk_\d+|branch_\d+)$)")
+# The flow places the clock trunk's buffers and the pclk port's buffer under
+# names of its own, and names the buffers of inputs under case analysis.
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|pclk_port\d+$|clock_(root|top|trunk_\d+|branch_\d+)$)")
 HOLD_NAME = re.compile(r"^hold\d+$")
-REPAIR_NAME = re.compile(r"^(input|output|max_length|wire|load_slew|max_cap|fanout|rebuffer|split)\d+$")
+REPAIR_NAME = re.compile(r"^(input|output|case_input|max_length|wire|load_slew|max_cap|fanout|rebuffer|split)\d+$")
 REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
 SPARE_NAME = re.compile(r"^spare_")
 
 REPAIR_KINDS = [
-    ("Port", ("input", "output")),
+    ("Port", ("input", "output", "case_input")),
     ("Long wire", ("max_length", "wire")),
     ("Slew, load, fanout", ("load_slew", "max_cap", "fanout")),
     ("Rebuffer", ("rebuffer", "split")),

@@ -1215,51 +1215,50 @@ leaves out.
 14.4 Figures
 ------------
 
-The figures of the grade from the whole sign-off runs of run R8 are listed
-below beside release 1.2's from the same run. R8 rebuilt the layouts of
-runs R7 and R6 byte for byte, and its figures equal theirs. Slack is at
-the slow corner for setup and at the fast corner for hold.
+The figures of both grades from the whole sign-off runs of run R9 are
+listed below. R9 built the slices of both grades byte for byte as release
+1.3 did, and the tops of release 1.4 anew (section 15). Slack is at the
+slow corner for setup and at the fast corner for hold.
 
 ============================== ============== ============== ============== ==============
-Figure                         Slice, 1.2     Slice, 135     Top, 1.2       Top, 135
+Figure                         Slice, 117.5   Slice, 135     Top, 117.5     Top, 135
 ============================== ============== ============== ============== ==============
-Synthesized cells              14,822         15,042         17,612         17,777
-Placed cells                   18,724         18,753         25,855         25,759
-Cell area                      374,788 um2    374,699 um2    449,857 um2    451,539 um2
-Setup slack                    +1.059 ns      +0.301 ns      +0.909 ns      +0.682 ns
-Hold slack                     +0.082 ns      +0.064 ns      +0.025 ns      +0.013 ns
-Power, typical                 16.73 mW       18.97 mW       111.22 mW      126.79 mW
+Synthesized cells              14,822         15,042         17,551         17,764
+Placed cells                   18,724         18,753         25,997         25,496
+Cell area                      374,788 um2    374,699 um2    451,495 um2    452,041 um2
+Setup slack                    +1.059 ns      +0.301 ns      +0.725 ns      +0.587 ns
+Hold slack                     +0.082 ns      +0.064 ns      +0.035 ns      +0.062 ns
+Power, typical                 16.73 mW       18.97 mW       111.52 mW      127.16 mW
 ============================== ============== ============== ============== ==============
 
 14.5 Power integrity
 --------------------
 
-The figures of this section come from run R8 (``make reports-fast`` and
+The figures of this section come from run R9 (``make reports-fast`` and
 ``make report-grades`` of both grades). At 135 MHz the workload draws
-126.79 mW at the typical corner and
-157.65 mW at the fast one, 14% above release 1.2's, close to the ratio of
-the clocks (1.149). At 1.25 times that current, both levels' static drops
-added come to 1.035% of VDD and 0.653% of VSS at the typical corner and
-1.059% and 0.662% at the fast one, against 2% a rail. The worst
-electromigration figures are 34.9% of the derated limit (60% of the
-technology LEF's DC limit) in the slice's Metal1 and 55.4% in the top's
-Metal1, both at the fast corner, where a figure may reach 100%.
+127.16 mW at the typical corner and 158.14 mW at the fast one, 14% above
+the 117.5 MHz top's 111.52 and 138.76 mW, close to the ratio of the clocks
+(1.149). At 1.25 times that current, both levels' static drops added come
+to 0.953% of VDD and 0.701% of VSS at the typical corner and 0.964% and
+0.710% at the fast one, against 2% a rail (0.829%, 0.648%, 0.839% and
+0.655% at 117.5 MHz). The worst electromigration figures are 34.9% of the
+derated limit (60% of the technology LEF's DC limit) in the slice's Metal1
+and 49.7% in the top's Metal1, both at the fast corner, where a figure may
+reach 100%. In the 117.5 MHz top the worst is 61.4%.
 
-The top's worst Metal1 figure lies on the VSS rail at y = 1,504.44 um in
-the spine. The drop analysis carries 71 uA there (typical corner, before
-the factor of 1.25) through three pieces at x = 1,483.75 to 1,484.03 um,
-about 4 um east of the rail's via stack at (1,479.5, 1,504.44) um under the
-VSS strap of TopMetal1 at x = 1,473.5 to 1,485.5 um. The pieces lie where
-the rail meets the supply pins of two decap cells beside a buffer, and the
-analysis gives them a width of 0.28 um. The rail drawn there is 0.44 um
-wide, on which the same current would read 33.6% (35.3% fast). This was
-read from the sign-off run's current file of VSS and from the layout's
-rails and cells. The 135 MHz top was placed anew, so the spot is not the
-one of release 1.2 (38.1%, 41.5% fast).
+Both tops' worst Metal1 figures lie on the VSS rail at y = 1,504.44 um near
+the die centre, where the clock buffers at the trunk's end and the top
+tree's first stages draw their current. In the 117.5 MHz top it lies at
+x = 1,544.5 to 1,548.2 um, on the rail's full width of 0.44 um. In the
+135 MHz top it lies at x = 1,491.8 to 1,496.3 um, on pieces that the drop
+analysis takes as 0.26 um wide, as the pieces of release 1.3's 135 MHz top
+were (0.28 um on a 0.44 um rail). Neither spot was traced further in
+release 1.4.
 
-The slice's worst drop has the cause of section 9.2. In R8's run of the
-135 MHz slice, ``scripts/rail_slivers.py`` finds a slice of the rail model
-0.005 um wide at x = 514.265 um on the VDD rail at y = 680.40 um, between
+The slice's worst drop has the cause of section 9.2. In run R8's run of
+the 135 MHz slice, whose layout R9 built byte for byte,
+``scripts/rail_slivers.py`` finds a slice of the rail model 0.005 um wide
+at x = 514.265 um on the VDD rail at y = 680.40 um, between
 ``DECAP_179_1061`` and a flop of the transform. It puts 38.3 ohm in series
 with the rail, and its 15.32 uA drops 0.586 mV of the 0.811 mV reported
 near it, at (496.6, 679.8) um.
@@ -1272,16 +1271,18 @@ grow in proportion to the clock:
 Figure at the fast corner        At 135 MHz   Limit   Clock at the limit
 ================================ ============ ======= ===================
 EM, slice, Metal1                34.9%        100%    about 387 MHz
-EM, top, Metal1                  55.4%        100%    about 244 MHz
-IR drop, both levels, VDD        1.059%       2%      about 255 MHz
+EM, top, Metal1                  49.7%        100%    about 272 MHz
+IR drop, both levels, VDD        0.964%       2%      about 280 MHz
 ================================ ============ ======= ===================
+
+At 117.5 MHz the same estimate gives about 307 MHz for the slice's EM
+(38.3%), 191 MHz for the top's (61.4%) and 280 MHz for the drop (0.839%).
 
 These are estimates. Leakage does not grow with the clock, so the true
 clocks lie somewhat higher, and the estimate keeps the layout, the
 workload and its activity in each cycle. The supply network thus leaves
 room well beyond the clock that timing allows, which the slice's setup
 slack of 0.301 ns at 7.407 ns puts near 140 MHz.
-
 
 15. ECO 2 (release 1.4)
 =======================
@@ -1332,3 +1333,24 @@ anew by the flow of release 1.3, with release 1.1's floorplan, pin table,
 power grid, taps and clock trunk. The 117.5 MHz top now reads the slice's
 hand-off views in its flow, as the 135 MHz top does. The slice is not
 touched, and both grades' slices rebuild byte for byte.
+
+15.3 Figures
+------------
+
+The tops of release 1.4 are listed below against those of release 1.3
+(run R8), from the whole sign-off runs of run R9. Release 1.3's 117.5 MHz
+top was release 1.1's layout with ECO 1 drawn in metal. The layouts of
+release 1.4 differ throughout, so their worst paths lie elsewhere: setup at
+117.5 MHz ends in the filter's multipliers.
+
+============================== ============== ============== ============== ==============
+Figure                         117.5, 1.3     117.5, 1.4     135, 1.3       135, 1.4
+============================== ============== ============== ============== ==============
+Synthesized cells              17,612         17,551         17,777         17,764
+Placed cells                   25,855         25,997         25,759         25,496
+Cell area                      449,857 um2    451,495 um2    451,539 um2    452,041 um2
+Setup slack                    +0.909 ns      +0.725 ns      +0.682 ns      +0.587 ns
+Hold slack                     +0.025 ns      +0.035 ns      +0.013 ns      +0.062 ns
+Power, typical                 111.22 mW      111.52 mW      126.79 mW      127.16 mW
+============================== ============== ============== ============== ==============
+

@@ -13,25 +13,21 @@ logic, four SRAMs, a power ring and the clock trunk. It has one supply pair
 places ``pna_core`` alone. The slice's views are handed off beside it for
 timing and LVS through the hierarchy.
 
-The block described here is release 1.2, which is release 1.1's layout
-with ECO 1 drawn in metal from its spare cells (section 1.4). Its outline,
-pins, clock trunk, cells and SRAM places are those of release 1.1, whose
-layouts of both levels were built from a clean checkout in run R5 of the
-runs table (*Genesee-PNA runs*, section 1). Release 1.1 kept release 1.0's
-outlines, pins and port budgets, and added spare cells, decap cells and
-local tie cells (section 1.3 and 3.3). From release 1.2 every sign-off run
-and every view times the cells by the kit's own cell library, revision
-0.1.4. The timing figures of release 1.2 come from the whole sign-off runs
-of R6, ``make signoff`` on a clean checkout, and are named so. The clock,
-scan, power, IR drop, electromigration and tap current figures of sections
-3 to 7 are release 1.1's, from the whole sign-off runs of R5 at the typical
-corner, the power and IR runs of R5 at the fast corner (``make
-reports-fast``) and the project's own checks on the same layouts, named by
-their make targets. ECO 1 changed none of them by more than its few gates
-(section 1.4). Figures of release 1.0 name run R1. The ports and registers
-are specified in *Genesee-PNA interface*, and the function, floorplan and
-clocking in *Genesee-PNA multi-tone phase noise analyzer core* (the
-specification).
+The block described here is release 1.4. Its function is that of the
+frozen RTL with the changes of ECO 1 and ECO 2 (section 1.4). The top is
+synthesized from that RTL and laid out anew with release 1.1's outline,
+pin table, power grid, taps and clock trunk, so that it replaces the top of
+releases 1.1 to 1.3 in place. The slice is not changed, and its layout
+equals release 1.3's byte for byte. The figures of this document come from
+run R9 of the runs table (*Genesee-PNA runs*, section 1), ``make signoff``
+of commit 550eb52 on a fresh clone. R9 built both levels of both speed
+grades from synthesis to GDS and judged each by its whole sign-off run. It
+also ran the power and IR runs at the fast corner (``make reports-fast``)
+and the project's own checks and reports, which are named here by their
+make targets. Every sign-off run and view times the cells by the kit's
+cell library, revision 0.1.4. The ports and registers are specified in
+*Genesee-PNA interface*, and the function, floorplan and clocking in
+*Genesee-PNA multi-tone phase noise analyzer core* (the specification).
 
 1.1 Views
 ---------
@@ -40,8 +36,7 @@ specification).
 and fails on a missing or empty one. The GDS of each level is
 ``build/NAME/final.gds``, and the other views stand in
 ``build/NAME/views/`` under the names below, where NAME is ``pna_core`` or
-``pna_slice``. ``make eco1`` builds the same files of the released top, ECO
-1's, in ``build/pna_core_eco1/``.
+``pna_slice``.
 
 ============ ========================== ===================================================
 View         File                       Content
@@ -95,7 +90,8 @@ one layout give equal files. ``make views-commit`` copies the files from
 the build into ``views/`` and fails on a file without that header. Each
 whole sign-off run compares the committed abstract and timing views of its
 level with the ones it has just built, and fails where the LEF differs or a
-Liberty figure differs by more than 1% and 0.5 ps.
+Liberty figure differs by more than 1% and 0.5 ps. In R9 the committed
+files of both levels equal the ones that R9 built, byte for byte.
 
 The timing views must be read with propagated clocks. Each clock pin
 carries the block's insertion delay as a clock tree path, and with an ideal
@@ -112,50 +108,48 @@ port's external delay taken from the sign-off timing of that port, and
 timed at each corner in func mode, one corner a session. The sign-off
 timing is read in OpenSTA from the sign-off's own extraction and libraries,
 which gives the worst slack of its reports. ``make compare-views`` runs this
-comparison and fails where a port group differs by more than 20 ps. It ran
-on the views of R5 (+1.146 ns in the slice, +1.122 ns in the top, by the
-cell library 0.1.3) and, in ``make signoff``, on those of R6 (+1.059 ns
-and +0.909 ns, by 0.1.4, the top's from ECO 1's layout). The worst
-difference from the sign-off timing of the same paths is listed below for
-each port group, over the three corners, in ps. A positive difference means
-that the view gives more slack than the sign-off.
+comparison and fails where a port group differs by more than 20 ps. The
+worst difference from the sign-off timing of the same paths in R9 is
+listed below for each port group, over the three corners, in ps. A
+positive difference means that the view gives more slack than the
+sign-off.
 
-=========== ============================ ========== ========== ========== ========== ========== ==========
-Level       Port group                   R1 setup   R1 hold    R5 setup   R5 hold    R6 setup   R6 hold
-=========== ============================ ========== ========== ========== ========== ========== ==========
-pna_slice   ``bin_*``                    -91        +49        +2         -2         +2         -2
-pna_slice   ``nxt_*``                    -92        +48        +2         -2         +1         -2
-pna_slice   ``ctl_*``                    -57        -41        +1         -2         +1         -2
-pna_slice   ``acc_req``, ``acc_addr``    -81        +43        +2         -2         +1         -2
-pna_slice   ``acc_valid``, ``acc_data``  +77        -111       -3         +2         -3         +2
-pna_slice   ``evt_*``                    +75        -105       -3         +2         -3         +2
-pna_slice   ``rst_n``                    n/a        n/a        -2         +1         -2         +1
-pna_slice   scan ports                   +133       -165       -2         -3         -2         -3
-pna_core    ``smp_*``                    -172       +135       +3         -4         +3         -4
-pna_core    APB requests                 -55        -38        +10        -12        +9         -14
-pna_core    APB replies                  +46        -63        -14        +11        -16        +10
-pna_core    ``irq``, ``status``          +153       -171       -9         +4         -9         +4
-pna_core    scan chains 0 to 15          -237       -174       -9         -5         -9         -5
-pna_core    scan chain 16                n/a        n/a        -13        -10        -15        -12
-=========== ============================ ========== ========== ========== ========== ========== ==========
+=========== ============================ ========== ==========
+Level       Port group                   Setup      Hold
+=========== ============================ ========== ==========
+pna_slice   ``bin_*``                    +1.6       -2.0
+pna_slice   ``nxt_*``                    +1.4       -1.7
+pna_slice   ``ctl_*``                    +1.0       -1.8
+pna_slice   ``acc_req``, ``acc_addr``    +1.4       -1.8
+pna_slice   ``acc_valid``, ``acc_data``  -2.8       +1.6
+pna_slice   ``evt_*``                    -2.7       +1.7
+pna_slice   ``rst_n``                    -2.0       +0.8
+pna_slice   scan ports                   -2.3       -2.6
+pna_core    ``smp_*``                    +3.0       -3.5
+pna_core    APB requests                 +2.7       -3.6
+pna_core    APB replies                  -5.2       +3.8
+pna_core    ``irq``, ``status``          -8.4       +2.2
+pna_core    scan chains 0 to 15          -9.8       -5.3
+pna_core    scan chain 16                -4.5       +2.7
+=========== ============================ ========== ==========
 
-The differences of R1 came from the way its views were written (section 8),
-when R1's scan ports were one group. From release 1.1 the slice's views
-agree with its sign-off within 3 ps. The APB groups and chain 16 of the
-top, which are clocked by ``pclk``, keep 10 to 16 ps, because the view
-gives the ``pclk`` pin its routed net of 93 fF as one load, where the
-sign-off drives that net through its resistance. The ``clk`` groups keep up
-to 9 ps, from the same lumped load at the ``clk`` pin and from the second
-clock-to-output arc that each of the top view's outputs carries. The worst
-case of nearly every group lies at the slow corner. The resets of the top
-are timed by a path-delay exception alone, which a view cannot carry, and
+The slice's views agree with its sign-off within 2.8 ps and the top's
+within 9.8 ps. The ``pclk`` groups of the top (the APB groups and chain
+16) agree within 5.2 ps, since a buffer beside the ``pclk`` port drives the
+wire to that tree's root (section 4.1), so the net that the view gives as
+one load on the pin is short. The ``clk`` groups keep up to 9.8 ps, from
+the lumped load of the ``clk`` pin and from the second clock-to-output arc
+that each of the top view's outputs carries (section 8). The worst case of
+nearly every group lies at the slow corner. The resets of the top are
+timed by a path-delay exception alone, which a view cannot carry, and
 ``scan_en`` and ``test_mode`` are held by case analysis in func mode, so
-none of them is compared.
+none of them is compared. Nor are ``apb_paddr[1:0]``, which have no path
+to a register in either timing.
 
 ``make check-views`` holds each abstract to its netlist and layout, and
 reads each stand-alone SDC file alone in fresh timer sessions, with the
-netlist and the corner SPEF. The results on the views of R6 are listed
-below, and were the same on those of R5.
+netlist and the corner SPEF. The results on the views of R9 are listed
+below.
 
 ========================== ============================================ ==========================================
 Check                      pna_core                                     pna_slice
@@ -212,38 +206,57 @@ its island, so a fix can leave the other pins tied. Outside the islands
 each tie cell drives at most 8 pins within 50 um, with no buffer on the
 net, and these nets are kept from timing repair.
 
-ECO 1 took 34 spare gates of the top and no spare flop. The top's map
-(``views/pna_core/pna_core_spares.csv``) marks each one in a ``use``
-column with what it builds, and ``make check-spares`` holds every marked
-spare to its use and every other spare and tie to the rules above. The 19
-islands around the control unit keep 175 spare gates and 21 spare flops
-(specification, section 13.4). The slice's spares are all unused.
+No spare is in use in release 1.4, and neither map marks one. The top was
+placed anew, so its islands stand at new places. ``make check-spares``
+holds every spare and tie cell of both levels to its map and to the rules
+above. In R9 it passed on both levels. The
+top's farthest logic cell lies 134.3 um from an island's centre and its
+farthest tied pin 37.0 um from its tie cell (132.3 um and 36.8 um in the
+slice).
 
-1.4 ECO 1
----------
+1.4 ECO 1 and ECO 2
+-------------------
 
-ECO 1 changes two registers of the control unit (*Genesee-PNA interface*,
-section 3). The ID reads 0x504E4102, whose low byte is the metal revision,
-and a CLEAR also clears IRQ_STATUS, so that ``irq`` falls one cycle after a
-CLEAR unless an event came in the clear's cycle. It is drawn from spare
-cells in the metal and via layers of release 1.1's top, with every cell,
-pin and the outline kept (specification, section 13). The slice is not
-changed. The views that changed are listed below.
+Release 1.4 implements two changes to the frozen RTL, each a patch in
+``eco/`` that make applies to a copy of the sources, from which the tops of
+both grades are synthesized (specification, sections 13 and 15). Both lie
+in the top, and the slice is not changed. What each changes at the ports is
+listed below. The registers are specified in *Genesee-PNA interface*,
+section 3.
+
+======= ======== ================================================================
+Change  Release  Seen at the ports
+======= ======== ================================================================
+ECO 1   1.2      ID reads 0x504E4102. A CLEAR also zeroes IRQ_STATUS, so that
+                 ``irq`` falls one cycle after a CLEAR unless an event came in
+                 the clear's cycle.
+ECO 2   1.4      Slice 3 sets its offset frame bit of IRQ_STATUS (bit 3) 8,009
+                 cycles after FRAME_TOGGLE, as slice 2 does, for every fill,
+                 the last before the stream stops included. Before, the bit
+                 came one channelizer frame later, and never for that last
+                 fill.
+======= ======== ================================================================
+
+ECO 2 keeps the ID, so software cannot tell release 1.4 from releases 1.2
+and 1.3 by it. The views of release 1.4 differ from release 1.3's as listed
+below.
 
 =================== ===================================================================
-View                Change in release 1.2
+View                Change in release 1.4
 =================== ===================================================================
-``pna_core.lef``    none, byte for byte release 1.1's (``compare_lef_pins.py``: 202
-                    pins and the outline unchanged)
-``pna_core_*.lib``  new, from ECO 1's layout and by the cell library 0.1.4
-``pna_core_*.sdc``  none
-``pna_core.v``,     ECO 1's 34 spare gates connected, release 1.1's cells kept
+``pna_core.lef``    pins, outline and obstructions unchanged
+                    (``compare_lef_pins.py`` of R9's abstract against release
+                    1.3's: 202 pins, 212 pin shapes), antenna figures from the
+                    new routing
+``pna_core_*.lib``  new, from the new layout
+``pna_core_*.sdc``  new, each port budget resolved into a register of the new
+                    netlist
+``pna_core.v``,     new netlist and extraction
 SPEF
-top GDS             metal and via layers Metal1 to TopMetal1 only, on 87 nets
-``pna_core_spares`` the ``use`` column, 34 spares marked
-``pna_slice.lef``,  none
-``pna_slice_*.sdc``
-``pna_slice_*.lib`` new, by the cell library 0.1.4 (same layout)
+top GDS             new at every layer, with the same outline, pins, taps, power
+                    grid and clock trunk
+``pna_core_spares`` new places, no spare in use
+slice views         none
 =================== ===================================================================
 
 2. Outline and pins
@@ -289,8 +302,7 @@ y = 1,512.00 um (section 4.1).
 All signal pins lie on the west and east edges, between y = 1,468.74 um and
 y = 1,555.26 um, around the mouth of the channel between the two slices of
 each column. The north and south edges carry only the supply taps. The pin
-groups, unchanged since R1, are listed below from south to north, with the
-centre of each pin.
+groups are listed below from south to north, with the centre of each pin.
 
 ====== =========================================== ======================== ===============
 Edge   Ports                                       y (um)                   Layers
@@ -306,9 +318,8 @@ east   ``pclk``                                    1,513.26                 Meta
 east   ``apb_*``                                   1,514.10 to 1,555.26     Metal3, Metal5
 ====== =========================================== ======================== ===============
 
-The west edge holds 67 pins and the east edge 133. Release 1.1 keeps every
-pin of release 1.0 in place, size and layer, and its abstracts of both
-levels equal release 1.0's in outline and pins (run record 14).
+The west edge holds 67 pins and the east edge 133. Every pin keeps the
+place, size and layer that release 1.0 gave it (``flow/pna_core/pins.csv``).
 
 2.3 Routing over the block
 --------------------------
@@ -326,6 +337,8 @@ The ring stands 15.36 um inside the die edge, so chip TopMetal2 lines
 outside the outline keep the 5 um that the kit requires beside lines wider
 than 5 um over 50 um (TM2.bR). The VDD and VSS taps of each pair stand 10 um
 apart, so feeds of the taps' width can run side by side to them.
+In R9 ``check-tm2-spacing`` found no pair among the top's 43 TopMetal2
+parts wider than 5 um that runs closer than 5 um for over 50 um.
 
 3. Supply
 =========
@@ -338,7 +351,7 @@ the south, near a quarter, half and three quarters of the die width. They are
 the block's only supply pins, and all twelve must be connected. Each tap is
 20 um wide. A VDD tap reaches 10.6 um into the die and a VSS tap 15.6 um.
 
-The taps and their currents at the peak workload of R5 (section 3.2) are
+The taps and their currents at the peak workload in R9 (section 3.2) are
 listed below at the typical corner and at the fast corner, where the current
 is highest. The current of a tap is the sum of the branch currents at its
 feed point in the static analysis, which holds the taps at the ideal supply.
@@ -351,46 +364,47 @@ its own 20 um TopMetal2 stub (192 mA).
 ===== ====== ==================== ========== ========== ========== ==========
 Rail  Edge   x (um)               typ (mA)   fast (mA)  At 1.25 x  Wire use
 ===== ====== ==================== ========== ========== ========== ==========
-VDD   north  736.00 to 756.00     12.84      14.45      18.06 mA   10.0%
-VDD   north  1,492.00 to 1,512.00 22.57      25.40      31.75 mA   17.6%
-VDD   north  2,248.00 to 2,268.00 13.67      15.39      19.23 mA   10.7%
-VDD   south  736.00 to 756.00     11.71      13.18      16.48 mA   9.2%
-VDD   south  1,492.00 to 1,512.00 18.46      20.79      25.99 mA   14.4%
-VDD   south  2,248.00 to 2,268.00 12.39      13.95      17.44 mA   9.7%
-VSS   north  766.00 to 786.00     11.62      13.08      16.35 mA   8.5%
-VSS   north  1,522.00 to 1,542.00 30.44      34.28      42.85 mA   22.3%
-VSS   north  2,278.00 to 2,298.00 11.09      12.48      15.60 mA   8.1%
-VSS   south  766.00 to 786.00     7.18       8.08       10.10 mA   5.3%
-VSS   south  1,522.00 to 1,542.00 20.95      23.59      29.49 mA   15.4%
-VSS   south  2,278.00 to 2,298.00 10.35      11.65      14.56 mA   7.6%
+VDD   north  736.00 to 756.00     12.80      14.44      18.05 mA   10.0%
+VDD   north  1,492.00 to 1,512.00 22.53      25.42      31.78 mA   17.7%
+VDD   north  2,248.00 to 2,268.00 13.69      15.45      19.31 mA   10.7%
+VDD   south  736.00 to 756.00     12.02      13.57      16.96 mA   9.4%
+VDD   south  1,492.00 to 1,512.00 19.01      21.45      26.81 mA   14.9%
+VDD   south  2,248.00 to 2,268.00 12.76      14.40      18.00 mA   10.0%
+VSS   north  766.00 to 786.00     11.54      13.01      16.27 mA   8.5%
+VSS   north  1,522.00 to 1,542.00 30.33      34.23      42.79 mA   22.3%
+VSS   north  2,278.00 to 2,298.00 11.10      12.53      15.66 mA   8.2%
+VSS   south  766.00 to 786.00     7.39       8.34       10.42 mA   5.4%
+VSS   south  1,522.00 to 1,542.00 21.73      24.51      30.64 mA   16.0%
+VSS   south  2,278.00 to 2,298.00 10.73      12.10      15.12 mA   7.9%
 ===== ====== ==================== ========== ========== ========== ==========
 
-The six currents of each rail add up to 91.63 mA at the typical corner and
-103.16 mA at the fast corner. The middle taps carry the most. The busiest,
-the middle VSS tap on the north edge, carries 42.85 mA at 1.25 times the fast
-corner's current, which needs 4.5 um of TopMetal2 at the derated limit of
-9.6 mA/um (specification, section 9.3). The tap's own stub and a feed of
+The six currents of each rail add up to 92.82 mA at the typical corner and
+104.72 mA at the fast corner. The middle taps carry the most. The busiest,
+the middle VSS tap on the north edge, carries 42.79 mA at 1.25 times the
+fast corner's current, which needs 4.5 um of TopMetal2 at the derated limit
+of 9.6 mA/um (specification, section 9.3). The tap's own stub and a feed of
 the full 20 um tap width use under a quarter of that limit. A chip grid that
 feeds the taps unequally will shift these shares.
 
 3.2 Power, drop and electromigration
 ------------------------------------
 
-The peak-workload power of R5 is listed below at both corners. It is
+The peak-workload power of R9 is listed below at both corners. It is
 averaged over the workload run (``test=workload``) from 160,000 ns to the
-run's end at 434,980 ns. By then the first offset frame has passed, so every
-slice transforms and the accumulators are read over APB, which is the peak
-workload of the specification (section 9.2). The top counts each slice with
-the power of the slice's own run at the same corner.
+run's end at 434,420 ns in the top and 434,980 ns in the slice. By then the
+first offset frame has passed, so every slice transforms and the
+accumulators are read over APB, which is the peak workload of the
+specification (section 9.2). The top counts each slice with the power of the
+slice's own run at the same corner.
 
 ======================== ============== ================
 Part                     typ_1p20V_25C  fast_1p32V_m40C
 ======================== ============== ================
-Standard cells of top    31.37 mW       38.47 mW
-SRAMs of top             12.39 mW       16.16 mW
-Four slices              66.33 mW       82.08 mW
-Block                    110.09 mW      136.71 mW
-One slice, its own run   16.58 mW       20.52 mW
+Standard cells of top    32.19 mW       39.61 mW
+SRAMs of top             12.40 mW       16.16 mW
+Four slices              66.93 mW       82.99 mW
+Block                    111.52 mW      138.76 mW
+One slice, its own run   16.73 mW       20.75 mW
 ======================== ============== ================
 
 The static drops of each level and their sum are listed below, in percent of
@@ -401,42 +415,46 @@ the corner's supply (1.2 V typical, 1.32 V fast), against the shares of the
 ===== =========== ========== ========== ============== ============== ========
 Rail  Level       typ        fast       typ at 1.25 x  fast at 1.25 x Budget
 ===== =========== ========== ========== ============== ============== ========
-VDD   pna_core    0.610%     0.617%     0.763%         0.771%         1.25%
+VDD   pna_core    0.592%     0.600%     0.740%         0.750%         1.25%
 VDD   pna_slice   0.072%     0.072%     0.090%         0.090%         0.75%
-VDD   both                              0.853%         0.861%         2.0%
-VSS   pna_core    0.428%     0.434%     0.534%         0.542%         1.25%
-VSS   pna_slice   0.050%     0.049%     0.062%         0.061%         0.75%
-VSS   both                              0.596%         0.604%         2.0%
+VDD   both                              0.829%         0.839%         2.0%
+VSS   pna_core    0.469%     0.474%     0.586%         0.593%         1.25%
+VSS   pna_slice   0.050%     0.049%     0.062%         0.062%         0.75%
+VSS   both                              0.648%         0.655%         2.0%
 ===== =========== ========== ========== ============== ============== ========
 
-The top's worst drop lies on the west edge at mid-height, among the input
-buffers of the west pins and the first ``clk`` trunk buffer, far from every
-tap. It is 7.33 mV at the typical corner and 8.15 mV at the fast corner. The
-sums above add the two levels' worst drops as if they met. Adding instead
-the top's drop at the worst slice instance (``u_slice2``) to the slice's own
-worst drop gives 0.690% (VDD) and 0.546% (VSS) at the typical corner and
-0.705% and 0.557% at the fast corner, at 1.25 times. The top's drop rose
-from release 1.0's 0.672% at 1.25 times, as the rail stacks in the spine
-now take four cuts (specification, section 9.1). The slice's worst drop,
-now at a decap cell on the west edge, rose from 0.031% to 0.090%, and its
-cause was not traced. The analysis holds the
-taps at the supply voltage, so the drop of the chip grid up to the taps
-comes on top of these figures.
+The top's worst drop lies at the die centre, among the buffers of the
+``clk`` root and the top's own tree. It is 7.10 mV on VDD and 5.62 mV on
+VSS at the typical corner, and 7.92 mV and 6.26 mV at the fast corner. The
+slice's worst drop lies at a decap cell on its west edge (VDD) and at one in
+its south-east corner (VSS). The sums above add the two levels' worst drops
+as if they met. Adding instead the top's drop at the worst slice instance
+(``u_slice2``) to the slice's own worst drop gives 0.703% (VDD) and 0.560%
+(VSS) at the typical corner and 0.719% and 0.572% at the fast corner, at
+1.25 times. The analysis holds the taps at the supply voltage, so the drop
+of the chip grid up to the taps comes on top of these figures.
 
 The worst electromigration items at 1.25 times the peak current are listed
 below, as shares of the LEF's DC limits derated to 60% (``check-em`` and its
 fast-corner run). No item of either level is over its limit, and every layer
-and via not listed stays below 6% at both corners.
+and via not listed stays below 4% at both corners.
 
 =========== ========== ============================================ ====== ======
 Level       Layer      Item                                         typ    fast
 =========== ========== ============================================ ====== ======
-pna_slice   Metal1     VSS at (213.8, 956.7) um                     34.5%  37.7%
-pna_core    Metal1     VDD rail at (1376.3, 910.4) um               37.5%  40.7%
-pna_core    TopMetal1  bridge of the middle VDD tap, north edge     15.7%  17.6%
+pna_slice   Metal1     VSS at (213.8, 956.7) um                     34.9%  38.3%
+pna_core    Metal1     VSS rail at (1548.0, 1504.4) um              57.7%  61.4%
+pna_core    Via1-Via4  VSS rail's stack at (1479.5, 1504.4) um      8.5%   9.1%
+pna_core    TopMetal1  bridge of the middle VDD tap, north edge     15.6%  17.7%
 pna_core    TopMetal2  middle VSS tap, north edge, at the ring      10.1%  11.3%
 pna_core    TopVia2    middle VDD tap, north edge                   9.4%   10.6%
 =========== ========== ============================================ ====== ======
+
+The top's worst Metal1 items are two pieces of the VSS rail at
+y = 1,504.44 um in the spine, at x = 1,544.5 to 1,548.2 um, between the
+buffers of the ``clk`` root and the rail's via stack at x = 1,549.5 um. The
+analysis takes them at the rail's drawn width of 0.44 um. The cause of the
+figure was not traced further.
 
 In the analysis each VSS tap is fed at a node next to the ring, so the
 part of its stub toward the die edge carries no current, and ``check-em``
@@ -446,23 +464,24 @@ stub's 20 um width, which section 3.1 counts.
 
 The slice's TopMetal1 straps are its ideal feed in its own run, so they
 carry no current there. Its busiest supply pin, the VDD strap at
-x = 339.8 um, carries 2.96 mA at 1.25 times the fast corner's current, 5.5%
+x = 339.8 um, carries 2.99 mA at 1.25 times the fast corner's current, 5.5%
 of the derated limit of the 6 um strap.
 
 3.3 Decoupling
 --------------
 
 Both levels hold the kit's decap cells, placed ahead of detailed routing
-wherever one fits: 40,744 in each slice and 182,281 in the top. With the
-fill-cap cells inside the SRAMs, the block holds 12.08 nF of on-die
+wherever one fits: 40,744 in each slice and 182,140 in the top. With the
+fill-cap cells inside the SRAMs, the block holds 12.07 nF of on-die
 decoupling at the typical corner and 12.55 nF at the fast corner. At the
-peak workload the block draws 881 pC in one ``clk`` cycle at the fast
-corner, which would lower VDD by 5.3% if the decoupling alone supplied it,
+peak workload the block draws 895 pC in one ``clk`` cycle at the fast
+corner, which would lower VDD by 5.4% if the decoupling alone supplied it,
 against the bound of 10% that the specification sets (section 9.4). Each
-level meets the bound on its own: the slice at 6.9% and the top's own logic
-at 4.0% (``make reports``, R5). This is a sizing figure, not a droop. The
-chip's package and board decoupling must cover the current steps that it
-leaves out, and dynamic drop across the block was not analysed.
+level meets the bound on its own, the slice at 7.0% and the top's own logic
+at 4.1%, the worst of the two corners (``make reports``). This is a sizing
+figure, not a droop. The chip's package and board decoupling must cover the
+current steps that it leaves out, and dynamic drop across the block was not
+analysed.
 
 4. Clocks
 =========
@@ -483,13 +502,21 @@ east through the west channel, at y = 1,512 um, and through three buffers
 drives a branch buffer beside each slice's clock pin and the buffer of the
 top's own tree. From the pin to each slice's clock pin the trunk is routed
 at twice the minimum width and spacing on every layer that it uses, the
-port pin included (specification, section 8). In R5 ``check-clock-trunk``
-passes on all nine trunk nets. It takes 48 router stubs of at most 1.5 um
-into buffer and slice pins narrower than the rule as pin access, the
-longest 1.225 um. The rule ends at the block's edge. A chip wire that
-continues it meets the pin on Metal5 along the same track. The ``pclk``
-tree clocks only the 88 APB-side registers near the east edge and the two
-spare flops beside them.
+port pin included (specification, section 8). Where the router leaves a
+narrower shape on a trunk net, other than a stub of at most 1.5 um into a
+pin, the final stage draws it at the trunk's width as special wiring of the
+net. In R9 it drew five such shapes on the root net (two via patches on
+Metal4 and three short pieces on Metal5). ``check-clock-trunk`` passes on
+all nine trunk nets. It takes 48 router stubs into buffer and slice pins
+narrower than the rule as pin access, the longest 1.400 um. The rule ends
+at the block's edge. A chip wire that continues it meets the pin on Metal5
+along the same track.
+
+The ``pclk`` tree clocks only the 88 APB-side registers near the east edge
+and the two spare flops beside them. Its root buffer lies among them, about
+0.58 mm from the port. A buffer (sg13g2_buf_16) beside the port, about
+94 um inside the east edge, drives the wire to that root, so the port's own
+net is short.
 
 The clocks are timed as listed below, with a 50% duty cycle. The
 uncertainties must cover the jitter of the chip's clock sources.
@@ -504,32 +531,30 @@ pclk   20 ns       40 ns      0.6 ns             0.05 ns
 4.2 Insertion delay
 -------------------
 
-The insertion delays from the clock pins are listed below in ns. The mean
-is taken over the registers on port paths, as the sign-off runs report it,
-and is the arrival from which the port budgets count (section 5). The ranges
-cover all registers of the top and of the four slices, as the latest
+The insertion delays from the clock pins in R9 are listed below in ns. The
+mean is taken over the registers on port paths, as the sign-off runs report
+it, and is the arrival from which the port budgets count (section 5). The
+ranges cover all registers of the top and of the four slices, as the latest
 arrival with the 5% late derate (``check-clock-tree``, which reads the slow
 and fast corners only). The shift mode has the same figures.
 
-====================================== ================ ========== ================ ================
-Path                                   slow             typ        fast             Run
-====================================== ================ ========== ================ ================
-``clk`` pin to top port registers      1.990            1.287      0.888            R5
-``pclk`` pin to port registers         1.424            0.886      0.578            R5
-slice ``clk`` pin to port registers    1.197            0.770      0.529            R5
-``clk`` pin to each register           1.936 to 2.294   not run    0.837 to 1.033   R5, check-clock-tree
-``pclk`` pin to each register          1.479 to 1.544   not run    0.606 to 0.627   R5, check-clock-tree
-``clk`` pin to the slice clock pins    0.862 to 0.876   not run    0.400 to 0.413   R5, check-clock-tree
-====================================== ================ ========== ================ ================
+====================================== ================ ========== ================ ==========================
+Path                                   slow             typ        fast             Source
+====================================== ================ ========== ================ ==========================
+``clk`` pin to top port registers      2.030            1.310      0.902            sign-off, mean
+``pclk`` pin to port registers         1.129            0.718      0.490            sign-off, mean
+slice ``clk`` pin to port registers    1.197            0.771      0.530            sign-off, mean
+``clk`` pin to each register           1.964 to 2.494   not run    0.873 to 1.175   ``check-clock-tree``
+``pclk`` pin to each register          1.189 to 1.234   not run    0.512 to 0.547   ``check-clock-tree``
+``clk`` pin to the slice clock pins    0.862 to 0.890   not run    0.397 to 0.425   ``check-clock-tree``
+====================================== ================ ========== ================ ==========================
 
-In R5 the registers on port paths are clocked within 0.160 ns of their
-mean at the slow corner on ``clk`` and within 0.036 ns on ``pclk``. The four
-slice clock pins agree within 14 ps, where the check allows 0.05 ns. The
-worst slew at a register clock pin is 62.1 ps at the typical corner, and the
-worst at any of the 25,558 clock tree pins is 0.266 ns at the slow corner.
-The ``pclk`` insertion delay is 0.33 ns longer than release 1.0's 1.098 ns
-at the slow corner, since the tree builder built a new ``pclk`` tree with
-the two spare flops among its sinks.
+The registers on port paths are clocked within 0.242 ns of their mean at
+the slow corner on ``clk`` and within 0.037 ns on ``pclk``. The four slice
+clock pins agree within 27 ps, where the check allows 0.05 ns. The worst
+slew at a register clock pin at the typical corner is 57.3 ps in the top
+and 67.7 ps in the slice, and the worst at any of the 26,040 clock tree
+pins is 0.258 ns at the slow corner.
 
 4.3 Crossings between clk and pclk
 ----------------------------------
@@ -545,7 +570,7 @@ plain two-stage synchronizer and clears only that domain's end of the
 handshake (section 6).
 
 The constraints bound each crossing path to one period of its capturing
-clock, without clock latency and without a hold check. R5 found 88
+clock, without clock latency and without a hold check. R9 found 88
 crossings, all of these kinds and each listed with its reason.
 
 5. Port budgets
@@ -578,11 +603,11 @@ and each path from them is bounded by one ``clk`` period of the mode
 
 The analysis drives each input with an sg13g2_buf_4 and loads each output
 with 10 fF (20 fF on ``irq`` and ``status``). A long chip wire from an output
-therefore needs a buffer near the pin. In R5 the worst path of the top is
-the ``status[0]`` output, with +1.122 ns of setup slack at the slow corner,
-and the worst path inside the top, +1.158 ns, runs from a read port of
-``u_delay_a`` into the filter bank. In R1 they were ``status[3]`` with
-+0.998 ns and a path inside the channelizer with +0.827 ns.
+therefore needs a buffer near the pin. In R9 the worst port path of the top
+is the ``status[3]`` output, with +0.911 ns of setup slack at the slow
+corner, and the worst path inside the top, +0.725 ns, runs through the
+filter bank's multiplier of channel B (``u_chan.u_filter.sample_b[2]`` to
+``product_b_im[30]``).
 
 Inside the top, each slice port has 4.0 ns on either side in both modes,
 against ``clk``, and is driven and sampled by a register of the top.
@@ -601,7 +626,7 @@ covers four ``pclk`` periods and eleven ``clk`` periods, so both
 synchronizers and every pipeline see the reset. The testbench applies resets
 of exactly this length, alone and together, at 3 ns steps through APB reads
 and writes (``test=reset_sweep``, passed on the RTL and on the
-synthesized and final netlists in the sign-off runs of R5).
+synthesized and final netlists in the sign-off runs of R9).
 
 While the core reset is seen in the ``pclk`` domain, an APB transfer ends in
 its first access cycle with ``apb_pslverr`` high and has no effect. Software
@@ -621,8 +646,8 @@ the reset synchronizers, so each flop takes its reset straight from
 asserted. In functional mode ``scan_en`` and ``test_mode`` must be held at
 0, and ``scan_in`` is then ignored.
 
-The sequence below was simulated on the final netlists of release 1.2 (run
-R6) without cell delays (``sim-scan-shift``).
+The sequence below was simulated on the final netlists of release 1.4 (run
+R9) without cell delays (``sim-scan-shift``).
 
 ===== ================================================================ ==========
 Step  Action                                                           Then wait
@@ -654,14 +679,13 @@ Chains     Clock  Top flops   Slice chains           Length
 0 to 3     clk    226         ``u_slice0``, 0 to 3   1,106
 4          clk    225         ``u_slice1``, 0        1,105
 5 to 7     clk    226         ``u_slice1``, 1 to 3   1,106
-8          clk    225         ``u_slice2``, 0        1,105
-9 to 11    clk    226         ``u_slice2``, 1 to 3   1,106
+8 to 11    clk    226         ``u_slice2``, 0 to 3   1,106
 12 to 15   clk    226         ``u_slice3``, 0 to 3   1,106
 16         pclk   88          none                   88
 ========== ====== =========== ====================== ========
 
-The chains hold 17,782 stages in all, one for each scan flop (3,702 in the
-top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R5.
+The chains hold 17,783 stages in all, one for each scan flop (3,703 in the
+top and 3,520 in each slice), as ``sim-scan-shift`` measured them on R9.
 The spare flops of section 1.3 are on no chain.
 
 8. Estimates
@@ -672,11 +696,10 @@ The figures below rest on estimates or on analyses that leave something out.
 * Power takes its activity from the workload run (``test=workload``)
   simulated without cell delays, so glitch power is left out.
 * The top counts each slice with the power of the slice's own run at the
-  same corner (16.58 mW typical and 20.52 mW fast, R5), not with activity
-  from its place in the top. The slice's run takes the activity of
-  ``u_slice0`` in the top's workload, and the other three copies are taken
-  to draw as much. Each SRAM is counted by the kit's Liberty model of the
-  corner (section 1.2).
+  same corner (16.73 mW typical and 20.75 mW fast), not with activity from its place in the top.
+  The slice's run takes the activity of ``u_slice0`` in the top's workload,
+  and the other three copies are taken to draw as much. Each SRAM is counted
+  by the kit's Liberty model of the corner (section 1.2).
 * The fast-corner power run of the top takes each slice's power from the
   slice's own fast-corner run on the same slice layout (``make
   signoff-fast-power``), which refuses a slice run on another layout. The
@@ -699,117 +722,68 @@ The figures below rest on estimates or on analyses that leave something out.
   nominal. The kit's own maximum and minimum rule sets were not used,
   because with the router's extractor they gave 2.4 times the nominal
   capacitance.
-* The timing views of R1 differed from the sign-off timing of the same paths
-  by up to 237 ps of setup and 174 ps of hold in the top, and by up to
-  133 ps and 165 ps in the slice (section 1.1). Three causes lay in the flow
-  that wrote them, and were removed for 1.1:
-
-  * The views read the router's own extraction. It gives 3 to 5% more
-    capacitance than the sign-off's extraction of the same layout, and it
-    took 2 ohm for each via cut, which the flow's wire estimates had written
-    into the database in place of the technology LEF's 20 ohm. With the
-    next cause it moved the top's port groups by up to 150 ps, inputs and
-    outputs in opposite directions.
-  * The slice's views were written from the nominal extraction at every
-    corner, so the slow view missed the 12% of added capacitance and the
-    fast view the 12% less.
-  * The views were timed with the kit's cell Liberty of revision 0.1.4,
-    while the sign-off reads the platform's copy of revision 0.1.3. The
-    later revision is slower, which made the port groups of both levels up
-    to 49 ps more pessimistic at the slow corner.
-
-  The other suspected causes were checked and gave no difference. R1's views
-  were already written without the driving cell on the clock pin. The
-  insertion delay that a view assumes agrees with the sign-off when the
-  view is read with propagated clocks and the chip derates its
-  clock-to-output arcs (section 1.1). The slices' own views, through which
-  the top's scan outputs pass, agree with the slice's sign-off within 3 ps.
-* The views of R5 were timed in the same harness against the sign-off of
-  R5. The worst difference from the sign-off timing of the same paths over
-  the three corners is listed below for each port group, in ps, as view
-  minus sign-off. Every worst case lies at the slow corner.
-
-  =========== ============================ ========== ==========
-  Level       Port group                   R5 setup   R5 hold
-  =========== ============================ ========== ==========
-  pna_slice   ``bin_*``                    +2         -2
-  pna_slice   ``nxt_*``                    +2         -2
-  pna_slice   ``ctl_*``                    +1         -2
-  pna_slice   ``acc_req``, ``acc_addr``    +2         -2
-  pna_slice   ``acc_valid``, ``acc_data``  -3         +2
-  pna_slice   ``evt_*``                    -3         +2
-  pna_slice   scan ports                   -2         -3
-  pna_core    ``smp_*``                    +3         -4
-  pna_core    APB requests                 +10        -12
-  pna_core    APB replies                  -14        +11
-  pna_core    ``irq``, ``status``          -9         +4
-  pna_core    scan chains 0 to 15          -9         -5
-  pna_core    scan chain 16                -13        -10
-  =========== ============================ ========== ==========
-
-  The APB groups and chain 16, which ``pclk`` clocks, differ by 10 to
-  14 ps because the view gives the ``pclk`` pin its routed net (93 fF at
-  the slow corner) as one load (section 1.1). The ``clk`` groups differ by
-  up to 9 ps for two reasons. The ``clk`` pin is also one lumped load, and
-  the view's tables take a ramp at that pin, so the clock reaches the view's
-  registers about 3 ps later than the chip's driver on the routed net would
-  bring it. This costs the inputs hold and the outputs setup. Every output
-  of the top's view also carries two clock-to-output arcs, up to 12 ps apart
-  at the slow corner (``scan_out[3]``), and the timer takes the slower for
-  setup and the faster for hold. At ``status[6]``, the worst of ``irq`` and
-  ``status``, the second arc gives 4 ps of the 9 ps. Every difference lies
-  below 170 ps of setup (2% of 8.51 ns) and 20 ps of hold, so none is open.
-* Up to release 1.1 the sign-off and the views timed the cells by revision
-  0.1.3 of the cell library, the flow platform's copy, while the layout
-  flow, ``check-views`` and ``flat-timing`` read the kit's revision 0.1.4.
-  From release 1.2 all of them read 0.1.4. On release 1.1's layouts the
-  slower revision took the top's setup slack from +1.122 ns to +0.908 ns
-  and its fast-corner hold slack from +0.034 ns to +0.025 ns, and the
-  slice's from +1.146 ns to +1.059 ns and +0.108 ns to +0.082 ns (runs L1
-  and L2, run record 15). The top's synthesis and layout still read the
-  slice by views written by 0.1.3, as release 1.1's top was built, so that
-  make rebuilds that layout bit for bit. The views handed off are 0.1.4's.
+* The timing views differ from the sign-off timing of the same paths by up
+  to 2.8 ps in the slice and 9.8 ps in the top (section 1.1). The ``clk``
+  groups of the top differ most, for two reasons. The ``clk`` pin is one
+  lumped load, and the view's tables take a ramp at that pin, so the clock
+  reaches the view's registers a few ps later than the chip's driver on the
+  routed net would bring it. This costs the inputs hold and the outputs
+  setup. Every output of the top's view also carries two clock-to-output
+  arcs, and the timer takes the slower for setup and the faster for hold.
+  Every difference lies below 170 ps of setup (2% of 8.51 ns) and 20 ps of
+  hold, so none is open.
 * At the fast corner the SRAMs are timed by the kit's view at -55 C, while
   the cells are timed at -40 C.
 
 9. Open items
 =============
 
-The slice, release 1.1's top and the released top, ECO 1's, passed the
-sign-off command in R6 by the cell library 0.1.4, the released top with its
-frozen check and goals and the committed views compared (``[[rebuilt]]``).
-Every own check passes on the slice and on the released top. ``signoff/pending``
-holds no row. The open items and the limits of what was run are listed
-below.
+The slice and the top of release 1.4 passed the sign-off command in R9, the
+top with its committed views compared (``rebuilt``) and the slice's run as
+its level (``levels``). Every own check passes on both levels.
+``signoff/pending`` holds no row. The open items and the limits of what was
+run are listed below.
 
 * The top's whole sign-off runs leave out the kit's extra DRC rules, which
-  the slice's run includes. They ran on their own on the released top's GDS
-  (run X3, on the layout that R6 rebuilt, whose DEF is byte for byte the
-  same) and left no marker in any part. Metal density was checked at
-  neither level. The block holds filler and decap cells but no metal fill,
-  so the chip's fill and density check must cover it.
+  the slice's run includes. They ran on their own on the 117.5 MHz top's
+  GDS (run X4, ``make signoff-extra-drc``) and left no marker. X4 read a
+  build whose DEF equals R9's byte for byte and whose GDS differs from
+  R9's only in its time stamps, with the slices and SRAMs as black boxes.
+  The extra rules were not run on the 135 MHz top's GDS.
+* Metal density was checked at neither level. The block holds filler and
+  decap cells but no metal fill, so the chip's fill and density check must
+  cover it.
+* The router's DC current limits on signal and clock nets are not checked.
+  ``check-em`` reads the supply nets alone, so the clock trunk and the signal
+  nets have no electromigration check of their own.
 * Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) is neither timed
   nor simulated.
 * The kit's SRAMs enter DRC and LVS as black boxes. The top's DRC and LVS
   check each slice at its edge only, since the slice's own run checked its
   inside.
-* The top's hold slack at the fast corner is +0.025 ns by the cell library
-  0.1.4, on the write data of the SRAM ``u_xform.u_mem``.
-* The top's synthesis and layout read the slice by views of the cell
-  library 0.1.3, as release 1.1's top was built, while its sign-off reads
-  the slice's 0.1.4 views (section 8).
-* ECO 1's ID select is exact only under the response clock's enable, where
-  the register loads. The sign-off's equivalence check proves the register's
-  next state with the clock gate as its enable.
+* The top's hold slack at the fast corner is +0.035 ns, on a scan chain
+  link into the sample input register ``u_sample_input.middle_data[6]``.
 * No test case raises an overflow in slices 1 and 3, so the testbench sees
   a CLEAR clear IRQ_STATUS bits 0 to 4 and 6 but not bits 5 and 7. The
-  layout's equivalence with the patched RTL covers all eight bits.
+  sign-off's equivalence of the layout with the patched RTL covers all
+  eight bits.
 * The spares take 4.7% of the top's standard-cell area, above the 1 to 2%
   usually given, because the 150 um bound covers the whole spine and both
   channels (specification, section 7.3).
 * The slice's worst static drop of 0.090% at 1.25 times is a feature of the
   drop analysis's rail model beside decap cells, not of the metal
   (specification, section 9.2). The reported figure stands.
+* The top's worst electromigration figure, 57.7% of the derated limit at
+  the typical corner and 61.4% at the fast corner, lies on the Metal1 VSS
+  rail in the spine beside the buffers of the ``clk`` root (section 3.2).
+  Its cause was not traced.
+* R9's ``make signoff`` ended with an error in the table of placed cells
+  by class (``make cell-classes``) alone, whose script then had no class
+  for the buffer beside the ``pclk`` port and for the 135 MHz top's
+  ``test_mode`` input buffer. Every sign-off run, own check and other
+  report of R9 passed. The script of the current checkout classifies both
+  buffers and passes on R9's layouts, and no whole ``make signoff`` has
+  run with it.
 * Register skew and insertion delay have no limit in the specification.
 * The block has not been placed in a chip, and no chip flow has read its
   views.
@@ -819,73 +793,80 @@ below.
 =======================
 
 The 135 MHz grade of the block runs ``clk`` at 7.407 ns in func mode and is
-built from the same RTL, with ECO 1's change, as a layout of its own
-(specification, section 14). It is a drop-in replacement for release 1.2.
-Its outline, pins, pin layers, supply taps, power grid and clock trunk are
-release 1.1's, and its abstract's pins and outline equal release 1.2's
-(``scripts/compare_lef_pins.py``). Both grades read the ID 0x504E4102, so
-the chip must tell them apart by its own means.
+built from the same RTL, with the changes of ECO 1 and ECO 2, as a layout
+of its own (specification, section 14). It is a drop-in replacement for
+the 117.5 MHz block. Its outline, pins, pin layers, supply taps, power grid
+and clock trunk are release 1.1's, and its abstract's pins and outline equal
+those of the 117.5 MHz top (``compare_lef_pins.py`` on R9's abstracts). Its
+top also has the ``pclk`` port buffer of section 4.1, and its layout
+constraints hold ``test_mode`` at 0, so the port gets an input buffer of its
+own from the repair stage (specification, section 14.3). Both grades read
+the ID 0x504E4102, so the chip must tell them apart by its own means.
 
 The views of the grade are committed in ``views/pna_core_135/`` and
-``views/pna_slice_135/``, and are read as section 1.1 describes. Its slice
-is a layout of its own, with the same outline and clock pin as release
-1.2's slice but its other pins placed anew, so the slice views of the two
-grades cannot be mixed. The figures below come from the whole sign-off runs
-of the grade in the runs table (*Genesee-PNA runs*, section 1).
+``views/pna_slice_135/``, and are read as section 1.1 describes. In R9 the
+committed files equal the ones that R9 built, byte for byte. Its slice is a
+layout of its own, with the same outline and clock pin as the 117.5 MHz
+slice but its other pins placed anew, so the slice views of the two grades
+cannot be mixed. The figures of both grades from the whole sign-off runs of
+R9 are listed below.
 
 ================================ ================ ================
-Figure                           Release 1.2      135 MHz
+Figure                           117.5 MHz        135 MHz
 ================================ ================ ================
 ``clk`` period, func             8.51 ns          7.407 ns
-Setup slack, slow, top           +0.909 ns        +0.682 ns
+Setup slack, slow, top           +0.725 ns        +0.587 ns
 Setup slack, slow, slice         +1.059 ns        +0.301 ns
-Hold slack, fast, top            +0.025 ns        +0.013 ns
+Hold slack, fast, top            +0.035 ns        +0.062 ns
 Hold slack, fast, slice          +0.082 ns        +0.064 ns
-``clk`` pin to port registers    1.989 ns         2.090 ns (slow)
-Slice ``clk`` pin to registers   1.197 ns         1.169 ns (slow)
-Power of the workload, typical   111.22 mW        126.79 mW
+``clk`` pin to port registers    2.030 ns (slow)  2.117 ns (slow)
+Slice ``clk`` pin to registers   1.197 ns (slow)  1.169 ns (slow)
+Power of the workload, typical   111.52 mW        127.16 mW
 Power of one slice, typical      16.73 mW         18.97 mW
-Static drop of the top, typical  0.616%           0.761%
+Static drop of the top, typical  0.592%           0.695%
+Views against sign-off, top      9.8 ps           9.8 ps
+Views against sign-off, slice    2.8 ps           4.2 ps
 ================================ ================ ================
 
 The port budgets of section 5 hold, except the scan ports in func mode,
 which take a fifth of the 7.407 ns period (1.481 ns). The budgets count
-from the mean clock arrival at the port registers, which is 2.090 ns from
-the ``clk`` pin at the slow corner (1.348 ns typical, 0.923 ns fast) and
-1.154 ns from the ``pclk`` pin. With 4.7 ns of output delay, a chip
-register clocked at the ``clk`` pin itself, rather than at that arrival,
-would leave the status and interrupt outputs 2.09 ns short. The chip's
-clock tree must therefore reach its status registers about as late as the
-block's, as at 117.5 MHz, where the arrival was 1.989 ns.
+from the mean clock arrival at the port registers, which is 2.117 ns from
+the ``clk`` pin at the slow corner (1.372 ns typical, 0.947 ns fast) and
+1.169 ns from the ``pclk`` pin. A chip register clocked at the ``clk`` pin
+itself, rather than at that arrival, would take those 2.117 ns from the
+4.7 ns of the status and interrupt outputs, more than their setup slack of
++0.587 ns (``status[4]``). The chip's clock tree must therefore reach its
+status registers about as late as the block's, as at 117.5 MHz, where the
+arrival is 2.030 ns.
 
-The workload draws 14% more power than release 1.2's, close to the ratio
-of the clocks (1.149), and the supply currents, drop and electromigration
-figures grow with it (section 3). ``make report-grades`` sets the EM and IR
-figures of both grades side by side at both corners and estimates, from
-the figures measured at 135 MHz, the clock at which the worst of each would
-reach its limit: about 244 MHz for EM (the top's Metal1, 55.4% of the
-derated limit at the fast corner) and about 255 MHz for the static drop of
-both levels added (1.059% of VDD at 1.25 times). Both are estimates that
-take every current to grow in proportion to the clock (specification,
-section 14.5).
+The workload draws 14% more power than at 117.5 MHz, close to the ratio of
+the clocks (1.149), and the supply currents and drop grow with it. At 1.25
+times, both levels' static drops added come to 0.953% of VDD and 0.701% of
+VSS at the typical corner and 0.964% and 0.710% at the fast corner, against
+2% a rail. The worst electromigration figures are 34.9% of the derated
+limit in the slice's Metal1 and 49.7% in the top's Metal1, both at the fast
+corner. The two tops were placed separately, and this grade's worst Metal1
+figure lies below that of the 117.5 MHz top (61.4%, section 3.2).
+``make report-grades`` sets the EM and IR figures of both grades side by
+side at both corners and estimates, from the figures measured at 135 MHz,
+the clock at which the worst of each would reach its limit: about 272 MHz
+for EM (the top's Metal1) and about 280 MHz for the static drop of both
+levels added (VDD at the fast corner). From the figures of the 117.5 MHz
+grade the same estimate gives about 191 MHz for the top's Metal1. All are
+estimates that take every current to grow in proportion to the clock
+(specification, section 14.5).
 
-Both levels of the grade passed the sign-off command in R7 and again in
-R8, which rebuilt the same layouts with release 1.2's in one ``make
-signoff``, with the committed views compared, and every own check passed
-on them. Release 1.3 holds both parts. Its open
-items are listed below, beside those of section 9 that hold for both
-grades.
+Both levels of the grade passed the sign-off command in R9, with the
+committed views compared, and every own check passed on them. The open
+items of the grade are listed below, beside those of section 9 that hold
+for both grades.
 
-* The top's hold slack at the fast corner is +0.013 ns, on the write data
-  of the SRAM ``u_xform.u_mem``.
-* The top's worst electromigration figure is 52.9% of the derated limit at
-  the typical corner and 55.4% at the fast corner, on pieces of the VSS
-  rail at y = 1,504.44 um in the spine to which the drop analysis gives a
-  width of 0.28 um, where the rail meets decap cells' supply pins beside a
-  via stack. The rail drawn there is 0.44 um wide (33.6% and 35.3% on it;
-  specification, section 14.5).
-* The top's views agree with the sign-off timing within 19.2 ps, against
-  the bound of 20 ps (``make GRADE=135 compare-views``).
+* The top's hold slack at the fast corner is +0.062 ns, on the write data
+  of the SRAM ``u_coef.u_mem``.
+* The top's worst electromigration figure, 47.0% of the derated limit at
+  the typical corner and 49.7% at the fast corner, lies on pieces of the VSS
+  rail at y = 1,504.44 um in the spine that the drop analysis takes as
+  0.26 um wide. It was not traced further.
 * The hold-corner report (``make GRADE=135 hold-corners``) times ideal
   clocks, so it reads -0.040 ns at the slice's SRAM inputs, whose clocks
   lead by 0.3 ns in the layout. The sign-off reads +0.064 ns as the slice's

@@ -749,7 +749,9 @@ run are listed below.
   GDS (run X4, ``make signoff-extra-drc``) and left no marker. X4 read a
   build whose DEF equals R9's byte for byte and whose GDS differs from
   R9's only in its time stamps, with the slices and SRAMs as black boxes.
-  The extra rules were not run on the 135 MHz top's GDS.
+  On the 135 MHz top's GDS (run X5) one part of the deck was killed by the
+  kernel for want of memory while other runs ran beside it, so the extra
+  rules are undecided there.
 * Metal density was checked at neither level. The block holds filler and
   decap cells but no metal fill, so the chip's fill and density check must
   cover it.

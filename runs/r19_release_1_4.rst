@@ -137,3 +137,79 @@ check covered both. No stage draws metal fill, and the electromigration
 check reads the supply nets alone. The reason now says so: density is left
 to the chip's fill and density check, and the DC current limits of signal
 and clock nets are not checked.
+
+6. Run R9
+=========
+
+R9 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 550eb52,
+with its build folder empty. The sign-off command's lock check compared
+the clone with the locked limits in each of the four whole runs. It started
+at 07:24 and rebuilt every level of both grades from synthesis to GDS and
+views in about 3 min. The whole runs then took the lock one after another:
+
+============== ============= ========= ========= ============================
+Whole run      Configuration Start     End       Verdict
+============== ============= ========= ========= ============================
+R9             pna_slice     07:27     07:42     PASS, 30 passed
+R9             pna_slice_135 07:42     07:57     PASS, 30 passed
+R9             pna_core      07:57     08:22     PASS, 31 passed
+R9             pna_core_135  08:22     08:49     PASS, 31 passed
+============== ============= ========= ========= ============================
+
+All five surviving mutants were proved unseen, both probes passed, ECO 1's
+testbench passed on its RTL and failed on release 1.1's in exactly its own
+checks, and ECO 2's failed on ECO 1's RTL in exactly its own. Every own
+check passed on the slice and the top of each grade: floorplan, the
+four-state reset run, EM and the IR budget at both corners, TopMetal2
+spacing, the clock trunk (9 nets), the clock tree, flat timing, the scan
+shift through all 17 chains, spares and ties, the abstracts and the views'
+SDC. The views agreed with the sign-off timing within 2.8 and 9.8 ps at
+117.5 MHz and 4.2 and 9.8 ps at 135 MHz, and the decoupling report met the
+bound at both levels of both grades.
+
+The cell classes report failed at both grades, on one cell of each top:
+
+.. code-block:: text
+
+    pna_core: 1 cells unclassified
+      pclk_port3012 (sg13g2_buf_16, 0 classes)
+    cell_classes: FAIL, pna_core has unclassified cells
+
+The report classes cells by the names that the flow and the router give
+them, and knew neither the new buffer beside the ``pclk`` port nor the
+buffers of inputs under case analysis. Both now count with the clock tree
+and the port buffers, and the report then passed on both grades' layouts
+(a5da324). The make ended with status 2 at 09:13, after 108 min, on that
+report alone. ``runs/r9_excerpt.txt`` holds the log's verdict lines and
+``runs/em_ir_grades_r9.txt`` the EM and IR of both grades.
+
+The layouts of the slices equal release 1.3's byte for byte (their
+committed views were equal to the ones built), and those of both tops
+equal the ones of the working build (the MD5 sums of the final DEF files),
+on which the kit's extra DRC rules ran. On the 117.5 MHz top (X4) they
+left no marker in 1,891 s. On the 135 MHz top (X5) the kernel killed one
+part of the deck at 16.7 GB while R9's whole runs ran beside it, and the
+run ended without a verdict after 7,345 s:
+
+.. code-block:: text
+
+    ERROR drc          2 of 3 items passed, 7345 s
+            error run: klayout exited with -9: no output
+
+The extra rules are therefore undecided on the 135 MHz top, as they were
+in release 1.3.
+
+The figures of both grades are in the specification, sections 14.4, 14.5
+and 15.3, and the slack of every kind at every corner is listed below, from
+``make report-slack``.
+
+.. code-block:: text
+
+    Slack in func, ns             slice 117.5    slice 135    top 117.5      top 135
+    setup, slow                        +1.059       +0.301       +0.725       +0.656
+    hold, fast                         +0.082       +0.064       +0.035       +0.062
+    output setup, slow                 +2.848       +1.483       +0.911       +0.587
+    output hold, fast                  +0.150       +0.146       +0.374       +0.292
+    recovery, slow                     +1.554       +0.464       +4.976       +3.140
+    removal, fast                      +0.113       +0.159       +0.468       +0.298
+

@@ -782,10 +782,9 @@ run are listed below.
 * R9's ``make signoff`` ended with an error in the table of placed cells
   by class (``make cell-classes``) alone, whose script then had no class
   for the buffer beside the ``pclk`` port and for the 135 MHz top's
-  ``test_mode`` input buffer. Every sign-off run, own check and other
-  report of R9 passed. The script of the current checkout classifies both
-  buffers and passes on R9's layouts, and no whole ``make signoff`` has
-  run with it.
+  ``test_mode`` input buffer. With the script mended, run R10 repeated the
+  whole ``make signoff`` on a fresh clone, built the same layouts byte for
+  byte, gave the same figures and passed in one piece.
 * Register skew and insertion delay have no limit in the specification.
 * The block has not been placed in a chip, and no chip flow has read its
   views.

@@ -99,7 +99,16 @@ P14   top 135    release run, PASS            +0.68  0.00  +0.01  0        0    
 H1    pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     bfbd12e-
 H2    pna_core   whole sign-off, FAIL record  +1.18  0.00  +0.05  0        0     451,300 um2 cells     47e227a-
 H3    pna_core   partial, timing, PASS        +0.73  0.00  +0.03  0        0     n/a                   8616375-
-@@R9ROWS@@
+X4    pna_core   DRC, kit extra rules, PASS   n/a    n/a   n/a    n/a      0     n/a                   550eb52-
+X5    top 135    DRC, extra rules, ERROR      n/a    n/a   n/a    n/a      n/a   n/a                   91c4884-
+R9    pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     550eb52
+R9    pna_core   whole sign-off, PASS         +0.73  0.00  +0.03  0        0     451,495 um2 cells     550eb52
+R9    slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     550eb52
+R9    top 135    whole sign-off, PASS         +0.59  0.00  +0.06  0        0     452,041 um2 cells     550eb52
+R10   pna_slice  whole sign-off, PASS         +1.06  0.00  +0.08  0        0     374,788 um2 cells     a5da324
+R10   pna_core   whole sign-off, PASS         +0.73  0.00  +0.03  0        0     451,495 um2 cells     a5da324
+R10   slice 135  whole sign-off, PASS         +0.30  0.00  +0.06  0        0     374,699 um2 cells     a5da324
+R10   top 135    whole sign-off, PASS         +0.59  0.00  +0.06  0        0     452,041 um2 cells     a5da324
 ===== ========== ============================ ====== ===== ====== ======== ===== ===================== ==========
 
 Rows S0 to T9 give the layout's own timing with the router's extraction. A
@@ -143,19 +152,23 @@ shared and per-grade files. Their figures equal R6's. Each fails on its
 goals only, because the bench and layout checks that measure the goals'
 figures were left out.
 
-H1 to H3 are runs of release 1.4 in the working build (run record 19): H1
-the slice's whole run, H2 the first layout of the new 117.5 MHz top, which
-failed only its record against release 1.1's figures and its own clock
-trunk and views' checks, and H3 the timing, clock and electrical checks of
-the layout that mended those two. X4 runs the kit's extra DRC rules on the
-new 117.5 MHz top's GDS. R9 is the ``make signoff`` of release 1.4 on a
-fresh clone.
-
 R8 is the ``make signoff`` of release 1.3 on a fresh clone, which built
 and judged all five configurations of both parts in one piece, and P10 to
 P14 its release runs on R8's clone and build, each after its
 configuration's whole run (run record 18). Their layouts and figures equal
 those of R6 and R7, and R8's record equals the committed one.
+
+H1 to H3 are runs of release 1.4 in the working build (run record 19): H1
+the slice's whole run, H2 the first layout of the new 117.5 MHz top, which
+failed only its record against release 1.1's figures and its own clock
+trunk and views' checks, and H3 the timing, clock and electrical checks of
+the layout that mended those two. X4 runs the kit's extra DRC rules on the
+new 117.5 MHz top's GDS, and X5 on the 135 MHz top's, where the kernel
+killed one part of the deck for want of memory, so it ended without a
+verdict. R9 is the ``make signoff`` of release 1.4 on a fresh clone, which
+failed on the cell classes report alone, and R10 the same on a fresh clone
+after that report was mended, which passed in one piece and whose layouts
+and figures equal R9's.
 
 S0 is synthesis's own estimate with ideal clocks and wires by fan-out, before
 any repair.

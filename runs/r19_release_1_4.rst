@@ -213,3 +213,34 @@ and 15.3, and the slack of every kind at every corner is listed below, from
     recovery, slow                     +1.554       +0.464       +4.976       +3.140
     removal, fast                      +0.113       +0.159       +0.468       +0.298
 
+7. Run R10
+==========
+
+R10 repeats R9's ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+of a5da324, the commit that mends the cell classes report, with its build
+folder empty. It started at 09:05 and ended with status 0 at 11:01, after
+116 min, so release 1.4 passed in one piece:
+
+============== ============= ========= ========= ============================
+Whole run      Configuration Start     End       Verdict
+============== ============= ========= ========= ============================
+R10            pna_slice     09:08     09:23     PASS, 30 passed
+R10            pna_slice_135 09:23     09:37     PASS, 30 passed
+R10            pna_core      09:37     10:04     PASS, 31 passed
+R10            pna_core_135  10:04     10:34     PASS, 31 passed
+============== ============= ========= ========= ============================
+
+Its final DEF files equal R9's byte for byte, every figure of its whole
+runs equals R9's but the bench's simulation time, its record equals R9's
+and is now ``runs/signoff.csv``, and the cell classes report passed on
+both grades:
+
+.. code-block:: text
+
+    cell_classes: PASS, 44721 placed cells in 2 levels, every one in exactly one class
+    cell_classes: PASS, 44249 placed cells in 2 levels, every one in exactly one class
+
+Every other own check, report, proof, probe and ECO testbench run passed as
+in R9. ``runs/r10_excerpt.txt`` holds the log's verdict lines. The release
+runs (``make signoff-release``) were not run.
+

@@ -1,34 +1,34 @@
 name,figure,value
 pna_core,bench_channelizer_frame_cycles,128
 pna_core,bench_offset_frame_cycles,8192
-pna_core,cell_area_um2,449857
+pna_core,cell_area_um2,451495
 pna_core,core_area_um2,8.25436e+06
 pna_core,die_area_um2,9.14458e+06
-pna_core,excepted_endpoints,960
+pna_core,excepted_endpoints,962
 pna_core,exceptions,7
-pna_core,hold_slack_ns,0.024585
+pna_core,hold_slack_ns,0.034635
 pna_core,max_delays_ns,68.51
 pna_core,period_ns,8.51
-pna_core,power_mw,111.218
-pna_core,setup_slack_ns,0.908203
-pna_core,synth_cells,17595
-pna_core,timed_endpoints,17022
-pna_core,wire_length_um,2.17339e+06
+pna_core,power_mw,111.523
+pna_core,setup_slack_ns,0.725303
+pna_core,synth_cells,17551
+pna_core,timed_endpoints,17030
+pna_core,wire_length_um,2.08955e+06
 pna_core_135,bench_channelizer_frame_cycles,128
 pna_core_135,bench_offset_frame_cycles,8192
-pna_core_135,cell_area_um2,451539
+pna_core_135,cell_area_um2,452041
 pna_core_135,core_area_um2,8.25436e+06
 pna_core_135,die_area_um2,9.14458e+06
-pna_core_135,excepted_endpoints,960
+pna_core_135,excepted_endpoints,962
 pna_core_135,exceptions,7
-pna_core_135,hold_slack_ns,0.013005
+pna_core_135,hold_slack_ns,0.062298
 pna_core_135,max_delays_ns,67.407
 pna_core_135,period_ns,7.407
-pna_core_135,power_mw,126.787
-pna_core_135,setup_slack_ns,0.682487
-pna_core_135,synth_cells,17777
-pna_core_135,timed_endpoints,17022
-pna_core_135,wire_length_um,2.05854e+06
+pna_core_135,power_mw,127.16
+pna_core_135,setup_slack_ns,0.587429
+pna_core_135,synth_cells,17764
+pna_core_135,timed_endpoints,17030
+pna_core_135,wire_length_um,2.10208e+06
 pna_core_eco1,bench_channelizer_frame_cycles,128
 pna_core_eco1,bench_offset_frame_cycles,8192
 pna_core_eco1,cell_area_um2,449857

@@ -161,10 +161,10 @@ clock), the slice's IR drop and the sizes of both outlines.
 ========
 
 The fault that ECO 2 mends was found in release 1.3 (E2-1). The change was
-then reviewed against the requirements, the specification and its RTL by a
-reviewer who had no part in it, who worked the cases through on the RTL and
-in a slice-level simulation that ran a slice with the new beat beside one
-without it. The findings are listed below.
+then reviewed apart from its design work, against the requirements, the
+specification and its RTL. The review worked the cases through on the RTL
+and in a slice-level simulation that ran a slice with the new beat beside
+one without it. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ without it. The findings are listed below.
      - The documents name release 1.4 and give the figures of run R9.
      - Run R9 (run record 19).
 
-The reviewer worked the other cases through and found that they hold: the
+The review worked the other cases through and found that they hold: the
 zero beat's phase is the same in every frame at any iteration count from 12
 to 18, so slice 3's store words for local tone 7 stay zero in every fill,
 after a reset and after a clear; the beat reaches slice 3 29 cycles after

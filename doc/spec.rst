@@ -891,8 +891,8 @@ gave 81,794 cells at 16 iterations (slice 16,043, top 17,622) and each
 iteration costs about 300 cells a slice, so 12, the end of the accepted
 range, brings the total nearest the planned 76,000 cells (76,882
 synthesized in run S0, 76,922 at the RTL freeze in runs F5 and F6). The
-phase error against an exact arctangent is then at most 6.53 LSB of the
-16-bit phase for bins above 8,192 in magnitude, and at most 5.93 LSB above
+phase error against an exact arctangent is then at most 6.54 LSB of the
+16-bit phase for bins above 8,192 in magnitude, and at most 5.94 LSB above
 32,768.
 
 11.2 Slice outline

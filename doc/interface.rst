@@ -178,16 +178,21 @@ Two beats to one slice in a cycle       only ``bin_valid`` with ``nxt_valid``; b
 
 A transfer is back to back when its setup phase comes in the cycle after the
 previous transfer ended, and it then waits for the previous acknowledge to
-return to zero. The wait states of a transfer that reaches the core are
-listed below for both speed grades.
+return to zero. After exactly one idle ``pclk`` cycle that acknowledge may
+still be on its way back, and alone means two or more idle cycles. The wait
+states of a transfer that reaches the core are listed below for both speed
+grades.
 
-============================================== ========== ============
-Transfer                                       Alone      Back to back
-============================================== ========== ============
-Accumulator read that fetches its word         7 or 8     8 to 10
-The same, with the slice's reply at 16 cycles  at most 12 at most 14
-Any other transfer                             4          5 or 6
-============================================== ========== ============
+============================================== ========== ============ ============
+Transfer                                       Alone      1 idle cycle Back to back
+============================================== ========== ============ ============
+Accumulator read that fetches its word         7 or 8     7 to 9       8 to 10
+The same, with the slice's reply at 16 cycles  at most 12 at most 13   at most 14
+Any other transfer                             4          4 or 5       5 or 6
+============================================== ========== ============ ============
+
+A transfer whose setup phase comes in the first two ``pclk`` cycles after
+``presetn`` rises waits up to two cycles more.
 
 A fetch waits for the slice's reply, which comes 6 to 8 cycles after the
 request at the slice's ports, and at most 16 (specification 5.8). A

@@ -363,15 +363,17 @@ results instead of adding them. Sums saturate per part, and a saturation
 sets the sticky overflow flag (``evt_overflow``), as does a clipped result
 (section 5.5). Only a clear or a reset lowers the flag.
 
-An offset frame is done when all 448 words have been written. Counted at
-the slice's ports, ``evt_frame`` comes 7,949 cycles after the strobe that
-closes the fill's last frame or 7,951 cycles after the beat that closes it,
-or in the cycle after the last write if that comes later. The slice issues
-one beat every two cycles, so a closing beat or strobe that waits behind
-queued beats delays the event by its wait. Readouts delay the last write by
-a varying number of cycles, and the fixed point keeps the events exactly
-one fill apart. In steady state the last write comes about 7,100 cycles
-after the fill, so ``evt_frame`` comes every 8,192 cycles.
+An offset frame is done when all 448 words have been written. Counted at the
+slice's ports, ``evt_frame`` comes 7,949 cycles after the strobe that closes
+the fill's last frame or 7,951 cycles after the beat that closes it at
+``CORDIC_ITERATIONS`` = 12, and one cycle more for every two iterations
+above 12, or in the cycle after the last write if that comes later. The
+slice issues one beat every two cycles and spends one more cycle on each
+strobe and on each frame that it closes, so a closing beat or strobe that
+waits behind queued beats delays the event by its wait. Readouts delay the
+last write by a varying number of cycles, and the fixed point keeps the
+events exactly one fill apart. In steady state the last write comes about
+7,100 cycles after the fill, so ``evt_frame`` comes every 8,192 cycles.
 
 5.7 Clear
 ---------

@@ -4,8 +4,9 @@ Genesee-PNA interface
 
 This document describes release 1.4 of ``pna_core``, at 117.5 MHz and in
 the 135 MHz speed grade: release 1.1 with ECO 1 in the top's register file
-and ECO 2 in the beats to slice 3. The changes of both are marked where
-they apply (section 3 and 4).
+and ECO 2 in the beats to slice 3. ECO 1's changes are marked where they
+apply (sections 3 and 4), and ECO 2's is described in specification
+section 15.
 
 1. Top-level ports
 ==================
@@ -123,12 +124,7 @@ same cycle as the clearing write or the CLEAR leaves its bit set.
 
 Each slice sets its offset frame bit once for every fill, the last fill
 before the stream stops included, at the delay after FRAME_TOGGLE that the
-specification gives (section 6.5). This holds for slice 3 from ECO 2
-(release 1.4). In earlier releases slice 3 finished a fill only at the next
-valid frame's strobe, so its bit came one channelizer frame after the
-others', and never for a fill after which the stream stopped. The ID of
-release 1.4 is that of release 1.2, since ECO 2 was laid out anew rather
-than drawn in metal alone.
+specification gives (section 6.5).
 
 RUN drives ``ctl_run``. The register file acts on a write of CTRL in one
 cycle. For a CLEAR it zeroes FRAME_COUNT and every bit of IRQ_STATUS at the
